@@ -1,0 +1,19 @@
+# Tullow-EXC build. Every result lands under build/, which may be a link.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 4
+BUILD := build
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "make model      reference model figures and coefficient tables"
+	@echo "make vectors    bench vectors from tests/cases"
+	@echo "make bench      signoff bench on both levels"
+	@echo "make synth      synthesis of both levels"
+	@echo "make place      both levels through placement"
+	@echo "make ci         what CI runs"
+
+include $(wildcard mk/*.mk)

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundary and the corners, the clock and
+power plans, and the design's own hazards. A second reading of the plan
+added the cases S1 to S4. Every finding below has a failing case, a fix in
+the specification, and a bench run, assertion or named run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Power-good rises and the channels are out of reset within a few
+       cycles, but every SRAM is empty. The look-ahead alone needs 184,320
+       cycles to refill and an RDS bit 116,413, so no station can match an
+       uninterrupted run within 40,000 cycles.
+     - high
+     - Correct output is defined as bit-exact agreement with the model
+       restarted at the channel reset release. The power-up path is about
+       93 cycles. The standby simulation makes every channel flop, SRAM
+       word and output unknown while off.
+     - bench ``test=standby``; standby simulation on the final netlist
+   * - R2
+     - The 65th RDS group for one station holds the shared stream until a
+       group is freed, up to 87.6 ms, while each audio buffer covers 5.3
+       ms, so all four stations underrun.
+     - high
+     - RDS never holds the stream for a full buffer. A group that finds its
+       buffer full is dropped and sets a sticky overflow flag. A disabled
+       station drops its beats.
+     - bench ``test=buffers``
+   * - R3
+     - Standby is cleared 100 ns after the enable drops. Power-good still
+       reads high from the collapsing rail, and the sequencer releases reset
+       and isolation onto it.
+     - high
+     - After dropping the enable, the sequencer waits for synchronized
+       power-good to read low and for 2,048 cycles before it raises the
+       enable again.
+     - bench ``test=standby`` (stale power-good held by the board model)
+   * - R4
+     - A linear ramp between 192 kHz samples has a sinc squared response,
+       0.878 at 38 kHz, so a tone in L alone decodes with a separation of
+       23.7 dB and RDS lands 2.6 dB low.
+     - high
+     - A seven-tap droop-compensation FIR at 192 kHz, flat within 0.2 dB to
+       57 kHz, ahead of the limiter.
+     - ``make model`` (separation, pilot and RDS levels after the ramp)
+   * - R5
+     - ``rst_n`` alone returns the shadow to its reset values while the APB
+       file keeps the carrier word, so the stations run on defaults while
+       APB reads the programmed carrier.
+     - medium
+     - After either reset the whole APB file is copied into the shadow, and
+       the channels stay off, in reset and isolated until the copy is done.
+     - bench ``test=reset_clk``
+   * - R6
+     - The reset synchronizers sit in the top's chains, so shifting a 0
+       through their last stage resets the domain, and the ``vdd_ch_en``
+       flop shifts too and cuts VDD_CH during the channels' shift.
+     - medium
+     - In ``test_mode`` every synchronized reset comes from its port and
+       ``vdd_ch_en`` is held high.
+     - bench ``test=apb`` (test mode check); scan shift simulation
+   * - R7
+     - If the delay holds the whole composite, a limiter gain of 0.5 halves
+       the pilot. If pilot and RDS are added after the delay, the pilot
+       leads the delayed subcarrier by 240 degrees at 38 kHz.
+     - medium
+     - The delay word holds the audio multiplex and the pilot-plus-RDS field
+       as two halves built from one pilot phase. The limiter scales only
+       the audio half.
+     - bench ``test=workload`` (bit-exact with the limiter active)
+   * - R8
+     - A buffer level stepping from 127 to 128 changes every bit, so an
+       unsynchronized ``pclk`` read can return 0 or 255, and a one-cycle
+       underrun flag is seen a third of the time.
+     - medium
+     - Sticky ``clk``-side flags, captured in one cycle on a handshake
+       request from ``pclk``. APB reads the ``pclk`` copy, and a read
+       clears only the flags it returned.
+     - bench ``test=buffers`` (level and flag reads)
+   * - R9
+     - The registers planned in the top come to about 1,400 scan flops,
+       leaving 7.1 um2 for each of the other 8,600 cells, less than a
+       ``nand2_1``.
+     - medium
+     - The top is budgeted at about 175,000 um2 in a spine of about 240 um,
+       and the first placement replaces the figure.
+     - placement run of the top (runs/)
+   * - R10
+     - 18,000 and 82,000 are placed counts. Sized at synthesis, a channel
+       would place at about 21,000 cells.
+     - medium
+     - The segment count is set from the placed count, with the ratio of
+       placed to synthesized cells measured at the first placement.
+     - segment-count trial (runs/)
+   * - S1
+     - A beat accepted into the slice as standby begins waits with
+       ``tvalid`` high. After power-up the channel is out of reset four or
+       more cycles before isolation opens, sees its own ready high and takes
+       the beat every cycle, while the slice sees the clamped ready low.
+     - high
+     - The top gates each channel's ``s_axis_tvalid`` with the isolation
+       signal that clamps its ``s_axis_tready``.
+     - bench ``test=standby`` (audio level after power-up)
+   * - S2
+     - A short ``rst_n`` just after standby dropped the enable resets the
+       sequencer's off-time guard, and the next power-up trusts a stale
+       power-good.
+     - high
+     - ``rst_n`` puts the sequencer in its off state, and every power-up
+       needs power-good low and the full off time counted from the release.
+     - bench ``test=reset_clk``; unit test of the sequencer
+   * - S3
+     - With VDD_CH off the top still drives about 100 ``cfg_*`` wires, the
+       ingress data and the clock into each channel. An antenna diode to the
+       supply on a high input forward-biases and feeds VDD_CH from VDD.
+     - high
+     - Every channel input, the clock included, is held low from the cycle
+       after channel reset is asserted until power-good, and restored
+       before the reset is released.
+     - unit test of the top (every channel input pin 0 while off)
+   * - S4
+     - ``presetn`` during a settings transfer clears the held data while
+       the ``clk`` side is about to load it, so an on-air station takes the
+       reset value or a mixture.
+     - medium
+     - The transfer's address and data sit in registers that ``presetn``
+       does not reset and that change only while no request or
+       acknowledge is active.
+     - bench ``test=reset_apb`` (presetn swept across a transfer); unit
+       test of the top

@@ -1,0 +1,151 @@
+Tullow-EXC interface
+====================
+
+This document gives what is seen at the ports and in the registers of both
+levels. Arithmetic and timing inside the stations are in the specification.
+
+Top ports (``tullow_exc``)
+--------------------------
+
+=====================  ====  =====  ============  =====  =========================================
+Port                   Dir   Width  Clock         Edge   Use
+=====================  ====  =====  ============  =====  =========================================
+``clk``                in    1                    south  core clock, 138.24 MHz
+``rst_n``              in    1                    south  ``clk`` domain reset, active low
+``pclk``               in    1                    south  APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``            in    1                    south  APB reset, active low
+``apb_psel``           in    1      ``pclk``      south  APB4 select
+``apb_penable``        in    1      ``pclk``      south  APB4 enable
+``apb_pwrite``         in    1      ``pclk``      south  APB4 write
+``apb_paddr``          in    12     ``pclk``      south  byte address
+``apb_pwdata``         in    32     ``pclk``      south  write data
+``apb_pstrb``          in    4      ``pclk``      south  write byte strobes
+``apb_prdata``         out   32     ``pclk``      south  read data
+``apb_pready``         out   1      ``pclk``      south  ready (low to wait)
+``apb_pslverr``        out   1      ``pclk``      south  error
+``s_axis_tvalid``      in    1      ``clk``       west   ingress beat valid
+``s_axis_tready``      out   1      ``clk``       west   ingress ready
+``s_axis_tdata``       in    64     ``clk``       west   one stereo frame or one RDS group
+``s_axis_tdest``       in    2      ``clk``       west   station 0 to 3
+``s_axis_tuser``       in    1      ``clk``       west   0 audio, 1 RDS
+``dac_data``           out   64     ``clk``       east   four 16-bit samples, lane 0 in bits 15:0
+``dac_valid``          out   1      ``clk``       east   samples are live
+``vdd_ch_en``          out   1      asynchronous  south  VDD_CH load switch enable
+``vdd_ch_good``        in    1      asynchronous  south  VDD_CH power-good
+``scan_en``            in    1                    south  scan shift enable
+``test_mode``          in    1                    south  test mode
+``scan_in``            in    19                   south  scan chain inputs
+``scan_out``           out   19                   south  scan chain outputs
+=====================  ====  =====  ============  =====  =========================================
+
+Scan chains 0 and 1 are the top's ``clk`` chains, chain 2 its ``pclk``
+chain, and chains ``3 + 4 k`` to ``6 + 4 k`` those of channel ``k``.
+
+Channel ports (``tullow_channel``)
+----------------------------------
+
+=========================  ====  =====  =============================================
+Port                       Dir   Width  Use
+=========================  ====  =====  =============================================
+``clk``                    in    1      clock, gated in the top
+``rst_n``                  in    1      channel reset from the sequencer, active low
+``s_axis_tvalid``          in    1      beat valid for this station
+``s_axis_tready``          out   1      ready
+``s_axis_tdata``           in    64     frame or group
+``s_axis_tuser``           in    1      0 audio, 1 RDS
+``cfg_carrier``            in    32     carrier frequency word
+``cfg_level``              in    16     carrier level, unsigned
+``cfg_audio_gain``         in    16     audio multiplex gain, 0x8000 unity
+``cfg_pilot_level``        in    12     pilot amplitude in composite LSBs
+``cfg_rds_level``          in    12     RDS amplitude in composite LSBs
+``cfg_lookahead``          in    8      limiter look-ahead minus one, in samples
+``cfg_enable``             in    1      station on
+``cfg_stereo``             in    1      stereo subcarrier on
+``cfg_rds_enable``         in    1      RDS on
+``cfg_backoff_enable``     in    1      level follows ``clip_backoff``
+``clip_backoff``           in    16     level back-off from the top
+``lane_data``              out   64     four 16-bit station samples, lane 0 in bits 15:0
+``status_audio_level``     out   8      frames stored, 0 to 240
+``status_rds_level``       out   7      groups stored, 0 to 64
+``status_gain``            out   9      limiter gain ``G >> 7``, 0 to 256
+``status_events``          out   5      one-cycle events, bits below
+``scan_en``                in    1      scan shift enable
+``test_mode``              in    1      test mode
+``scan_in``                in    4      scan chain inputs
+``scan_out``               out   4      scan chain outputs
+=========================  ====  =====  =============================================
+
+``status_events`` bits: 0 audio underrun, 1 RDS overflow, 2 RDS underrun,
+3 limiting, 4 composite clip.
+
+Every channel output reaches the top through an AND clamp on VDD that holds
+it at 0 while isolated. Every channel input, ``clk`` included, is held low
+from the cycle after the channel reset is asserted until the supply is good
+again and the sequencer restores them, so that no always-on signal drives
+the unpowered rail through an input or an antenna diode.
+
+Register map
+------------
+
+Registers are 32 bits at word addresses. Writes honour ``apb_pstrb``. An
+access to an address not listed, or a write to a read-only register, ends
+with PSLVERR and changes nothing. Reads of write-only bits return 0.
+
+Station ``k`` (0 to 3) has its registers at ``0x100 * (k + 1)``.
+
+=========  =================  ======  ====================================================  ===========
+Address    Name               Access  Fields                                                Reset
+=========  =================  ======  ====================================================  ===========
+0x000      ID                 RO      0x544C_5801                                           0x544C_5801
+0x004      CTRL               RW      [0] STANDBY, 1 requests standby                       0x0000_0001
+0x008      SEQ_STATUS         RO      [3:0] sequencer state, [4] power-good (synchronized),
+                                      [5] shadow loaded, [8] power fault (sticky)           0x0000_0000
+0x00C      CLIP_STATUS        RO      [15:0] back-off ``B``, [16] clipped (sticky)          0x0000_0000
+k+0x00     CARRIER            RW      [31:0] carrier word                                   0x0000_0000
+k+0x04     LEVEL              RW      [15:0] carrier level, [31:16] audio gain              0x0000_0000
+k+0x08     SUBCARRIER         RW      [11:0] pilot level, [27:16] RDS level                 0x0000_0000
+k+0x0C     CONTROL            RW      [0] enable, [1] stereo, [2] RDS enable,
+                                      [3] back-off enable, [15:8] look-ahead minus one      0x0000_FF00
+k+0x10     STATUS             RO      [7:0] audio level, [14:8] RDS level,
+                                      [24:16] limiter gain, [25] limiting, [26] audio
+                                      underrun, [27] RDS overflow, [28] RDS underrun,
+                                      [29] composite clip                                   0x0000_0000
+=========  =================  ======  ====================================================  ===========
+
+Sticky bits (SEQ_STATUS bit 8, CLIP_STATUS bit 16, STATUS bits 25 to 29)
+clear when the register is read, except for events captured in the same
+cycle, which stay set. Sequencer states are numbered OFF 0, WAIT_GOOD 1,
+SETTLE 2, CLOCK 3, RELEASE 4, RUN 5, DOWN_ISOLATE 6, DOWN_RESET 7 and
+DOWN_CLAMP 8.
+
+CTRL and the four station registers are shadowed. A write to a shadowed
+register returns PREADY low until the previous transfer is acknowledged and,
+during a copy after a reset, until the copy ends; the new value then reads
+back at once and reaches the shadow within about eight ``clk`` cycles of the
+transfer starting. Reads never wait.
+
+Where requests meet
+-------------------
+
+=====================================  =============================================================
+Case                                   Outcome
+=====================================  =============================================================
+Audio SRAM: interpolator read and      read first; the frame waits in staging, the beat stalls only
+ingest write in one cycle              if staging is still full
+RDS SRAM: encoder read and group       read first; the group write resumes next cycle
+write
+Delay SRAM: write and read of one      done in two cycles of one period, order free
+sample
+APB write to a shadowed register       PREADY low until the acknowledge; the write is then taken
+with a transfer in flight
+Shadow copy after a reset and an APB   the write waits for the copy to end, so it is never
+write                                  overwritten by the copy
+Standby request and power-good         STANDBY wins: a rising power-good in OFF or WAIT_GOOD is
+                                       ignored while STANDBY is 1
+Standby request cleared during the     the power-down completes, then OFF waits for power-good low
+power-down                             and the off time
+Status read and event capture in one   the captured event stays set for the next read
+``pclk`` cycle
+presetn during a transfer              the holding registers keep their value, so the shadow gets
+                                       the old or the new value, never a mixture
+=====================================  =============================================================

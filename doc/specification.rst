@@ -1,0 +1,476 @@
+Tullow-EXC specification
+========================
+
+Tullow-EXC is the four-station direct-RF FM exciter core of a combiner-site
+exciter chip, built in IHP SG13G2. It runs on one 138.24 MHz clock (``clk``)
+and feeds a 552.96 MS/s RF DAC with four samples per clock. Each station is a
+hardened channel partition (``tullow_channel``, instances ``u_ch0`` to
+``u_ch3``) that turns stereo audio and RDS groups into carrier samples. The
+always-on top (``tullow_exc``) adds the four stations lane by lane, clips the
+sum to 16 bits, feeds the clip excess back to the stations as a level
+back-off, and holds the APB4 register file, the supply sequencer and the
+isolation clamps. The channels sit on the switched supply VDD_CH, the top on
+VDD.
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. Every arithmetic step below is exact: the model
+and the RTL must agree bit for bit. Port and register details are in the
+interface document, the review findings in the design review document.
+
+Rates and timing
+----------------
+
+Every rate in a channel is an integer division of ``clk``.
+
+========================  ===============  ============================
+Quantity                  Value            In ``clk`` cycles
+========================  ===============  ============================
+DAC sample rate           552.96 MS/s      4 samples a cycle (lanes)
+composite sample rate     192 kHz          one sample every 720 cycles
+audio frame rate          48 kHz           one frame every 2,880 cycles
+pilot                     19 kHz           exactly 19/192 of a composite sample
+RDS bit rate              1,187.5 bit/s    16 pilot cycles (not an integer)
+========================  ===============  ============================
+
+Channel time
+~~~~~~~~~~~~
+
+Channel time ``t`` counts rising edges of ``clk`` after the channel reset is
+released. A register's value "at ``t``" is its value after ``t`` edges, so
+every register holds its reset value at ``t = 0``. The composite counter
+``cnt`` is 0 at ``t = 0`` and counts 0 to 719, wrapping. A *tick* is the edge
+at which ``cnt`` wraps to 0, so ticks fall at ``t = 720 m`` for ``m >= 1``.
+Period ``m`` is the span ``720 m <= t < 720 (m + 1)``.
+
+Composite sample ``n`` (``n >= 0``) is computed during period ``n + 1``,
+from the state that the tick at ``t = 720 (n + 1)`` leaves, and its result
+``c[n]`` is ready before the tick at ``t = 720 (n + 2)``, which is the first
+to use it. The schedule of the work inside a period is free. Only the values
+at ticks are specified. In the RTL the signal ``tick`` is high in the cycle
+before a tick edge (``cnt = 719``), and every unit acts on the edge at which
+``tick`` is high.
+
+Frequency word and phase
+------------------------
+
+The phase is a 44-bit unsigned number, 32 integer bits of a carrier cycle
+and 12 fraction bits, with modulo-2^44 arithmetic everywhere. The carrier
+word ``cfg_carrier`` is ``round(f_carrier / 552.96 MHz * 2^32)``, so one LSB
+is 0.1287 Hz and 98.1 MHz is 0x2D6A_2A2B (an example, not a default).
+
+The composite maps to frequency by a fixed constant. A composite value ``c``
+(16-bit signed) gives the deviation ``d(c) = c * 72816`` in 44-bit units, so
+full scale (32,767) is 74,997 Hz and the limiter's bound of 32,767 holds the
+deviation inside 75 kHz.
+
+The frequency word ``f`` and the ramp step ``s`` are registers, both reset
+to 0, and ``p`` is the phase register, reset to 0. With ``c[j] = 0`` for
+``j < 0``:
+
+* at a tick ``t = 720 m``:
+  ``f = (cfg_carrier << 12) + d(c[m-3])`` and
+  ``s = ((c[m-2] - c[m-3]) * 103560) >>> 12``;
+* at any other edge: ``f <- f + 4 s`` and ``s`` holds;
+* at every edge: ``p <- p + 4 f + 6 s`` (old values of ``f`` and ``s``).
+
+``>>>`` is an arithmetic shift right (floor). The products are exact signed
+integers. ``103560 / 4096 * 2880`` is 72,815.6, so a ramp ends within one
+44-bit LSB per composite step of the next start value, which the reload then
+sets exactly. During period ``m`` the frequency therefore ramps linearly from
+``d(c[m-3])`` towards ``d(c[m-2])``, a first-order hold. The carrier word is
+sampled at each tick. Before the first tick ``f`` is 0 and the lanes output
+the sine of phase 0.
+
+At every ``t`` the four lane phases are
+
+* ``phi0 = p``
+* ``phi1 = p + f``
+* ``phi2 = p + 2 f + s``
+* ``phi3 = p + 3 f + 3 s``
+
+that is ``p + k f + s k (k - 1) / 2`` for lane ``k``, lane 0 the earliest.
+The unit that computes them may register them in any pipeline, but the sine
+lane outputs are defined from them as below.
+
+Sine lanes
+----------
+
+Each lane maps the top 18 bits of its phase to a 16-bit signed sine by the
+factorized second-order interpolation ``y = (a x + b) x + c`` of the first
+reference document (Wang et al., "74-dBc SFDR 71-MHz Four-Stage Pipeline
+ROM-Less DDFS Using Factorized Second-Order Parabolic Equations", Section II)
+over ``S`` equal segments of a quadrant.
+
+``S`` is the RTL parameter ``SEGMENTS`` of ``tullow_channel`` (4, 8 or 16),
+``L = log2(S)`` and ``W = 16 - L``.
+
+1. ``q = phi[43:42]`` (quadrant), ``u = phi[41:26]`` (16 bits).
+2. Fold: ``v = q[0] ? ~u : u`` (16-bit ones' complement).
+3. ``j = v[15:16-L]`` (segment), ``x = v[W-1:0]`` (unsigned, ``W`` bits).
+4. From the constant table: ``A[j]`` (16-bit signed), ``B[j]`` (16-bit
+   unsigned) and ``C[j]`` (17-bit unsigned).
+5. ``inner = (A[j] * x) >>> W``
+6. ``slope = B[j] + inner``
+7. ``y2 = (slope * x) >>> 14``
+8. ``y = (y2 + C[j] + 2) >>> 2``, then clamped to 0 to 32,767: ``mag``.
+9. ``sine = q[1] ? -mag : mag``.
+
+The tables approximate ``32767 * sin(pi/2 * (v + 0.5) / 65536)``, so the fold
+is exact and a quadrant and its mirror give equal magnitudes. ``B`` and
+``C`` carry 16 and 2 fraction bits, and ``A`` carries ``16 + W``. The tables
+are made by ``model/coefficients.py``, which writes
+``rtl/channel/tullow_sine_coef.v`` with the tables for all three values of
+``S``. The accuracy of each ``S`` is measured by the model over all 65,536
+values of ``v`` and given in the table below, filled by ``make model``.
+
+=====  ====================  ==========================
+S      max error (LSB)       RMS error (LSB)
+=====  ====================  ==========================
+4      see runs/             see runs/
+8      see runs/             see runs/
+16     see runs/             see runs/
+=====  ====================  ==========================
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The pipeline depths are fixed, because the DAC samples are compared with the
+model cycle by cycle:
+
+* ``sine_k(t) = SIN(phi_k(t - 5))`` for ``t >= 5``, and 0 before. Here
+  ``phi_k(t)`` is the value computed from ``p``, ``f`` and ``s`` at ``t``,
+  and five register stages follow it: the phase unit's output register and
+  four stages in the sine lane.
+* ``level(t) = LEVEL(backoff_in(t - 1))`` for ``t >= 1``, and 0 at ``t = 0``
+  (the effective-level register).
+* ``lane_k(t) = (sine_k(t - 3) * level(t - 3) + 32768) >>> 16`` for
+  ``t >= 3``, and 0 before (two multiply stages and the lane output
+  register).
+
+``backoff_in`` is the channel's back-off input register, loaded from the
+``clip_backoff`` port at every edge and reset to 0. The effective level is
+
+* 0 when ``cfg_enable`` is 0;
+* ``cfg_level`` when ``cfg_backoff_enable`` is 0;
+* otherwise ``cfg_level - backoff_in`` when that is positive, else 0.
+
+``cfg_level`` is unsigned, so full scale 65,535 gives a peak of 32,766.
+``lane_data`` carries ``lane_0`` in bits 15:0 up to ``lane_3`` in bits
+63:48, straight from the lane output registers.
+
+Composite generator
+-------------------
+
+At each tick the composite generator computes one 192 kHz sample ``n`` in
+two 16-bit halves: the audio multiplex ``a`` and the pilot-plus-RDS field
+``r``. Every configuration input is sampled at the tick that starts the
+sample.
+
+Audio buffer and frame consumption
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 256x48 audio buffer holds frames as ``{right[23:0], left[23:0]}``, in
+the order of arrival. It is a FIFO of up to 240 frames plus the 16 most
+recent consumed frames, which are the interpolator's history. ``rd`` is the
+address of the next frame to consume, ``level`` the number of frames stored
+and not consumed (0 to 240) and ``hv`` the number of valid history frames
+(0 to 16). All three reset to 0.
+
+At the tick of a sample with ``n mod 4 = 0``, a frame is consumed:
+
+* if ``level > 0``: ``rd <- rd + 1``, ``level <- level - 1``,
+  ``hv <- min(hv + 1, 16)``;
+* otherwise the buffer has run dry: ``hv <- 0`` and the audio underrun event
+  is raised.
+
+``level`` is taken as it stands before that edge. The first consumption is
+at ``t = 720``, so a frame that arrives by then is played from sample 0.
+
+Interpolation and lowpass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One 64-tap FIR ``h`` (18-bit signed, 17 fraction bits, passband gain 4) does
+the 15 kHz lowpass and the 48 to 192 kHz interpolation as four polyphase
+branches. With ``phase = n mod 4`` and ``x_i`` the frame at address
+``rd - 1 - i`` (the newest consumed frame is ``x_0``):
+
+``acc = sum over i = 0..15 with i < hv of h[4 i + phase] * x_i``
+
+for the left and the right sample separately, and
+``left16 = sat16((acc + 2^24) >>> 25)``, likewise ``right16``. Taps beyond
+``hv`` count as zero, so the interpolator never reads a word that was not
+written since the channel reset. ``h`` is made by ``model/coefficients.py``,
+which writes ``rtl/channel/tullow_interp_coef.v``.
+
+Multiplex
+~~~~~~~~~
+
+The tone table ``TONE(k) = round(32767 sin(2 pi k / 192))``, ``k`` in 0 to
+191, is written by ``model/coefficients.py`` as
+``rtl/channel/tullow_tone_table.v``. The pilot phase is
+``ph = (19 n) mod 192``, so the pilot, the 38 kHz subcarrier and the 57 kHz
+RDS carrier are locked to one phase:
+
+* ``mono = (left16 + right16) >>> 1``
+* ``side = cfg_stereo ? (left16 - right16) >>> 1 : 0``
+* ``mpx = mono + ((side * TONE(2 ph mod 192)) >>> 15)`` (17 bits)
+* ``audio = sat16((mpx * cfg_audio_gain) >>> 15)``; ``cfg_audio_gain`` is
+  unsigned with 0x8000 as unity
+* ``pilot = (cfg_pilot_level * TONE(ph)) >>> 15``; the level is 12 bits
+  unsigned in composite LSBs
+* ``rds = (cfg_rds_level * (sym * TONE(3 ph mod 192))) >>> 15`` where
+  ``sym`` is +1, -1 or 0 from the RDS encoder, and 0 while ``cfg_rds_enable``
+  is 0
+* ``field = pilot + rds``
+
+A composite value of 32,767 is 75 kHz deviation, so the usual levels are a
+pilot of 9% (``cfg_pilot_level`` 2,949) and RDS of 3% (983).
+
+RDS encoder
+~~~~~~~~~~~
+
+The RDS bit clock comes from the pilot phase. The number of pilot cycles
+completed by sample ``n`` is ``w = floor(19 n / 192)``, bit ``b`` covers the
+samples with ``floor(w / 16) = b`` (161.68 samples a bit), and the first half
+of a bit covers those with ``floor(w / 8)`` even. Sample 0 starts bit 0.
+
+The 256x16 RDS buffer holds up to 64 groups, each as blocks A, B, C and D at
+addresses ``4 g`` to ``4 g + 3``. ``rds_level`` counts groups stored and not
+fully read (0 to 64).
+
+At the first sample of each bit:
+
+* inside a group, the next bit of the group is sent;
+* otherwise, if ``cfg_rds_enable`` is 1 and ``rds_level > 0``, a new group
+  starts with its first bit;
+* otherwise the bit is idle (``sym = 0``), and the RDS underrun event is
+  raised if ``cfg_rds_enable`` is 1.
+
+A group is 104 bits: each block's 16 information bits, most significant
+first, then its 10 check bits, most significant first. The check bits are
+the remainder of the information word times ``x^10`` divided by
+``x^10 + x^8 + x^7 + x^5 + x^4 + x^3 + 1``, exclusive-or the offset word of
+the block: A 0x0FC, B 0x198, C 0x168 (C' 0x350 when bit 11 of block B is
+set, a version B group) and D 0x1B4. A block is read from the buffer when its
+first bit starts, and the group's slot is freed (``rds_level - 1``) when
+block D is read.
+
+Each sent bit ``d`` is differentially encoded, ``e <- d xor e`` with ``e``
+reset to 0, and sent as a biphase symbol: ``sym = +1`` in the first half and
+``-1`` in the second half when ``e = 1``, the reverse when ``e = 0``. Idle
+bits leave ``e`` unchanged. The symbol is not shaped.
+
+Droop compensation
+~~~~~~~~~~~~~~~~~~
+
+The linear frequency ramp is a first-order hold with a response of
+``sinc^2(f / 192 kHz)``, which would take 1.13 dB off the 38 kHz subcarrier
+and 2.6 dB off RDS. A seven-tap symmetric FIR ``g`` (16-bit signed, 14
+fraction bits) flattens it to within 0.2 dB up to 57 kHz. Each half has its
+own history of six samples, reset to 0:
+
+``audio_c = sat16((sum over i = 0..6 of g[i] * audio[n - i] + 2^13) >>> 14)``
+
+and ``field_c`` likewise from ``field``. ``g`` is made by
+``model/coefficients.py`` and written into
+``rtl/channel/tullow_droop_coef.v``.
+
+Deviation limiter
+-----------------
+
+The limiter bounds every composite sample to +-32,767 (75 kHz) with a
+look-ahead of ``D = cfg_lookahead + 1`` samples (1 to 256, 256 by default).
+It scales only the audio multiplex, so pilot and RDS keep their levels.
+
+The 256x32 delay memory holds ``{field_c, audio_c}``. The delayed pair
+``(ad, fd)`` is the sample written ``D`` samples earlier, or ``(0, 0)`` while
+fewer than ``D`` samples have been written since the channel reset.
+
+For each new sample the limiter finds the largest gain that keeps it in
+range, in units of 2^-15:
+
+* ``need = 32768`` when ``|audio_c| + |field_c| <= 32767``;
+* otherwise ``need = floor((32767 - |field_c|) * 32768 / |audio_c|)``.
+
+The target gain ``T`` (reset 32,768), hold count ``H`` (reset 0) and applied
+gain ``G`` (reset 32,768) then move:
+
+* if ``need <= T``: ``T <- need`` and ``H <- D``;
+* else if ``H > 0``: ``H <- H - 1``;
+* else ``T <- min(T + 8, need)``;
+* then ``G <- G + ((T - G) >>> 4)`` with the new ``T``.
+
+The output is ``c[n] = sat16(((ad * G) >>> 15) + fd)`` with the new ``G``.
+The limiting event is raised when ``G < 32768`` and the composite clip event
+when ``sat16`` acts. The hold keeps the target down until the loud sample has
+left the delay, and the final saturation bounds the deviation even where the
+gain has not settled. A linear ramp never leaves the range of its end points,
+so the frequency stays inside 75 kHz between samples too.
+
+Ingest
+------
+
+The channel's AXI4-Stream port takes one 64-bit beat a cycle. ``tuser`` 0
+is an audio frame (``tdata[23:0]`` left, ``tdata[47:24]`` right, bits 63:48
+ignored), ``tuser`` 1 an RDS group (block A in ``tdata[15:0]`` up to D in
+``tdata[63:48]``).
+
+* A disabled station (``cfg_enable`` 0) accepts and drops every beat.
+* An audio frame is accepted when the audio buffer has room, counting a
+  frame still waiting in the ingest's staging register. It waits only while
+  the buffer is full, or at most 16 cycles while the interpolator reads.
+* An RDS group is accepted at once when no earlier group of the station is
+  still being written, and within four cycles otherwise. A group that finds
+  ``rds_level = 64`` is accepted, dropped and raises the RDS overflow event.
+
+Each buffer has one owner that arbitrates its port by fixed priority, reader
+first, and the ingest waits a cycle when it loses. While the channel is in
+reset ``s_axis_tready`` is low.
+
+Top level
+---------
+
+Summer, clipper and back-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top cycles count the same edges as channel time. For each lane ``k``:
+
+* ``in_ch(t) = iso ? 0 : lane_data of channel ch at t - 1`` (summer input
+  register, behind the clamp);
+* ``sum(t) = in_0(t-1) + in_1(t-1) + in_2(t-1) + in_3(t-1)`` (18 bits);
+* ``dac(t) = sat16(sum(t-1))`` and ``excess(t)`` = ``sum - 32767`` above
+  32,767, ``-32768 - sum`` below -32,768, else 0, from ``sum(t-1)``. The clip
+  register is the DAC output register.
+
+The back-off register ``B`` (16 bits, reset 0, held at 0 while the channels
+are isolated) takes ``M``, the largest ``excess`` of the four lanes of the
+previous cycle:
+
+* if ``M > 0``: ``B <- min(B + (M >> 2) + 1, 65535)`` (attack);
+* else if ``B > 0``: ``B <- B - 1`` (release, 1 LSB a cycle);
+
+and ``clip_backoff = B`` goes to every channel through its input clamp.
+
+Back-off loop latency
+~~~~~~~~~~~~~~~~~~~~~
+
+======  =============================================  ==========
+Cycle   Register                                       Level
+======  =============================================  ==========
+0       lane output register                           channel
+1       clamp, then summer input register              top
+2       four-way sum per lane                          top
+3       clip and excess (DAC output register)          top
+4       back-off register ``B``                        top
+5       back-off input register                        channel
+6       effective level                                channel
+7, 8    level multiply                                 channel
+9       lane output register                           channel
+======  =============================================  ==========
+
+The loop is 9 cycles against the limit of 11, and every channel has the same
+registers on it. Seen at the DAC bus, a clipped sample at cycle ``t`` first
+changes the samples of the stations with ``cfg_backoff_enable`` set at cycle
+``t + 9``.
+
+DAC bus
+~~~~~~~
+
+``dac_data`` is the clip register, lane 0 in bits 15:0. ``dac_valid`` is
+high when every summer input of the sample was taken with the clamps open:
+it is the isolation signal delayed by three registers, inverted. After
+channel reset release the isolation opens at ``t = 16`` and the first valid
+sample, at ``t = 19``, is the sum of the lane outputs at ``t = 16``.
+
+Configuration and status
+------------------------
+
+The APB file (``pclk``) holds the settings. A shadow copy in the ``clk``
+domain drives the channels' ``cfg_*`` wires and the sequencer, and changes a
+whole register in one cycle. Settings reach the shadow one register at a
+time through a four-phase request and acknowledge handshake. The pclk side
+holds the transfer's address and data in registers that ``presetn`` does not
+reset and that change only while neither request nor acknowledge is high, so
+a reset in mid-transfer can never load a mixture.
+
+After either reset ends, the whole file is copied: a START transfer clears
+the shadow's loaded flag, every shadowed register follows, and DONE sets the
+flag again if START was seen since the last ``rst_n``. The sequencer keeps
+the channels off, in reset and isolated while the flag is clear, so the
+shadow never disagrees with what APB reads back. The pclk side starts a copy
+whenever its synchronized copy of the flag reads 0, no copy is running and
+four ``pclk`` cycles have passed since the last one ended.
+
+Status travels the other way. Each channel's ``status_*`` outputs are levels
+and one-cycle events. The top keeps a sticky ``clk``-domain flag for each
+event, and a free-running handshake from ``pclk`` captures every status word
+in one cycle, clearing the sticky flags that it took. The pclk copy ORs the
+captured flags into its own, and a read of the status register clears those
+that it returned, so no event is lost and a read never sees a word that is
+changing.
+
+Resets
+------
+
+============  ===============================================================
+Reset         What it does alone
+============  ===============================================================
+``rst_n``     Clears the ``clk`` domain: shadow, sticky status, summer,
+              back-off, ingress slice and sequencer. The sequencer goes to
+              its off state (isolated, channels in reset, ``vdd_ch_en`` low)
+              and waits for power-good to read low and the minimum off time,
+              counted from the release, before it may power up again. The
+              APB file keeps its contents and copies them into the shadow
+              once ``clk`` runs again.
+``presetn``   Clears the APB file to its defaults, which include STANDBY, so
+              the channels power down. Transfer holding registers keep their
+              value. Reads return 0 and PREADY is low while it is asserted.
+channel       Driven by the sequencer. Clears every channel register. SRAM
+              contents become unknown and are never read before they are
+              written again.
+============  ===============================================================
+
+Both port resets are asserted asynchronously and released through a
+two-stage reset synchronizer. No port accepts a transfer while the logic
+behind it is in reset: ``s_axis_tready`` is low during ``rst_n``, during
+channel reset and while isolated, and PREADY is low during ``presetn``.
+
+Supply sequencer
+----------------
+
+=================  ========================================================
+State              Action
+=================  ========================================================
+OFF                isolated, channel reset asserted, channel inputs and
+                   clock held low, ``vdd_ch_en`` low. Leaves when STANDBY is
+                   0, the shadow is loaded, synchronized power-good reads 0
+                   and 2,048 cycles have passed since OFF was entered.
+WAIT_GOOD          ``vdd_ch_en`` high; waits for synchronized power-good.
+SETTLE             64 cycles.
+CLOCK              channel inputs and clock restored, reset still asserted,
+                   8 cycles.
+RELEASE            channel reset released, isolation kept, 16 cycles.
+RUN                isolation open, ``dac_valid`` follows three cycles later.
+DOWN_ISOLATE       isolation closed (one cycle).
+DOWN_RESET         channel reset asserted (one cycle).
+DOWN_CLAMP         channel inputs and clock held low (one cycle), then
+                   ``vdd_ch_en`` drops and the state is OFF.
+=================  ========================================================
+
+From RUN, a STANDBY request or a cleared loaded flag starts the power-down.
+If synchronized power-good falls in SETTLE, CLOCK, RELEASE or RUN without a
+request, the same power-down runs at once and the sticky power fault flag is
+set. The rail has already sagged by then and the synchronizer adds two
+cycles, so that case cannot promise clean samples. Only a requested standby
+cycle is held to the no-unknown rule.
+
+From power-good to live output the path is the synchronizer (2 cycles),
+SETTLE (64), CLOCK (8), RELEASE (16) and the DAC pipeline (3), about 93
+cycles against the 40,000 allowed. All SRAM contents are lost, so audio and
+the look-ahead refill from empty, and the stations resume bit-exact with the
+model restarted at the channel reset release.
+
+In ``test_mode`` the isolation is open, the input clamps pass, the channel
+clock runs, every synchronized reset and the channel reset come straight
+from the ``rst_n`` and ``presetn`` ports, and ``vdd_ch_en`` is held high, so
+that shifting never resets a chain or cuts the channels' supply.
