@@ -74,9 +74,10 @@ to 0, and ``p`` is the phase register, reset to 0. With ``c[j] = 0`` for
 * at every edge: ``p <- p + 4 f + 6 s`` (old values of ``f`` and ``s``).
 
 ``>>>`` is an arithmetic shift right (floor). The products are exact signed
-integers. ``103560 / 4096 * 2880`` is 72,815.6, so a ramp ends within one
-44-bit LSB per composite step of the next start value, which the reload then
-sets exactly. During period ``m`` the frequency therefore ramps linearly from
+integers. ``103560 / 4096 * 2880`` is 72,815.6 against 72,816, so a ramp
+ends short of the next start value by at most 0.4 of a 44-bit LSB per
+composite step plus one step of ``s``, about 1e-4 Hz, and the reload then
+sets the start exactly. During period ``m`` the frequency therefore ramps linearly from
 ``d(c[m-3])`` towards ``d(c[m-2])``, a first-order hold. The carrier word is
 sampled at each tick. Before the first tick ``f`` is 0 and the lanes output
 the sine of phase 0.
@@ -123,13 +124,17 @@ are made by ``model/coefficients.py``, which writes
 ``S``. The accuracy of each ``S`` is measured by the model over all 65,536
 values of ``v`` and given in the table below, filled by ``make model``.
 
-=====  ====================  ==========================
-S      max error (LSB)       RMS error (LSB)
-=====  ====================  ==========================
-4      see runs/             see runs/
-8      see runs/             see runs/
-16     see runs/             see runs/
-=====  ====================  ==========================
+=====  ===============  ===============
+S      max error (LSB)  RMS error (LSB)
+=====  ===============  ===============
+4      12.94            5.71
+8      2.00             0.73
+16     0.72             0.31
+=====  ===============  ===============
+
+These are the figures of ``make model`` at the model's first version. Only
+``S = 16`` stays under one LSB. The table ``C`` is unsigned, so segment 0 of
+the ``S = 4`` table is fitted with ``C = 0``, which costs it about 2 LSB.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -300,11 +305,15 @@ gain ``G`` (reset 32,768) then move:
 * else ``T <- min(T + 8, need)``;
 * then ``G <- G + ((T - G) >>> 4)`` with the new ``T``.
 
-The output is ``c[n] = sat16(((ad * G) >>> 15) + fd)`` with the new ``G``.
-The limiting event is raised when ``G < 32768`` and the composite clip event
-when ``sat16`` acts. The hold keeps the target down until the loud sample has
-left the delay, and the final saturation bounds the deviation even where the
-gain has not settled. A linear ramp never leaves the range of its end points,
+The output is ``c[n] = ((ad * G) >>> 15) + fd`` with the new ``G``, clamped
+to -32,767 to 32,767. The clamp is symmetric because -32,768 would map to
+75,000.3 Hz. The limiting event is raised when ``G < 32768`` and the
+composite clip event when the clamp acts. The hold keeps the target down for ``D`` samples after the
+loudest recent sample entered. A later sample whose ``need`` lies just above
+``T`` does not restart the hold, so ``T`` can rise before that sample leaves
+the delay. The final saturation bounds the deviation in that case too, and
+the model counts it as a composite clip (7 events in 6,000 samples of
+full-scale noise at ``D = 256``). A linear ramp never leaves the range of its end points,
 so the frequency stays inside 75 kHz between samples too.
 
 Ingest

@@ -120,7 +120,7 @@ def test_limiter():
         result = model.limiter(loud, field, lookahead)
         delay = lookahead + 1
         exact = ((loud[:-delay] * result["G"][delay:]) >> 15) + field[:-delay]
-        check(result["c"].max() <= 32767 and result["c"].min() >= -32768,
+        check(result["c"].max() <= 32767 and result["c"].min() >= -32767,
               f"limiter D={delay} on noise: output {result['c'].min()} to {result['c'].max()}, "
               f"minimum gain {result['G'].min()}")
 

@@ -227,7 +227,8 @@ def limiter(audio_c, field_c, lookahead):
             delayed_audio = 0
             delayed_field = 0
         raw = ((delayed_audio * g_reg) >> 15) + delayed_field
-        out[n] = min(max(raw, -32768), 32767)
+        # symmetric, since -32768 would map to 75,000.3 Hz
+        out[n] = min(max(raw, -32767), 32767)
         clip[n] = out[n] != raw
         need[n] = wanted
         target[n] = t_reg

@@ -1,0 +1,107 @@
+{
+  "top": "tullow_exc",
+  "files": [
+    "rtl/lib/tullow_clamp.v",
+    "rtl/lib/tullow_clock_gate.v",
+    "rtl/lib/tullow_reset_sync.v",
+    "rtl/lib/tullow_sram_256x16.v",
+    "rtl/lib/tullow_sram_256x32.v",
+    "rtl/lib/tullow_sram_256x48.v",
+    "rtl/lib/tullow_sync.v",
+    "rtl/channel/tullow_audio_buffer.v",
+    "rtl/channel/tullow_channel.v",
+    "rtl/channel/tullow_droop_coef.v",
+    "rtl/channel/tullow_ingest.v",
+    "rtl/channel/tullow_interp.v",
+    "rtl/channel/tullow_interp_coef.v",
+    "rtl/channel/tullow_lane_mult.v",
+    "rtl/channel/tullow_limiter.v",
+    "rtl/channel/tullow_multiplex.v",
+    "rtl/channel/tullow_phase.v",
+    "rtl/channel/tullow_rds.v",
+    "rtl/channel/tullow_sine_coef.v",
+    "rtl/channel/tullow_sine_lane.v",
+    "rtl/channel/tullow_tone_table.v",
+    "rtl/top/tullow_apb_regs.v",
+    "rtl/top/tullow_exc.v",
+    "rtl/top/tullow_ingress.v",
+    "rtl/top/tullow_sequencer.v",
+    "rtl/top/tullow_shadow.v",
+    "rtl/top/tullow_status_capture.v",
+    "rtl/top/tullow_summer.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2338,
+      "target_ns": 7.2338
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tullow_tb",
+    "files": [
+      "tb/tullow_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic",
+      "+test=apb",
+      "+test=buffers",
+      "+test=standby",
+      "+test=power_fault",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=backoff"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tullow_model.py",
+  "macros": [
+    "tullow_channel",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/tullow_exc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Wang, Lou, Tsai and Shih, 74-dBc SFDR 71-MHz Four-Stage Pipeline ROM-Less DDFS Using Factorized Second-Order Parabolic Equations"
+    ]
+  }
+}

@@ -1,0 +1,241 @@
+// Look-ahead deviation limiter on the audio half of the composite.
+// Each sample first goes through the delay memory, read before write, so a
+// look-ahead of 256 reads the word that the write then replaces. The needed
+// gain comes from a restoring division, one quotient bit a cycle, and the
+// delayed audio is scaled by a shift-and-add multiply. A single 18-bit adder
+// does every step of the schedule.
+
+module tullow_limiter (
+    input                    clk,
+    input                    rst_n,
+    input                    tick,
+    input                    mpx_valid,
+    input signed      [15:0] audio_c,
+    input signed      [15:0] field_c,
+    input             [7:0]  cfg_lookahead,
+    output reg signed [15:0] comp,
+    output reg               comp_valid,
+    output            [8:0]  gain_status,
+    output reg               ev_limiting,
+    output reg               ev_clip
+);
+
+    // Schedule, in cycles after mpx_valid
+    localparam [5:0] COMPARE   = 6'd1;
+    localparam [5:0] DIVIDE    = 6'd2;
+    localparam [5:0] TARGET    = 6'd17;
+    localparam [5:0] UPDATE    = 6'd18;
+    localparam [5:0] DISTANCE  = 6'd19;
+    localparam [5:0] GAIN      = 6'd20;
+    localparam [5:0] MULTIPLY  = 6'd21;
+    localparam [5:0] FINISH    = 6'd37;
+
+    reg [7:0] lookahead;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lookahead <= 8'd0;
+        else if (tick)
+            lookahead <= cfg_lookahead;
+    end
+
+    reg       busy;
+    reg [5:0] step;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            step <= 6'd0;
+        end else if (mpx_valid) begin
+            busy <= 1'b1;
+            step <= COMPARE;
+        end else if (busy) begin
+            busy <= (step != FINISH);
+            step <= step + 6'd1;
+        end
+    end
+
+    wire dividing    = busy & (step >= DIVIDE) & (step < TARGET);
+    wire multiplying = busy & (step >= MULTIPLY) & (step < FINISH);
+
+    // Delay memory
+    reg        memory_enable;
+    reg        memory_write;
+    reg  [7:0] memory_address;
+    reg  [7:0] write_pointer;
+    reg        wrapped;
+    reg        delayed_valid;
+    wire [31:0] delayed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memory_enable  <= 1'b0;
+            memory_write   <= 1'b0;
+            memory_address <= 8'd0;
+            write_pointer  <= 8'd0;
+            wrapped        <= 1'b0;
+            delayed_valid  <= 1'b0;
+        end else begin
+            memory_enable <= 1'b0;
+            memory_write  <= 1'b0;
+            if (mpx_valid) begin
+                memory_enable  <= 1'b1;
+                memory_address <= write_pointer + ~lookahead;
+                delayed_valid  <= wrapped | (write_pointer > lookahead);
+            end else if (busy & (step == COMPARE)) begin
+                memory_enable  <= 1'b1;
+                memory_write   <= 1'b1;
+                memory_address <= write_pointer;
+            end
+            if (memory_write) begin
+                write_pointer <= write_pointer + 8'd1;
+                wrapped       <= wrapped | (write_pointer == 8'd255);
+            end
+        end
+    end
+
+    tullow_sram_256x32 u_delay (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .enable     (memory_enable),
+        .write      (memory_write),
+        .address    (memory_address),
+        .write_data ({field_c, audio_c}),
+        .read_data  (delayed)
+    );
+
+    wire signed [15:0] delayed_audio = delayed_valid ? delayed[15:0] : 16'sd0;
+    wire signed [15:0] delayed_field = delayed_valid ? delayed[31:16] : 16'sd0;
+
+    // Shared adder
+    // Adding a negative operand and subtracting a positive one both take off
+    // its magnitude, which gives 32767 - |field_c| and r - |audio_c| without
+    // an absolute value. The remainder register is the high product half
+    // during the multiply, and the quotient register its low half.
+    reg signed [17:0] remainder;
+    reg        [15:0] quotient;
+    reg        [15:0] target;
+    reg        [8:0]  hold;
+    reg        [15:0] gain;
+    reg               dividing_on;
+
+    reg signed [17:0] operand_a;
+    reg signed [17:0] operand_b;
+    reg               subtract;
+
+    always @(*) begin
+        operand_a = {remainder[16:0], 1'b0};
+        operand_b = {{2{audio_c[15]}}, audio_c};
+        subtract  = ~audio_c[15];
+        if (mpx_valid) begin
+            operand_a = 18'sd32767;
+            operand_b = {{2{field_c[15]}}, field_c};
+            subtract  = ~field_c[15];
+        end else if (step == COMPARE) begin
+            operand_a = remainder;
+        end else if (step == TARGET) begin
+            operand_a = {2'b00, quotient};
+            operand_b = {2'b00, target};
+            subtract  = 1'b1;
+        end else if (step == UPDATE) begin
+            operand_a = {2'b00, target};
+            operand_b = 18'sd8;
+            subtract  = 1'b0;
+        end else if (step == DISTANCE) begin
+            operand_a = {2'b00, target};
+            operand_b = {2'b00, gain};
+            subtract  = 1'b1;
+        end else if (step == GAIN) begin
+            operand_a = {2'b00, gain};
+            operand_b = {{4{remainder[17]}}, remainder[17:4]};
+            subtract  = 1'b0;
+        end else if (multiplying) begin
+            operand_a = remainder;
+            operand_b = quotient[0] ? {{2{delayed_audio[15]}}, delayed_audio} : 18'sd0;
+            subtract  = 1'b0;
+        end else if (step == FINISH) begin
+            operand_a = {remainder[16:0], quotient[15]};
+            operand_b = {{2{delayed_field[15]}}, delayed_field};
+            subtract  = 1'b0;
+        end
+    end
+
+    wire signed [17:0] sum = operand_a + (subtract ? ~operand_b : operand_b) + {17'd0, subtract};
+
+    // Need, target, hold and gain
+    // The remainder holds need - T in the update step.
+    wire at_or_below = remainder[17] | (remainder == 18'sd0);
+    wire step_fits   = ~remainder[17] & (remainder[16:3] != 14'd0);
+    wire [8:0] delay_length = {1'b0, lookahead} + 9'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remainder   <= 18'sd0;
+            quotient    <= 16'd0;
+            dividing_on <= 1'b0;
+            target      <= 16'd32768;
+            hold        <= 9'd0;
+            gain        <= 16'd32768;
+        end else if (mpx_valid) begin
+            remainder <= sum;
+        end else if (busy) begin
+            if (step == COMPARE) begin
+                // A negative remainder means |field_c| is 32768, which leaves
+                // no room for the audio, so the need is taken as 0.
+                quotient    <= (~remainder[17] & ~sum[17]) ? 16'h8000 : 16'h0000;
+                dividing_on <= ~remainder[17] & sum[17];
+            end
+            if (dividing & dividing_on) begin
+                remainder <= sum[17] ? {remainder[16:0], 1'b0} : sum;
+                quotient  <= {quotient[14:0], ~sum[17]};
+            end
+            if ((step == TARGET) | (step == DISTANCE))
+                remainder <= sum;
+            if (step == UPDATE) begin
+                if (at_or_below) begin
+                    target <= quotient;
+                    hold   <= delay_length;
+                end else if (hold != 9'd0) begin
+                    hold <= hold - 9'd1;
+                end else begin
+                    target <= step_fits ? sum[15:0] : quotient;
+                end
+            end
+            if (step == GAIN) begin
+                gain      <= sum[15:0];
+                quotient  <= sum[15:0];
+                remainder <= 18'sd0;
+            end
+            if (multiplying) begin
+                remainder <= {sum[17], sum[17:1]};
+                quotient  <= {sum[0], quotient[15:1]};
+            end
+        end
+    end
+
+    assign gain_status = gain[15:7];
+
+    // Output
+    // The clamp is symmetric, so -32768 counts as a clip and leaves as -32767.
+    wire in_range = (sum[17:15] == 3'b000) | ((sum[17:15] == 3'b111) & (sum[14:0] != 15'd0));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            comp        <= 16'sd0;
+            comp_valid  <= 1'b0;
+            ev_limiting <= 1'b0;
+            ev_clip     <= 1'b0;
+        end else begin
+            comp_valid  <= 1'b0;
+            ev_limiting <= 1'b0;
+            ev_clip     <= 1'b0;
+            if (busy & (step == FINISH)) begin
+                comp        <= in_range ? sum[15:0] : (sum[17] ? -16'sd32767 : 16'sd32767);
+                comp_valid  <= 1'b1;
+                ev_limiting <= ~gain[15];
+                ev_clip     <= ~in_range;
+            end
+        end
+    end
+
+endmodule
