@@ -15,7 +15,7 @@ module tullow_lane_mult (
     // Offsets that replace the sign extension of the eight Booth rows, plus 2^15
     localparam [47:0] OFFSET = sign_offset(8, 17) + 48'h8000;
 
-    function [47:0] sign_offset;
+    function automatic [47:0] sign_offset;
         input integer rows;
         input integer sign_position;
         integer row;
@@ -28,7 +28,7 @@ module tullow_lane_mult (
 
     // Kogge-Stone add. Synthesis keeps this depth, where a plain "+" is
     // remapped into a ripple carry that misses the clock.
-    function [47:0] fast_sum;
+    function automatic [47:0] fast_sum;
         input [47:0] a;
         input [47:0] b;
         input        carry_in;
@@ -57,7 +57,7 @@ module tullow_lane_mult (
     endfunction
 
     // Nine rows to two in four full-adder levels; returns {carry, sum}
-    function [95:0] compress;
+    function automatic [95:0] compress;
         input [431:0] rows;
         reg   [95:0]  level_a;
         reg   [95:0]  level_b;
@@ -76,7 +76,7 @@ module tullow_lane_mult (
         end
     endfunction
 
-    function [95:0] add3;
+    function automatic [95:0] add3;
         input [47:0] a;
         input [47:0] b;
         input [47:0] c;

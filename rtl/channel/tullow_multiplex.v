@@ -358,7 +358,7 @@ module tullow_multiplex (
     end
 
     // Rounding and saturation
-    function [15:0] saturate;
+    function automatic [15:0] saturate;
         input [19:0] value;
         begin
             if (value[19:15] == 5'b00000 || value[19:15] == 5'b11111)

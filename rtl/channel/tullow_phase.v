@@ -23,7 +23,7 @@ module tullow_phase (
 
     // Kogge-Stone add. Synthesis keeps this depth, where a plain "+" is
     // remapped into a ripple carry that misses the clock.
-    function [43:0] fast_sum;
+    function automatic [43:0] fast_sum;
         input [43:0] a;
         input [43:0] b;
         input        carry_in;
@@ -52,7 +52,7 @@ module tullow_phase (
     endfunction
 
     // Carry out of a 26-bit add, from a tree of group generates
-    function low_carry;
+    function automatic low_carry;
         input [25:0] a;
         input [25:0] b;
         reg   [31:0] generated;

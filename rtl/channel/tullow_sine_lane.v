@@ -27,7 +27,7 @@ module tullow_sine_lane #(
     localparam [47:0] FIRST_OFFSET  = sign_offset(DIGITS, 16);
     localparam [47:0] SECOND_OFFSET = sign_offset(DIGITS, 18);
 
-    function [47:0] sign_offset;
+    function automatic [47:0] sign_offset;
         input integer rows;
         input integer sign_position;
         integer row;
@@ -40,7 +40,7 @@ module tullow_sine_lane #(
 
     // Kogge-Stone add. Synthesis keeps this depth, where a plain "+" is
     // remapped into a ripple carry that misses the clock.
-    function [47:0] fast_sum;
+    function automatic [47:0] fast_sum;
         input [47:0] a;
         input [47:0] b;
         input        carry_in;
@@ -69,7 +69,7 @@ module tullow_sine_lane #(
     endfunction
 
     // Nine rows to two in four full-adder levels; returns {carry, sum}
-    function [95:0] compress;
+    function automatic [95:0] compress;
         input [431:0] rows;
         reg   [95:0]  level_a;
         reg   [95:0]  level_b;
@@ -88,7 +88,7 @@ module tullow_sine_lane #(
         end
     endfunction
 
-    function [95:0] add3;
+    function automatic [95:0] add3;
         input [47:0] a;
         input [47:0] b;
         input [47:0] c;
@@ -98,7 +98,7 @@ module tullow_sine_lane #(
     endfunction
 
     // Booth select of digit i from the bits x[2i+1], x[2i], x[2i-1]
-    function [2:0] booth;
+    function automatic [2:0] booth;
         input [2:0] bits;
         begin
             booth[0] = bits[1] ^ bits[0];
