@@ -118,6 +118,14 @@ cycle, which stay set. Sequencer states are numbered OFF 0, WAIT_GOOD 1,
 SETTLE 2, CLOCK 3, RELEASE 4, RUN 5, DOWN_ISOLATE 6, DOWN_RESET 7 and
 DOWN_CLAMP 8.
 
+The status registers are copies taken through the status handshake, so a
+read reflects the ``clk`` domain of about 20 to 25 ``clk`` cycles before.
+An event is reported by the first read that follows its capture and by no
+later one.
+
+``dac_data`` is 0 in every cycle in which ``dac_valid`` is low, outside test
+mode.
+
 CTRL and the four station registers are shadowed. A write to a shadowed
 register returns PREADY low until the previous transfer is acknowledged and,
 during a copy after a reset, until the copy ends; the new value then reads

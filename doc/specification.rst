@@ -44,8 +44,9 @@ Period ``m`` is the span ``720 m <= t < 720 (m + 1)``.
 
 Composite sample ``n`` (``n >= 0``) is computed during period ``n + 1``,
 from the state that the tick at ``t = 720 (n + 1)`` leaves, and its result
-``c[n]`` is ready before the tick at ``t = 720 (n + 2)``, which is the first
-to use it. The schedule of the work inside a period is free. Only the values
+``c[n]`` is ready at least 20 cycles before the tick at ``t = 720 (n + 2)``,
+which is the first to use it. The phase unit needs that lead to form its
+reload values, and the channel meets it with about 290 cycles to spare. The schedule of the work inside a period is free. Only the values
 at ticks are specified. In the RTL the signal ``tick`` is high in the cycle
 before a tick edge (``cnt = 719``), and every unit acts on the edge at which
 ``tick`` is high.
@@ -188,7 +189,8 @@ At the tick of a sample with ``n mod 4 = 0``, a frame is consumed:
 * otherwise the buffer has run dry: ``hv <- 0`` and the audio underrun event
   is raised.
 
-``level`` is taken as it stands before that edge. The first consumption is
+``level`` is taken as it stands before that edge, and a frame counts in it
+from the cycle after it is written into the buffer. The first consumption is
 at ``t = 720``, so a frame that arrives by then is played from sample 0.
 
 Interpolation and lowpass
@@ -257,8 +259,10 @@ the remainder of the information word times ``x^10`` divided by
 ``x^10 + x^8 + x^7 + x^5 + x^4 + x^3 + 1``, exclusive-or the offset word of
 the block: A 0x0FC, B 0x198, C 0x168 (C' 0x350 when bit 11 of block B is
 set, a version B group) and D 0x1B4. A block is read from the buffer when its
-first bit starts, and the group's slot is freed (``rds_level - 1``) when
-block D is read.
+first bit starts, and the group's slot is freed (``rds_level - 1``) at the
+tick that starts block D. A group counts in ``rds_level`` from the cycle in
+which the ingest hands it over, and the overflow decision uses the level of
+that cycle.
 
 Each sent bit ``d`` is differentially encoded, ``e <- d xor e`` with ``e``
 reset to 0, and sent as a biphase symbol: ``sym = +1`` in the first half and
@@ -295,7 +299,9 @@ For each new sample the limiter finds the largest gain that keeps it in
 range, in units of 2^-15:
 
 * ``need = 32768`` when ``|audio_c| + |field_c| <= 32767``;
-* otherwise ``need = floor((32767 - |field_c|) * 32768 / |audio_c|)``.
+* otherwise ``need = floor((32767 - |field_c|) * 32768 / |audio_c|)``, and 0
+  if ``|field_c|`` were 32,768, which the tables never allow (it stays below
+  about 14,600).
 
 The target gain ``T`` (reset 32,768), hold count ``H`` (reset 0) and applied
 gain ``G`` (reset 32,768) then move:
@@ -433,7 +439,10 @@ Reset         What it does alone
               once ``clk`` runs again.
 ``presetn``   Clears the APB file to its defaults, which include STANDBY, so
               the channels power down. Transfer holding registers keep their
-              value. Reads return 0 and PREADY is low while it is asserted.
+              value. Reads return 0 and PREADY is low while it is asserted
+              and for the three ``pclk`` cycles of the synchronizer after
+              it. Status events captured but not yet taken by ``pclk`` are
+              lost.
 channel       Driven by the sequencer. Clears every channel register. SRAM
               contents become unknown and are never read before they are
               written again.
@@ -467,6 +476,9 @@ DOWN_CLAMP         channel inputs and clock held low (one cycle), then
 =================  ========================================================
 
 From RUN, a STANDBY request or a cleared loaded flag starts the power-down.
+The same request in WAIT_GOOD, SETTLE, CLOCK or RELEASE stops the power-up
+and runs the same three power-down steps, each of which changes only its own
+output, so reset and clamps are never released on the way out.
 If synchronized power-good falls in SETTLE, CLOCK, RELEASE or RUN without a
 request, the same power-down runs at once and the sticky power fault flag is
 set. The rail has already sagged by then and the synchronizer adds two
