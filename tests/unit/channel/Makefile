@@ -42,14 +42,14 @@ sim: $(BUILD)/Vtb_channel
 	grep -q '^PASS' $(BUILD)/sim.log
 
 # Station 0 of the case against the model's per-sample and per-cycle trace
-CASE     := model_case
+CASE     := channel_model
 SEGMENTS ?= 8
 TRACE    := $(BUILD)/trace_$(SEGMENTS)
 VECTORS  := $(BUILD)/vectors_$(SEGMENTS)
 
 model: $(BUILD)/Vtb_model_$(SEGMENTS)
 	rm -rf $(TRACE) $(VECTORS)
-	OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 $(ROOT)/model/scenario.py $(CASE).json \
+	OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 $(ROOT)/model/scenario.py $(ROOT)/tests/cases/unit/$(CASE).json \
 	    --segments $(SEGMENTS) --out $(VECTORS) --trace $(TRACE) --trace-cycles 60000
 	timeout 300 $(BUILD)/Vtb_model_$(SEGMENTS) +samples=$(TRACE)/$(CASE)_ch0_samples.txt \
 	    +cycles=$(TRACE)/$(CASE)_cycles.txt +apb=$(VECTORS)/$(CASE)_apb.hex \
