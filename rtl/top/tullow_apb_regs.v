@@ -113,13 +113,26 @@ module tullow_apb_regs (
     wire busy          = ~transfer_idle | copy_active | copy_wanted;
 
     // APB handshake
-    wire access      = psel & penable & awake;
-    wire write_wait  = pwrite & shadowed & busy;
-    wire write_taken = access & pwrite & shadowed & ~busy;
-    wire read_taken  = access & ~pwrite;
+    // The address is decoded and a read is taken in the setup phase, and the
+    // access phase returns registered data and error. The ports' budgets of
+    // 8 ns each way leave too little of the 20 ns for a decode and read mux
+    // between paddr and prdata.
+    // A setup phase missed while the reset synchronizer was releasing is
+    // taken in the first access cycle instead, which then waits.
+    reg [31:0] read_data;
+    reg        access_error;
+    reg        access_shadowed;
+    reg        captured;
 
-    assign pready  = awake & ~(psel & write_wait);
-    assign pslverr = access & bad_access;
+    wire take        = psel & (~penable | ~captured);
+    wire access      = psel & penable & awake & captured;
+    wire read_taken  = take & ~pwrite;
+
+    wire write_wait  = pwrite & access_shadowed & busy;
+    wire write_taken = access & pwrite & access_shadowed & ~busy;
+
+    assign pready  = access & ~write_wait;
+    assign pslverr = access & access_error;
 
     // Register file
     reg         standby;
@@ -239,7 +252,23 @@ module tullow_apb_regs (
         end
     end
 
-    assign prdata = (awake & psel & ~pwrite) ? read_word : 32'd0;
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data       <= 32'd0;
+            access_error    <= 1'b0;
+            access_shadowed <= 1'b0;
+            captured        <= 1'b0;
+        end else if (take) begin
+            read_data       <= pwrite ? 32'd0 : read_word;
+            access_error    <= bad_access;
+            access_shadowed <= shadowed;
+            captured        <= 1'b1;
+        end else if (pready | ~psel) begin
+            captured        <= 1'b0;
+        end
+    end
+
+    assign prdata = (access & ~pwrite) ? read_data : 32'd0;
 
     // Word sent by the copy
     reg [31:0] copy_word;

@@ -412,28 +412,40 @@ module tullow_exc_tb;
     always @(negedge presetn or negedge rst_n)
         stale_take_ok = 1'b1;
 
+    // A read takes its sticky bits in the setup phase and returns them in
+    // the access phase
+    reg [21:0] setup_mask     = 22'd0;
+    reg [21:0] setup_expected = 22'd0;
+
     always @(negedge pclk) begin
         if (!dut.pclk_rst_n) begin
             flags_pclk = 22'd0;
+            setup_mask = 22'd0;
         end else begin
             read_mask = 22'd0;
-            if (psel && penable && pready && !pwrite) begin
+            if (psel && !penable && !pwrite) begin
                 read_page = paddr[11:8];
-                if (paddr == ADDR_SEQ) begin
-                    read_mask  = 22'h200000;
+                if (paddr == ADDR_SEQ)
+                    read_mask = 22'h200000;
+                else if (paddr == ADDR_CLIP)
+                    read_mask = 22'h100000;
+                else if (paddr[7:0] == STATUS && read_page >= 1 && read_page <= 4)
+                    read_mask = 22'h1F << (5 * (read_page - 1));
+                setup_mask     = read_mask;
+                setup_expected = flags_pclk & read_mask;
+            end
+            if (psel && penable && pready && !pwrite && setup_mask != 0) begin
+                read_page = paddr[11:8];
+                if (paddr == ADDR_SEQ)
                     read_flags = {prdata[8], 21'd0};
-                end else if (paddr == ADDR_CLIP) begin
-                    read_mask  = 22'h100000;
+                else if (paddr == ADDR_CLIP)
                     read_flags = {1'b0, prdata[16], 20'd0};
-                end else if (paddr[7:0] == STATUS && read_page >= 1 && read_page <= 4) begin
-                    read_mask  = 22'h1F << (5 * (read_page - 1));
+                else
                     read_flags = {17'd0, prdata[29], prdata[25], prdata[28], prdata[27], prdata[26]} << (5 * (read_page - 1));
-                end
-                if (read_mask != 0) begin
-                    sticky_reads = sticky_reads + 1;
-                    `CHECK(read_flags == (flags_pclk & read_mask),
-                           ("sticky bits of %h read %h, expected %h", paddr, read_flags, flags_pclk & read_mask))
-                end
+                sticky_reads = sticky_reads + 1;
+                `CHECK(read_flags == setup_expected,
+                       ("sticky bits of %h read %h, expected %h", paddr, read_flags, setup_expected))
+                setup_mask = 22'd0;
             end
             flags_pclk = flags_pclk & ~read_mask;
             if (dut.u_apb_regs.status_take) begin
