@@ -1,0 +1,7 @@
+# Channel partition, functional mode
+
+# Test controls held off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/tullow_channel.sdc

@@ -1,0 +1,229 @@
+# Top level floorplan
+
+source flow/load.tcl
+
+read_physical_views
+read_verilog $out/1_synth.v
+link_design $top
+read_sdc constraints/$top.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# Tie cells, one for each load, then the synthesis buffers out
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+remove_buffers
+
+# Scan flops
+# This must come before the power grid, since scan_replace crashes on this
+# kit once the grid exists. It also comes before the sizing, which then
+# counts the scan flops.
+scan_replace
+
+# Netlist size, scan flops included
+set cell_count 0
+set cell_area 0.0
+set channels {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $blocks} {
+        lappend channels $inst
+    } elseif {![$master isBlock]} {
+        incr cell_count
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set channels [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $channels]
+if {[llength $channels] != 4} {
+    error "expected 4 channel instances, found [llength $channels]"
+}
+puts [format "Netlist: %d cells, %.0f um2 of cells" $cell_count $cell_area]
+
+# Instance queries for the guides
+proc members {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach pattern $patterns {
+            if {[regexp $pattern [$inst getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+proc area_of {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Die
+# Two columns of two channels each stand west and east of a vertical spine
+# that holds the top's own logic. The channels of a column are apart by a
+# plain horizontal gap, which carries the ingress bus in the west and the
+# DAC bus in the east. The margin round the core holds the supply taps.
+# The spine is as tall as a column and wide enough for the netlist's cells,
+# grown as in the last measured placement, at the spine's target
+# utilisation.
+set channel_master [[lindex $channels 0] getMaster]
+set channel_width [microns [$channel_master getWidth]]
+set channel_height [microns [$channel_master getHeight]]
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+set gap [expr {floor($channel_gap / $row_height) * $row_height}]
+set column_height [expr {2 * $channel_height + $gap}]
+set spine [expr {$cell_area * $growth / ($spine_utilisation * $column_height)}]
+
+# Guide members, found by name, and the shadow registers behind each
+# channel's input clamps
+set middle_members [members [dict get $spine_guides middle]]
+set south_members [members [dict get $spine_guides south]]
+set shadow_members {}
+foreach {pattern vertical side} $shadow_guides {
+    set clamps [members [list $pattern]]
+    set registers {}
+    foreach inst $clamps {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]
+                && [regexp {^u_shadow/} [[$driver getInst] getName]]} {
+                lappend registers [$driver getInst]
+            }
+        }
+    }
+    dict set shadow_members $vertical,$side [lsort -unique [concat $clamps $registers]]
+}
+
+# From the south edge to the middle of the spine stand the port rows, the
+# south guide, the southern shadow guides side by side and half the middle
+# guide. Where they would not fit in half a column the spine is widened.
+set shadow_south [expr {max([area_of [dict get $shadow_members south,west]], [area_of [dict get $shadow_members south,east]])}]
+set stack_area [expr {[area_of $south_members] + 2 * $shadow_south + [area_of $middle_members] / 2}]
+set stack_spine [expr {$stack_area / ($guide_density * ($column_height / 2 - $port_rows * $row_height))}]
+puts [format "Spine for the cells %.1f um, for the guides %.1f um" $spine $stack_spine]
+set spine [expr {ceil(max($spine, $stack_spine, $spine_width) / $site_width) * $site_width}]
+set core_width [expr {2 * $channel_width + $spine}]
+set core_height $column_height
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "Spine %.2f um, gap %.2f um, die %.2f x %.2f um" $spine $gap $die_width $die_height]
+
+# Routing tracks
+# The cells' pins lie on a 0.48 by 0.42 grid, finer than the layers' LEF
+# pitches, so we lay every lower layer at that grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal [join $routing_layers -]
+
+# Channels
+# One master serves all four copies. Mirroring turns every pin edge to the
+# spine and brings each channel's lane outputs next to the gap.
+set west $margin_x
+set east [expr {$margin_x + $core_width - $channel_width}]
+set south $margin_y
+set north [expr {$margin_y + $channel_height + $gap}]
+set corners [list [list $west $north] [list $east $north] [list $west $south] [list $east $south]]
+foreach inst $channels location $corners orientation $channel_orientations {
+    place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
+}
+cut_rows -halo_width_x $channel_halo -halo_width_y 0
+
+# Pins
+# Ingress enters at the west gap and the DAC bus leaves at the east gap.
+# Clocks, resets, APB, supply control and test pins sit under the spine.
+set gap_low [expr {$south + $channel_height}]
+set gap_high $north
+set spine_low [expr {$margin_x + $channel_width}]
+set spine_high [expr {$spine_low + $spine}]
+set ingress_pins {}
+set dac_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match s_axis_* $name]} {
+        lappend ingress_pins $name
+    } elseif {[string match dac_* $name]} {
+        lappend dac_pins $name
+    } else {
+        lappend south_pins $name
+    }
+}
+# The placer centres pins on a region's ends, so each region keeps clear of
+# the channel edges by a few microns.
+set clear 3.0
+set_io_pin_constraint -region left:[expr {$gap_low + $clear}]-[expr {$gap_high - $clear}] -pin_names $ingress_pins
+set_io_pin_constraint -region right:[expr {$gap_low + $clear}]-[expr {$gap_high - $clear}] -pin_names $dac_pins
+set_io_pin_constraint -region bottom:[expr {$spine_low + $clear}]-[expr {$spine_high - $clear}] -pin_names $south_pins
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 1 -min_distance_in_tracks
+
+# Placement guides
+# The summer and clipper sit in the middle of the spine between the lane
+# outputs, the APB file and sequencer at its south end by their pins, and
+# each channel's input clamps with the shadow registers behind them beside
+# that channel's pin edge. Each region holds its members at the guide
+# density and no other cells, so the regions leave the rest of the spine
+# free: the middle one is centred on the gaps, the south one starts a few
+# rows above the core's edge, which keep the port buffers of the south
+# pins, and the shadow ones sit next to the middle one, north and south of
+# it.
+proc add_guide {name box insts} {
+    set block [ord::get_db_block]
+    if {![llength $insts]} {
+        error "guide $name has no members"
+    }
+    lassign [lmap value $box {expr {round($value * $::dbu)}}] x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "Guide %s: %d instances, %.0f um2 in (%.1f %.1f %.1f %.1f)" $name [llength $insts] [area_of $insts] {*}$box]
+}
+set half [expr {$spine / 2}]
+set middle_height [expr {[area_of $middle_members] / ($guide_density * $spine)}]
+set south_height [expr {[area_of $south_members] / ($guide_density * $spine)}]
+set middle_low [expr {($gap_low + $gap_high - $middle_height) / 2}]
+set middle_high [expr {$middle_low + $middle_height}]
+set south_low [expr {$margin_y + $port_rows * $row_height}]
+set south_high [expr {$south_low + $south_height}]
+add_guide middle [list $spine_low $middle_low $spine_high $middle_high] $middle_members
+add_guide south [list $spine_low $south_low $spine_high $south_high] $south_members
+foreach {pattern vertical side} $shadow_guides {
+    set insts [dict get $shadow_members $vertical,$side]
+    set height [expr {[area_of $insts] / ($guide_density * $half)}]
+    set x1 [expr {$side eq "west" ? $spine_low : $spine_low + $half}]
+    if {$vertical eq "north"} {
+        set box [list $x1 $middle_high [expr {$x1 + $half}] [expr {$middle_high + $height}]]
+    } else {
+        set box [list $x1 [expr {$middle_low - $height}] [expr {$x1 + $half}] $middle_low]
+        if {$middle_low - $height < $south_high} {
+            error [format "the %s shadow guide runs into the south guide at %.1f um" $side $south_high]
+        }
+    }
+    add_guide shadow_${vertical}_$side $box $insts
+}
+
+report_design_area
+write_db $out/2_floorplan.odb

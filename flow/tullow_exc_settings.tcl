@@ -1,0 +1,58 @@
+# Top level settings, by stage
+
+set top tullow_exc
+set macros {}
+set blocks {tullow_channel}
+set block_parameters {SEGMENTS}
+
+# Synthesis
+set clock_period 7.2338
+set flatten 0
+
+# Floorplan
+set spine_width 240.0
+set spine_utilisation 0.50
+set growth 1.09
+set guide_density 0.50
+set port_rows 5
+set channel_gap 40.0
+set die_margin 30.0
+set channel_halo 2.4
+set pin_layers_h {Metal3 Metal5}
+set pin_layers_v {Metal2 Metal4}
+set routing_layers {Metal2 TopMetal1}
+
+# Channel copies, west column north to south, then east
+set channel_orientations {R0 MY MX R180}
+
+# Placement guides: instance name patterns (regular expressions) and
+# their place in the spine. Each shadow guide names a channel's input
+# clamps, and takes the shadow registers that drive them too.
+set spine_guides {
+    middle {^u_summer/}
+    south {^u_apb_regs/ ^u_sequencer/ ^u_clk_reset_sync/ ^u_pclk_reset_sync/ ^u_power_good_sync/}
+}
+set shadow_guides {
+    {^g_clamp\W*0\W*\.u_inputs/} north west
+    {^g_clamp\W*1\W*\.u_inputs/} north east
+    {^g_clamp\W*2\W*\.u_inputs/} south west
+    {^g_clamp\W*3\W*\.u_inputs/} south east
+}
+
+# Power grid
+set power_net VDD
+set channel_net VDD_CH
+set ground_net VSS
+set supply_nets [list $power_net $channel_net $ground_net]
+set top_supply_layer TopMetal2
+
+# Placement
+set place_density 0.62
+# With placement regions in the design, the timing-driven placer's
+# rebuffering stops with RSZ-2008 on a high-fanout net (here the clamp
+# enable), so the top places by wire length and leaves buffering to
+# repair_design and repair_timing.
+set place_timing_driven 0
+# At the default step limit of 1.05 the placer diverges (GPL-0307) on the
+# thin spine between the fixed channels.
+set place_max_phi 1.02

@@ -1,0 +1,35 @@
+include = "signoff/tullow_exc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/tullow_exc/1_synth.v"
+odb = "build/flow/tullow_exc/4_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tullow_exc_func.sdc"]
+
+# The channels are off, but the sequencer, not a port, holds them so, and
+# the top is timed with the functional clocks and budgets
+[[mode]]
+name = "standby"
+sdc = ["constraints/tullow_exc_standby.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tullow_exc_shift.sdc"]
+
+# The channel partition, by its placed abstract until it is routed
+[[macro]]
+name = "tullow_channel"
+lef = "build/flow/tullow_channel/tullow_channel.lef"
+lib = { slow = "build/flow/tullow_channel/tullow_channel_slow.lib", typical = "build/flow/tullow_channel/tullow_channel_typ.lib", fast = "build/flow/tullow_channel/tullow_channel_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
