@@ -79,8 +79,10 @@ integers. ``103560 / 4096 * 2880`` is 72,815.6 against 72,816, so a ramp
 ends short of the next start value by at most 0.4 of a 44-bit LSB per
 composite step plus one step of ``s``, about 1e-4 Hz, and the reload then
 sets the start exactly. During period ``m`` the frequency therefore ramps linearly from
-``d(c[m-3])`` towards ``d(c[m-2])``, a first-order hold. The carrier word is
-sampled at each tick. Before the first tick ``f`` is 0 and the lanes output
+``d(c[m-3])`` towards ``d(c[m-2])``, a first-order hold. The channel registers
+``cfg_carrier`` at its input every cycle, and the tick uses that register,
+so a carrier change reaches the tick one cycle later than it reaches the
+port. Before the first tick ``f`` is 0 and the lanes output
 the sine of phase 0.
 
 At every ``t`` the four lane phases are

@@ -62,6 +62,7 @@ foreach net $supply_nets {
     }
 }
 
+write_db $out/ci_place.odb
 puts "ci checks: [llength $placed] macros, $failures failures"
 if {$failures} {
     exit 1

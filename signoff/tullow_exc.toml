@@ -33,3 +33,17 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Scan pins outside shift: quiet test pins, given the on-chip budget that the
+# channel's ports have, which a tester meets easily at the functional clocks
+[[timing.port]]
+name = ["scan_in[2]", "scan_out[2]"]
+modes = ["func", "standby"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "standby"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]

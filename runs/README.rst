@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Figures are from the flow's
+own reports at the slow corner (1.08 V, 125 C) in the functional mode, with
+5% derates, 0.22 ns setup uncertainty and scan flops, before clock tree
+synthesis (ideal clocks). Overflow and DRC counts need global and detailed
+routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `Segment count trial <segment_trial.rst>`_
+     - ef2445e
+     - channel
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 355,696 (S = 8)
+   * - `First placement <first_placement.rst>`_
+     - ef2445e
+     - channel
+     - placement
+     - -1.573
+     - -26.6
+     - +0.873
+     - --
+     - --
+     - 405,948
+   * - `First placement <first_placement.rst>`_
+     - ef2445e
+     - top
+     - placement
+     - -1.371
+     - -78.8
+     - +1.431
+     - --
+     - --
+     - 202,981
