@@ -497,3 +497,99 @@ In ``test_mode`` the isolation is open, the input clamps pass, the channel
 clock runs, every synchronized reset and the channel reset come straight
 from the ``rst_n`` and ``presetn`` ports, and ``vdd_ch_en`` is held high, so
 that shifting never resets a chain or cuts the channels' supply.
+
+Clocks and timing budgets
+-------------------------
+
+==========  =====  ==================================  =======================
+Clock       Port   Period                              Domain
+==========  =====  ==================================  =======================
+``clk``     clk    7.2338 ns (138.24 MHz), 40 ns in    channels, ingress,
+                   scan shift                          summer, sequencer,
+                                                       shadow, status capture
+``pclk``    pclk   20 ns (50 MHz), asynchronous to     APB register file
+                   ``clk``, 40 ns in scan shift
+==========  =====  ==================================  =======================
+
+The channels' clock passes one clock gate (``sg13g2_slgcp_1``) in the top,
+which the sequencer closes while the channels are off and ``test_mode``
+holds open. Setup is timed at the slow corner (1.08 V, 125 C) with 5%
+derates and 0.22 ns of uncertainty, hold at the fast corner too with 50 ps.
+
+=====================================  ====================================================
+Path                                   Budget
+=====================================  ====================================================
+SRAM read data to its register         5.5 ns access into the wrapper's register, no logic
+AXI4-Stream ports                      3.3 ns outside, then up to 1.4 mm through the west
+                                       gap to the ingress slice
+DAC bus                                3.6 ns outside, from the DAC register across the
+                                       east gap
+APB ports                              8 ns each way of 20 ns, so read data and PSLVERR
+                                       come from registers taken in the setup phase
+Channel ports                          2.0 ns outside each way (derived below)
+``pclk`` and ``clk`` crossings         ``set_max_delay`` 7 ns, register to register
+``vdd_ch_good``, ``vdd_ch_en``         asynchronous, two-stage synchronizer, 7 ns bound
+=====================================  ====================================================
+
+Every channel port meets a top register across at most 0.7 mm of wire and an
+AND clamp. At the slow corner the buffered wire takes about 0.45 ns, the
+clamp 0.25 ns, a top register 0.45 ns from clock to output and 0.15 ns of
+setup, and 0.5 ns is kept for the skew between the levels. That is 1.65 ns
+outside the channel for inputs and 1.35 ns for outputs. Both get 2.0 ns, so
+the channel registers its inputs close to the pin and drives its outputs
+straight from registers.
+
+Floorplan
+---------
+
+The die is a rectangle with a vertical spine of top logic between a west and
+an east column of channels. Each column holds two channels with a plain
+horizontal gap of at most 40 um between them. The copies are mirror images
+(``u_ch0`` R0 north-west, ``u_ch1`` MY north-east, ``u_ch2`` MX south-west,
+``u_ch3`` R180 south-east), so every channel's pin edge faces the spine and
+its lane outputs sit near the middle of the die. The ingress enters through
+the west gap and the DAC bus leaves through the east gap. The APB, supply
+control, clocks, resets and scan pins sit on the south edge under the spine.
+
+Inside a channel the three SRAMs form one row along the outer edge (north in
+the R0 master), unrotated, pins facing the logic, with halos of 40 um. All
+signal pins are on the east edge, the lane outputs and ``clip_backoff`` at
+its south end.
+
+The sizes follow from the first placement (commit ef2445e):
+
+* The SRAM row is 596.48 + 416.64 + 236.80 = 1,249.92 um of macros plus three
+  halos of 40.48 um, which sets the core width at 1,371.36 um.
+* The core area is the synthesized cell area times the measured growth,
+  plus the SRAMs, over the 56% utilisation: (379,293 x 1.07 + 148,465) /
+  0.56 = 989,836 um2, so the core is 721.98 um tall. With margins the
+  channel is 1,380.96 x 737.10 um.
+* The top's core is two channels and a gap tall, 2 x 737.10 + 37.8 = 1,512
+  um, and two channels and the spine wide. The spine is 294 um, sized for
+  the top's 202,981 um2 of placed cells with the guides that hold them. With
+  30 um margins for the supply taps the die is 3,116.64 x 1,572.48 um.
+
+Power grid and IR drop
+----------------------
+
+The channel routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
+vertical TopMetal1 straps, which are its supply pins, and Metal5 straps over
+the SRAMs that cross their Metal4 supply pins. The top routes up to
+TopMetal1. Its grid is TopMetal1 in the spine, the gaps and the margins, and
+TopMetal2 across the die, joined to the channels' TopMetal1 pins. VDD_CH
+enters at four TopMetal2 taps (two on the north edge above ``u_ch0`` and
+``u_ch1``, two on the south edge below ``u_ch2`` and ``u_ch3``), VDD at four
+(two at each end of the spine) and VSS at six (three on each edge).
+
+The static drop limit is 2% (24 mV) at 1.25 times full-load power. Drop is
+linear in current, so at the full-load workload the whole path may drop
+1.6%. The levels' drops add, so the channel gets 0.6% and the top 1.0% at
+full load. The channel's own run feeds its grid where the top joins it.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. Each channel has four chains stitched inside it,
+on its own scan ports. The top has two ``clk`` chains and one ``pclk`` chain,
+so no chain crosses a clock domain or the VDD_CH boundary, and none ends on a
+synchronizer's first stage. Scan shift runs both clocks at 25 MHz.
