@@ -26,9 +26,11 @@ ci-vectors:
 	$(MODEL_RUN) model/scenario.py --out $(CI_DIR)/vectors $(CASES)
 	diff -r -x README $(CI_DIR)/vectors tb/vectors
 
-ci-function-%:
-	signoff run signoff/$(if $(filter top,$*),tullow_exc,tullow_channel).toml \
-	    --only lock,design,bench,mutants --out $(CI_DIR)/$*_function
+ci-function-channel:
+	signoff run signoff/tullow_channel.toml --only lock,design,bench,mutants --out $(CI_DIR)/channel_function
+
+ci-function-top:
+	signoff run signoff/tullow_exc.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
 
 ci-early-channel: $(CHANNEL)/4_place.odb
 	signoff run signoff/tullow_channel.toml --early $(CHANNEL)/4_place.odb --out $(CI_DIR)/channel_early
