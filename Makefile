@@ -16,4 +16,5 @@ help:
 	@echo "make place      both levels through placement"
 	@echo "make ci         what CI runs"
 
-include $(wildcard mk/*.mk)
+include mk/model.mk mk/bench.mk mk/flow.mk mk/unit.mk mk/ci.mk
+include $(filter-out mk/model.mk mk/bench.mk mk/flow.mk mk/unit.mk mk/ci.mk,$(wildcard mk/*.mk))
