@@ -46,7 +46,7 @@ Composite sample ``n`` (``n >= 0``) is computed during period ``n + 1``,
 from the state that the tick at ``t = 720 (n + 1)`` leaves, and its result
 ``c[n]`` is ready at least 20 cycles before the tick at ``t = 720 (n + 2)``,
 which is the first to use it. The phase unit needs that lead to form its
-reload values, and the channel meets it with about 290 cycles to spare. The schedule of the work inside a period is free. Only the values
+reload values, and the channel meets it with about 265 cycles to spare. The schedule of the work inside a period is free. Only the values
 at ticks are specified. In the RTL the signal ``tick`` is high in the cycle
 before a tick edge (``cnt = 719``), and every unit acts on the edge at which
 ``tick`` is high.
@@ -333,8 +333,8 @@ ignored), ``tuser`` 1 an RDS group (block A in ``tdata[15:0]`` up to D in
 ``tdata[63:48]``).
 
 * A disabled station (``cfg_enable`` 0) accepts and drops every beat.
-* An audio frame is accepted when the audio buffer has room, counting a
-  frame still waiting in the ingest's staging register. It waits only while
+* An audio frame is accepted when the audio buffer has room, counting the
+  frames still waiting in the ingest's two-entry staging queue. It waits only while
   the buffer is full, or at most 16 cycles while the interpolator reads.
 * An RDS group is accepted at once when no earlier group of the station is
   still being written, and within four cycles otherwise. A group that finds
@@ -342,7 +342,10 @@ ignored), ``tuser`` 1 an RDS group (block A in ``tdata[15:0]`` up to D in
 
 Each buffer has one owner that arbitrates its port by fixed priority, reader
 first, and the ingest waits a cycle when it loses. While the channel is in
-reset ``s_axis_tready`` is low.
+reset ``s_axis_tready`` is low. ``s_axis_tready`` comes from two registered
+flags, audio ready and RDS ready, selected by the offered beat's
+``s_axis_tuser``. The ingest registers ``cfg_enable``, so a station's enable
+reaches its accept decision one cycle after the port.
 
 Top level
 ---------

@@ -15,6 +15,7 @@ module tullow_audio_buffer (
     input      [47:0] write_data,
     output            write_ready,
     output reg [7:0]  level,
+    output reg [7:0]  level_next,
     output reg [4:0]  history,
     output reg [1:0]  phase,
     output reg        ev_underrun
@@ -69,13 +70,21 @@ module tullow_audio_buffer (
         end
     end
 
+    // The ingest sets its ready from the level after the coming edge
+    always @(*) begin
+        if (write_now & ~(consume & ~empty))
+            level_next = level + 8'd1;
+        else if (~write_now & consume & ~empty)
+            level_next = level - 8'd1;
+        else
+            level_next = level;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             level <= 8'd0;
-        else if (write_now & ~(consume & ~empty))
-            level <= level + 8'd1;
-        else if (~write_now & consume & ~empty)
-            level <= level - 8'd1;
+        else
+            level <= level_next;
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -57,6 +57,7 @@ module tullow_channel #(
     wire [63:0] group_data;
     wire        group_ready;
     wire [7:0]  audio_level;
+    wire [7:0]  audio_level_next;
 
     tullow_ingest u_ingest (
         .clk           (clk),
@@ -66,7 +67,7 @@ module tullow_channel #(
         .s_axis_tready (s_axis_tready),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tuser  (s_axis_tuser),
-        .audio_level   (audio_level),
+        .level_next    (audio_level_next),
         .frame_valid   (frame_valid),
         .frame_data    (frame_data),
         .frame_ready   (frame_ready),
@@ -98,6 +99,7 @@ module tullow_channel #(
         .write_data  (frame_data),
         .write_ready (frame_ready),
         .level       (audio_level),
+        .level_next  (audio_level_next),
         .history     (audio_history),
         .phase       (audio_phase),
         .ev_underrun (ev_audio_underrun)

@@ -1,8 +1,10 @@
-// Stream ingest of one station: audio frames through a staging register
-// into the audio buffer, RDS groups straight to the encoder.
-// A disabled station takes every beat and drops it. A frame is taken only
-// while the buffer has room with the staged frame counted, so the write
-// that follows can never reach the interpolator history.
+// Stream ingest of one station: audio frames through a two-entry staging
+// queue into the audio buffer, RDS groups through one staging register to
+// the encoder. s_axis_tready comes from two registers, one for each beat
+// type, set for the next cycle from the state that the coming edge leaves.
+// A disabled station takes every beat and drops it, and a frame is taken
+// only while the buffer has room with the staged frames counted, so the
+// write that follows can never reach the interpolator history.
 
 module tullow_ingest (
     input             clk,
@@ -12,53 +14,94 @@ module tullow_ingest (
     output            s_axis_tready,
     input      [63:0] s_axis_tdata,
     input             s_axis_tuser,
-    input      [7:0]  audio_level,
+    input      [7:0]  level_next,
     output reg        frame_valid,
     output reg [47:0] frame_data,
     input             frame_ready,
-    output            group_valid,
-    output     [63:0] group_data,
+    output reg        group_valid,
+    output reg [63:0] group_data,
     input             group_ready
 );
 
-    // cfg_enable comes from the always-on top and can be high during the
-    // channel reset, so ready is also gated by a flop that sets after reset.
-    reg ready_enable;
+    // Ready registers
+    // Both reset low, so tready is low in reset even though cfg_enable comes
+    // from the always-on top and can be high then. The station enable that
+    // goes with them is registered too, so ready and the drop decision of a
+    // beat always see the same enable.
+    reg audio_ready;
+    reg rds_ready;
+    reg enabled;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            ready_enable <= 1'b0;
-        else
-            ready_enable <= 1'b1;
-    end
+    assign s_axis_tready = s_axis_tuser ? rds_ready : audio_ready;
 
-    // Ready
-    wire buffer_room  = frame_valid ? (audio_level < 8'd239) : (audio_level < 8'd240);
-    wire staging_free = ~frame_valid | frame_ready;
-    wire frame_accept = buffer_room & staging_free;
-    wire beat_ready   = s_axis_tuser ? group_ready : frame_accept;
-
-    assign s_axis_tready = ready_enable & (~cfg_enable | beat_ready);
+    wire take_frame = s_axis_tvalid & ~s_axis_tuser & audio_ready & enabled;
+    wire take_group = s_axis_tvalid & s_axis_tuser & rds_ready & enabled;
 
     // Audio staging
-    wire take_frame = s_axis_tvalid & ready_enable & cfg_enable & ~s_axis_tuser & frame_accept;
+    // A free entry loads the port data in every cycle and only its valid
+    // flag depends on the handshake, so tvalid drives no data select.
+    reg        spare_valid;
+    reg [47:0] spare_data;
+
+    wire write_frame = frame_valid & frame_ready;
+    wire head_free   = write_frame | ~frame_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_valid <= 1'b0;
             frame_data  <= 48'd0;
+            spare_valid <= 1'b0;
+            spare_data  <= 48'd0;
         end else begin
-            if (take_frame)
-                frame_valid <= 1'b1;
-            else if (frame_ready)
-                frame_valid <= 1'b0;
-            if (take_frame)
-                frame_data <= s_axis_tdata[47:0];
+            if (head_free) begin
+                frame_valid <= spare_valid | take_frame;
+                spare_valid <= 1'b0;
+                if (spare_valid)
+                    frame_data <= spare_data;
+                else
+                    frame_data <= s_axis_tdata[47:0];
+            end else begin
+                spare_valid <= spare_valid | take_frame;
+                if (!spare_valid)
+                    spare_data <= s_axis_tdata[47:0];
+            end
         end
     end
 
-    // RDS groups
-    assign group_valid = s_axis_tvalid & ready_enable & cfg_enable & s_axis_tuser;
-    assign group_data  = s_axis_tdata;
+    // Audio room
+    // The frames left staged after this cycle's write, and with them those
+    // in the buffer after the coming edge. A frame taken now adds one to both.
+    wire [1:0] staged_kept = {1'b0, frame_valid} + {1'b0, spare_valid} - {1'b0, write_frame};
+    wire [8:0] held        = {1'b0, level_next} + {7'd0, staged_kept};
+
+    wire room_without_frame = (staged_kept != 2'd2) & (held < 9'd240);
+    wire room_with_frame    = (staged_kept == 2'd0) & (held < 9'd239);
+
+    // RDS staging
+    wire group_staged_next = take_group | (group_valid & ~group_ready);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_valid <= 1'b0;
+            group_data  <= 64'd0;
+        end else begin
+            group_valid <= group_staged_next;
+            if (!group_valid)
+                group_data <= s_axis_tdata;
+        end
+    end
+
+    // Ready for the next cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enabled     <= 1'b0;
+            audio_ready <= 1'b0;
+            rds_ready   <= 1'b0;
+        end else begin
+            enabled     <= cfg_enable;
+            audio_ready <= ~cfg_enable | (take_frame ? room_with_frame : room_without_frame);
+            rds_ready   <= ~cfg_enable | ~group_staged_next;
+        end
+    end
 
 endmodule

@@ -42,21 +42,52 @@ module tullow_limiter (
     reg       busy;
     reg [5:0] step;
 
+    wire       busy_next = mpx_valid | (busy & (step != FINISH));
+    wire [5:0] step_next = mpx_valid ? COMPARE : step + 6'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             step <= 6'd0;
-        end else if (mpx_valid) begin
-            busy <= 1'b1;
-            step <= COMPARE;
-        end else if (busy) begin
-            busy <= (step != FINISH);
-            step <= step + 6'd1;
+        end else if (mpx_valid | busy) begin
+            busy <= busy_next;
+            step <= step_next;
         end
     end
 
-    wire dividing    = busy & (step >= DIVIDE) & (step < TARGET);
-    wire multiplying = busy & (step >= MULTIPLY) & (step < FINISH);
+    // Step decode
+    // The adder's operand select and the register updates come straight
+    // from these flags, which are decoded from the next step a cycle ahead.
+    reg at_compare;
+    reg dividing;
+    reg at_target;
+    reg at_update;
+    reg at_distance;
+    reg at_gain;
+    reg multiplying;
+    reg at_finish;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_compare  <= 1'b0;
+            dividing    <= 1'b0;
+            at_target   <= 1'b0;
+            at_update   <= 1'b0;
+            at_distance <= 1'b0;
+            at_gain     <= 1'b0;
+            multiplying <= 1'b0;
+            at_finish   <= 1'b0;
+        end else begin
+            at_compare  <= busy_next & (step_next == COMPARE);
+            dividing    <= busy_next & (step_next >= DIVIDE) & (step_next < TARGET);
+            at_target   <= busy_next & (step_next == TARGET);
+            at_update   <= busy_next & (step_next == UPDATE);
+            at_distance <= busy_next & (step_next == DISTANCE);
+            at_gain     <= busy_next & (step_next == GAIN);
+            multiplying <= busy_next & (step_next >= MULTIPLY) & (step_next < FINISH);
+            at_finish   <= busy_next & (step_next == FINISH);
+        end
+    end
 
     // Delay memory
     reg        memory_enable;
@@ -82,7 +113,7 @@ module tullow_limiter (
                 memory_enable  <= 1'b1;
                 memory_address <= write_pointer + ~lookahead;
                 delayed_valid  <= wrapped | (write_pointer > lookahead);
-            end else if (busy & (step == COMPARE)) begin
+            end else if (at_compare) begin
                 memory_enable  <= 1'b1;
                 memory_write   <= 1'b1;
                 memory_address <= write_pointer;
@@ -131,21 +162,21 @@ module tullow_limiter (
             operand_a = 18'sd32767;
             operand_b = {{2{field_c[15]}}, field_c};
             subtract  = ~field_c[15];
-        end else if (step == COMPARE) begin
+        end else if (at_compare) begin
             operand_a = remainder;
-        end else if (step == TARGET) begin
+        end else if (at_target) begin
             operand_a = {2'b00, quotient};
             operand_b = {2'b00, target};
             subtract  = 1'b1;
-        end else if (step == UPDATE) begin
+        end else if (at_update) begin
             operand_a = {2'b00, target};
             operand_b = 18'sd8;
             subtract  = 1'b0;
-        end else if (step == DISTANCE) begin
+        end else if (at_distance) begin
             operand_a = {2'b00, target};
             operand_b = {2'b00, gain};
             subtract  = 1'b1;
-        end else if (step == GAIN) begin
+        end else if (at_gain) begin
             operand_a = {2'b00, gain};
             operand_b = {{4{remainder[17]}}, remainder[17:4]};
             subtract  = 1'b0;
@@ -153,7 +184,7 @@ module tullow_limiter (
             operand_a = remainder;
             operand_b = quotient[0] ? {{2{delayed_audio[15]}}, delayed_audio} : 18'sd0;
             subtract  = 1'b0;
-        end else if (step == FINISH) begin
+        end else if (at_finish) begin
             operand_a = {remainder[16:0], quotient[15]};
             operand_b = {{2{delayed_field[15]}}, delayed_field};
             subtract  = 1'b0;
@@ -178,8 +209,8 @@ module tullow_limiter (
             gain        <= 16'd32768;
         end else if (mpx_valid) begin
             remainder <= sum;
-        end else if (busy) begin
-            if (step == COMPARE) begin
+        end else begin
+            if (at_compare) begin
                 // A negative remainder means |field_c| is 32768, which leaves
                 // no room for the audio, so the need is taken as 0.
                 quotient    <= (~remainder[17] & ~sum[17]) ? 16'h8000 : 16'h0000;
@@ -189,9 +220,9 @@ module tullow_limiter (
                 remainder <= sum[17] ? {remainder[16:0], 1'b0} : sum;
                 quotient  <= {quotient[14:0], ~sum[17]};
             end
-            if ((step == TARGET) | (step == DISTANCE))
+            if (at_target | at_distance)
                 remainder <= sum;
-            if (step == UPDATE) begin
+            if (at_update) begin
                 if (at_or_below) begin
                     target <= quotient;
                     hold   <= delay_length;
@@ -201,7 +232,7 @@ module tullow_limiter (
                     target <= step_fits ? sum[15:0] : quotient;
                 end
             end
-            if (step == GAIN) begin
+            if (at_gain) begin
                 gain      <= sum[15:0];
                 quotient  <= sum[15:0];
                 remainder <= 18'sd0;
@@ -229,7 +260,7 @@ module tullow_limiter (
             comp_valid  <= 1'b0;
             ev_limiting <= 1'b0;
             ev_clip     <= 1'b0;
-            if (busy & (step == FINISH)) begin
+            if (at_finish) begin
                 comp        <= in_range ? sum[15:0] : (sum[17] ? -16'sd32767 : 16'sd32767);
                 comp_valid  <= 1'b1;
                 ev_limiting <= ~gain[15];

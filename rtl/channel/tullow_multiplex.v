@@ -1,9 +1,10 @@
 // Stereo multiplex, pilot and RDS field, and the droop FIR of both halves.
 // Every product goes through one radix-4 Booth step a cycle, most significant
-// digit first, into a single accumulator. The field half starts at the tick
-// and the audio half once the interpolator's sample is in. Each FIR takes its
-// seven taps digit by digit, and the history of each half is a ring that
-// turns under one read point.
+// digit first, into a single accumulator. A digit and its operand are
+// registered, then the signed term, then the sum. The field half starts at
+// the tick and the audio half once the interpolator's sample is in. Each FIR
+// takes its seven taps digit by digit, and the history of each half is a
+// ring that turns under one read point.
 
 module tullow_multiplex (
     input                    clk,
@@ -61,33 +62,43 @@ module tullow_multiplex (
 
     // Pilot phase
     // The phase resets to 173, one step before 0, so that the first tick
-    // leaves 0 for sample 0.
+    // leaves 0 for sample 0. Twice and three times the phase follow it a
+    // cycle later, long before the RDS and SIDE products read them.
     reg [7:0] pilot_phase;
+    reg [7:0] double_phase;
+    reg [7:0] triple_phase;
 
     wire [7:0] phase_sum    = pilot_phase + 8'd19;
     wire [8:0] twice        = {pilot_phase, 1'b0};
-    wire [7:0] double_phase = (twice >= 9'd192) ? twice[7:0] - 8'd192 : twice[7:0];
-    wire [8:0] thrice       = {1'b0, double_phase} + {1'b0, pilot_phase};
-    wire [7:0] triple_phase = (thrice >= 9'd192) ? thrice[7:0] - 8'd192 : thrice[7:0];
+    wire [7:0] twice_mod    = (twice >= 9'd192) ? twice[7:0] - 8'd192 : twice[7:0];
+    wire [8:0] thrice       = {1'b0, twice_mod} + {1'b0, pilot_phase};
+    wire [7:0] thrice_mod   = (thrice >= 9'd192) ? thrice[7:0] - 8'd192 : thrice[7:0];
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            pilot_phase <= 8'd173;
-        else if (tick)
-            pilot_phase <= (phase_sum >= 8'd192) ? phase_sum - 8'd192 : phase_sum;
+        if (!rst_n) begin
+            pilot_phase  <= 8'd173;
+            double_phase <= 8'd154;
+            triple_phase <= 8'd135;
+        end else begin
+            if (tick)
+                pilot_phase <= (phase_sum >= 8'd192) ? phase_sum - 8'd192 : phase_sum;
+            double_phase <= twice_mod;
+            triple_phase <= thrice_mod;
+        end
     end
 
     // Sequencer
-    // The Booth term is registered before the add, so LOAD, MPX and OUT,
-    // which read the accumulator, pause a cycle for the last add.
+    // A digit reaches the accumulator two cycles after its issue, so LOAD,
+    // MPX and OUT, which read the accumulator, wait two cycles for the last add.
     reg [3:0] stage;
     reg       audio_half;
     reg       fresh;
-    reg       pause;
+    reg [1:0] drain;
     reg [3:0] digit;
     reg [2:0] tap;
     reg       audio_pending;
 
+    wire drained    = (drain == 2'd0);
     wire last_digit = (digit == 4'd0);
     wire last_tap   = (tap == 3'd6);
     wire fir_done   = last_digit & last_tap;
@@ -97,17 +108,18 @@ module tullow_multiplex (
             stage      <= IDLE;
             audio_half <= 1'b0;
             fresh      <= 1'b0;
-            pause      <= 1'b0;
+            drain      <= 2'd0;
             digit      <= 4'd0;
             tap        <= 3'd0;
         end else if (tick) begin
             stage      <= START;
             audio_half <= 1'b0;
             fresh      <= 1'b0;
-            pause      <= 1'b0;
+            drain      <= 2'd0;
         end else begin
             fresh <= 1'b0;
-            pause <= 1'b0;
+            if (!drained)
+                drain <= drain - 2'd1;
             case (stage)
                 // START puts the first RDS digit 8 cycles after the tick
                 // edge, where the symbol becomes valid.
@@ -128,11 +140,11 @@ module tullow_multiplex (
                     digit <= digit - 4'd1;
                     if (last_digit) begin
                         stage <= LOAD;
-                        pause <= 1'b1;
+                        drain <= 2'd2;
                     end
                 end
                 LOAD: begin
-                    if (!pause) begin
+                    if (drained) begin
                         stage <= FIR;
                         digit <= 4'd7;
                         tap   <= 3'd0;
@@ -150,10 +162,10 @@ module tullow_multiplex (
                 end
                 ROUND: begin
                     stage <= OUT;
-                    pause <= 1'b1;
+                    drain <= 2'd2;
                 end
                 OUT: begin
-                    if (!pause)
+                    if (drained)
                         stage <= audio_half ? IDLE : WAIT;
                 end
                 WAIT: begin
@@ -168,11 +180,11 @@ module tullow_multiplex (
                     digit <= digit - 4'd1;
                     if (last_digit) begin
                         stage <= MPX;
-                        pause <= 1'b1;
+                        drain <= 2'd2;
                     end
                 end
                 MPX: begin
-                    if (!pause) begin
+                    if (drained) begin
                         stage <= GAIN;
                         digit <= 4'd8;
                         fresh <= 1'b1;
@@ -182,7 +194,7 @@ module tullow_multiplex (
                     digit <= digit - 4'd1;
                     if (last_digit) begin
                         stage <= LOAD;
-                        pause <= 1'b1;
+                        drain <= 2'd2;
                     end
                 end
                 default: begin
@@ -289,11 +301,7 @@ module tullow_multiplex (
     wire double   = (booth == 3'b011) | (booth == 3'b100);
     wire negative = booth[2] ^ (rds_digit & symbol[1]);
 
-    wire signed [18:0] magnitude = single ? {{2{multiplicand[16]}}, multiplicand} :
-                                   double ? {multiplicand[16], multiplicand, 1'b0} : 19'sd0;
-    wire signed [18:0] product   = negative ? -magnitude : magnitude;
-
-    // Accumulate
+    // Accumulator base
     localparam [2:0] BASE_ZERO  = 3'd0;
     localparam [2:0] BASE_SAME  = 3'd1;
     localparam [2:0] BASE_SHIFT = 3'd2;
@@ -318,37 +326,73 @@ module tullow_multiplex (
             base_select = BASE_SHIFT;
     end
 
+    // Operand register
+    reg signed [16:0] operand;
+    reg               operand_single;
+    reg               operand_double;
+    reg               operand_negative;
+    reg         [2:0] operand_base;
+    reg               operand_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand          <= 17'sd0;
+            operand_single   <= 1'b0;
+            operand_double   <= 1'b0;
+            operand_negative <= 1'b0;
+            operand_base     <= BASE_ZERO;
+            operand_valid    <= 1'b0;
+        end else begin
+            operand          <= multiplicand;
+            operand_single   <= single;
+            operand_double   <= double;
+            operand_negative <= negative;
+            operand_base     <= base_select;
+            operand_valid    <= issue & ~tick;
+        end
+    end
+
+    // Signed term
+    wire signed [18:0] magnitude = operand_single ? {{2{operand[16]}}, operand} :
+                                   operand_double ? {operand[16], operand, 1'b0} : 19'sd0;
+    wire signed [18:0] product   = operand_negative ? -magnitude : magnitude;
+
+    // The base select is decoded here, so that the accumulator's carry
+    // chain starts one AND-OR level after its registers.
     reg signed [18:0] addend;
-    reg         [2:0] add_base;
+    reg               add_same;
+    reg               add_shift;
+    reg               add_pilot;
+    reg               add_mono;
     reg               add_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             addend    <= 19'sd0;
-            add_base  <= BASE_ZERO;
+            add_same  <= 1'b0;
+            add_shift <= 1'b0;
+            add_pilot <= 1'b0;
+            add_mono  <= 1'b0;
             add_valid <= 1'b0;
         end else begin
             addend    <= product;
-            add_base  <= base_select;
-            add_valid <= issue & ~tick;
+            add_same  <= (operand_base == BASE_SAME);
+            add_shift <= (operand_base == BASE_SHIFT);
+            add_pilot <= (operand_base == BASE_PILOT);
+            add_mono  <= (operand_base == BASE_MONO);
+            add_valid <= operand_valid;
         end
     end
 
+    // Accumulate
     // A preload enters the first step of a product and is shifted with it,
     // so the pilot goes in at 2^3 and mono at 2^2 of the first step.
     wire signed [18:0] pilot_part = acc[33:15];
 
-    reg signed [33:0] base;
-
-    always @(*) begin
-        case (add_base)
-            BASE_SAME:  base = acc;
-            BASE_SHIFT: base = {acc[31:0], 2'b00};
-            BASE_PILOT: base = {{12{pilot_part[18]}}, pilot_part, 3'b000};
-            BASE_MONO:  base = {{16{audio_ring[15]}}, audio_ring[15:0], 2'b00};
-            default:    base = 34'sd0;
-        endcase
-    end
+    wire signed [33:0] base = ({34{add_same}} & acc) |
+                              ({34{add_shift}} & {acc[31:0], 2'b00}) |
+                              ({34{add_pilot}} & {{12{pilot_part[18]}}, pilot_part, 3'b000}) |
+                              ({34{add_mono}} & {{16{audio_ring[15]}}, audio_ring[15:0], 2'b00});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -388,16 +432,16 @@ module tullow_multiplex (
             if (audio_valid) begin
                 audio_ring[15:0] <= mono;
                 term             <= stereo ? difference & 17'h1FFFE : 17'sd0;
-            end else if ((stage == LOAD) & ~pause & audio_half) begin
+            end else if ((stage == LOAD) & drained & audio_half) begin
                 audio_ring[15:0] <= stored;
             end else if (turn & audio_half) begin
                 audio_ring <= {audio_ring[15:0], audio_ring[111:16]};
             end
-            if ((stage == LOAD) & ~pause & ~audio_half)
+            if ((stage == LOAD) & drained & ~audio_half)
                 field_ring[15:0] <= stored;
             else if (turn & ~audio_half)
                 field_ring <= {field_ring[15:0], field_ring[111:16]};
-            if ((stage == MPX) & ~pause)
+            if ((stage == MPX) & drained)
                 term <= acc[32:16];
         end
     end
@@ -409,10 +453,10 @@ module tullow_multiplex (
             field_c   <= 16'sd0;
             mpx_valid <= 1'b0;
         end else begin
-            mpx_valid <= (stage == OUT) & ~pause & audio_half;
-            if ((stage == OUT) & ~pause & audio_half)
+            mpx_valid <= (stage == OUT) & drained & audio_half;
+            if ((stage == OUT) & drained & audio_half)
                 audio_c <= result;
-            if ((stage == OUT) & ~pause & ~audio_half)
+            if ((stage == OUT) & drained & ~audio_half)
                 field_c <= result;
         end
     end

@@ -1,16 +1,16 @@
 // Phase accumulator and the four lane phases.
 // Next to p, f and s we keep h = 2 f + 3 s and s3 = 3 s, so that every update
 // and every lane phase is an add of at most three words. At a tick, f and h
-// load their carrier part, (carrier << 12) or twice that, sampled exactly at
-// the tick, plus a part that depends only on the composite words. A small
-// engine computes those parts by shift-and-add in the 20 cycles after
+// load their carrier part, (carrier << 12) or twice that, from the carrier
+// input register, plus a part that depends only on the composite words. A
+// small engine computes those parts by shift-and-add in the 20 cycles after
 // comp_start or comp_end changes, so the tick itself adds only the carrier.
 
 module tullow_phase (
     input                    clk,
     input                    rst_n,
     input                    tick,        // the coming edge is a tick, every 720 cycles from reset
-    input             [31:0] carrier,     // sampled on the tick edge
+    input             [31:0] carrier,     // registered every cycle, the tick uses the register
     input  signed     [15:0] comp_start,  // c[m-3], held from cnt = 700 to the tick
     input  signed     [15:0] comp_end,    // c[m-2], held from cnt = 700 to the tick
     output reg        [71:0] lane_phase   // lane k: phi_k(t-1)[43:26] in bits 18k+17:18k
@@ -71,6 +71,18 @@ module tullow_phase (
             low_carry = generated[31];
         end
     endfunction
+
+    // Carrier input register
+    // The port has only part of the cycle left after the top, so the tick
+    // takes the word of the previous cycle from here.
+    reg [31:0] carrier_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            carrier_held <= 32'd0;
+        else
+            carrier_held <= carrier;
+    end
 
     // Tick timing
     // The reload select fans out to some 130 flops, so it comes from a local
@@ -187,8 +199,8 @@ module tullow_phase (
     // Tick reload values
     // f = (carrier << 12) + D and h = 2 (carrier << 12) + 2D + 3S. The
     // carrier only reaches bits 43:12, so only those bits are added.
-    wire [43:0] f_load_high = fast_sum({12'd0, carrier}, {12'd0, {11{step_word[32]}}, step_word[32:12]}, 1'b0);
-    wire [43:0] h_load_high = fast_sum({12'd0, carrier[30:0], 1'b0}, {12'd0, {10{offset_double[33]}}, offset_double[33:12]}, 1'b0);
+    wire [43:0] f_load_high = fast_sum({12'd0, carrier_held}, {12'd0, {11{step_word[32]}}, step_word[32:12]}, 1'b0);
+    wire [43:0] h_load_high = fast_sum({12'd0, carrier_held[30:0], 1'b0}, {12'd0, {10{offset_double[33]}}, offset_double[33:12]}, 1'b0);
 
     wire [43:0] f_load = {f_load_high[31:0], step_word[11:0]};
     wire [43:0] h_load = {h_load_high[31:0], offset_double[11:0]};

@@ -69,12 +69,17 @@ module tb_channel;
     int          history;
     int          phase;
     int          accepted_groups;
+    int          handed_groups;
     int          errors;
     int          compares;
     int          saturations;
     int          underruns;
     int          stall_run;
     int          max_stall;
+    int          group_stall_run;
+    int          max_group_stall;
+    int          since_release;
+    bit          enable_seen;
     int          full_cycles;
     bit          written [256];
     bit          expect_underrun;
@@ -117,6 +122,7 @@ module tb_channel;
         history = 0;
         phase = 3;
         accepted_groups = 0;
+        handed_groups = 0;
         expect_underrun = 1'b0;
         foreach (written[a])
             written[a] = 1'b0;
@@ -134,20 +140,25 @@ module tb_channel;
 
     task automatic cycle();
         logic [7:0]  level;
-        bit          staged;
+        int          staged;
         bit          handshake;
         logic [47:0] frame;
 
         @(negedge clk);
 
         level  = dut.u_audio_buffer.level;
-        staged = dut.u_ingest.frame_valid;
+        staged = int'(dut.u_ingest.frame_valid) + int'(dut.u_ingest.spare_valid);
 
         if (rst_n) begin
-            if (int'(level) != frames.size() - int'(staged) - consumed)
-                fail($sformatf("level %0d, expected %0d", level, frames.size() - int'(staged) - consumed));
+            if (int'(level) != frames.size() - staged - consumed)
+                fail($sformatf("level %0d, expected %0d", level, frames.size() - staged - consumed));
             if (level > 8'd240)
                 fail("level above 240");
+            // Every group taken while enabled is staged or handed over, and
+            // a dropped one never shows up
+            if (accepted_groups != handed_groups + int'(dut.group_valid))
+                fail($sformatf("%0d groups taken, %0d handed over, %0d staged",
+                               accepted_groups, handed_groups, dut.group_valid));
             if (dut.u_audio_buffer.history != history[4:0])
                 fail($sformatf("history %0d, expected %0d", dut.u_audio_buffer.history, history));
             if (dut.u_audio_buffer.ev_underrun != expect_underrun)
@@ -180,6 +191,10 @@ module tb_channel;
         end
 
         // Drive
+        // The ingest registers cfg_enable, so a beat meets the enable of
+        // the cycle before.
+        enable_seen   = rst_n && cfg_enable;
+        since_release = rst_n ? since_release + 1 : 0;
         rst_n         = reset_release;
         cfg_enable    = station_enable;
         s_axis_tvalid = 1'b0;
@@ -202,24 +217,24 @@ module tb_channel;
         #1;
 
         // Ingest rules
-        if (!rst_n || !dut.u_ingest.ready_enable) begin
+        if (!rst_n || since_release == 0) begin
             if (s_axis_tready)
                 fail("tready high during or right after reset");
-        end else if (!cfg_enable) begin
+        end else if (!enable_seen) begin
             if (!s_axis_tready)
                 fail("disabled station stalls");
-            if (dut.group_valid)
-                fail("disabled station passes a group");
         end else if (s_axis_tuser) begin
-            if (s_axis_tready != dut.group_ready)
-                fail("RDS ready does not follow the encoder");
+            if (s_axis_tready == dut.u_ingest.group_valid)
+                fail("RDS ready does not follow the group staging");
         end else begin
-            if (int'(level) + int'(staged) >= 240 && s_axis_tready)
+            if (int'(level) + staged >= 240 && s_axis_tready)
                 fail("frame taken with the buffer full");
+            if (staged == 2 && s_axis_tready)
+                fail("frame taken with both staging entries full");
         end
 
-        if (rst_n && cfg_enable && s_axis_tvalid && !s_axis_tuser && !s_axis_tready
-            && int'(level) + int'(staged) < 240) begin
+        if (rst_n && enable_seen && s_axis_tvalid && !s_axis_tuser && !s_axis_tready
+            && int'(level) + staged < 240) begin
             stall_run++;
             if (stall_run > max_stall)
                 max_stall = stall_run;
@@ -228,18 +243,32 @@ module tb_channel;
         end else begin
             stall_run = 0;
         end
-        if (rst_n && cfg_enable && int'(level) + int'(staged) >= 240)
+        if (rst_n && enable_seen && int'(level) + staged >= 240)
             full_cycles++;
 
+        // Groups on offer change every cycle, so the wait is counted on the
+        // RDS ready itself: a group offered when it drops waits that long.
+        if (rst_n && since_release > 0 && enable_seen && !dut.u_ingest.rds_ready) begin
+            group_stall_run++;
+            if (group_stall_run > max_group_stall)
+                max_group_stall = group_stall_run;
+            if (group_stall_run > 4)
+                fail("RDS group waited over four cycles");
+        end else begin
+            group_stall_run = 0;
+        end
+
         // Coming edge
+        if (rst_n && dut.group_valid && dut.group_ready)
+            handed_groups++;
         handshake = rst_n && s_axis_tvalid && s_axis_tready;
-        if (handshake && cfg_enable && !s_axis_tuser) begin
+        if (handshake && enable_seen && !s_axis_tuser) begin
             frame = s_axis_tdata[47:0];
             frames.push_back(frame);
             frames_to_send--;
             craft_index++;
         end
-        if (handshake && cfg_enable && s_axis_tuser)
+        if (handshake && enable_seen && s_axis_tuser)
             accepted_groups++;
 
         if (rst_n && dut.tick) begin
@@ -332,8 +361,8 @@ module tb_channel;
         valid_percent  = 50;
         run(20000);
 
-        $display("compares %0d, saturated %0d, underruns %0d, groups %0d, full cycles %0d, longest frame stall %0d",
-                 compares, saturations, underruns, accepted_groups, full_cycles, max_stall);
+        $display("compares %0d, saturated %0d, underruns %0d, groups %0d, full cycles %0d, longest frame stall %0d, longest group stall %0d",
+                 compares, saturations, underruns, accepted_groups, full_cycles, max_stall, max_group_stall);
         if (compares < 150 || saturations == 0 || underruns == 0 || full_cycles == 0 || events_seen == 0)
             fail("scenario did not cover its cases");
         if (errors != 0)

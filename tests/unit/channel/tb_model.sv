@@ -187,6 +187,7 @@ module tb_model #(
     int t;
     int samples_seen;
     int limits_seen;
+    int latest_limit;
     int mixes_seen;
     int lanes_compared;
     int lanes_nonzero;
@@ -224,6 +225,10 @@ module tb_model #(
             if (dut.comp_valid) begin
                 if (dut.tick)
                     fail("limiter output in the tick cycle, one period late for the ramp");
+                else if (dut.cnt >= 10'd700)
+                    fail($sformatf("limiter output at cnt %0d, under 20 cycles before the tick", dut.cnt));
+                if (int'(dut.cnt) > latest_limit)
+                    latest_limit = int'(dut.cnt);
                 if (dut.comp != sample_c[limits_seen][15:0])
                     fail($sformatf("sample %0d: c %0d, expected %0d", limits_seen, dut.comp, sample_c[limits_seen]));
                 limits_seen++;
@@ -265,6 +270,7 @@ module tb_model #(
 
         $display("lanes compared %0d (%0d nonzero), samples %0d, multiplex %0d, limiter %0d, beats taken %0d",
                  lanes_compared, lanes_nonzero, samples_seen, mixes_seen, limits_seen, beat_index);
+        $display("latest limiter output at cnt %0d", latest_limit);
         if (lanes_compared != cycle_count - 1 || samples_seen < cycle_count / 720 - 1 || limits_seen < samples_seen - 1
             || lanes_nonzero < cycle_count / 2 || beat_index != station_beats.size())
             fail("comparison did not cover the model trace");

@@ -174,19 +174,23 @@ def channel_inputs(c, periods, rng):
 
 
 def spec_phases(carrier, start, end, cycles):
-    """phi_k(t) from the p, f, s recurrence of the specification, cycle by cycle."""
+    """phi_k(t) from the p, f, s recurrence of the specification, cycle by cycle.
+    The tick takes the carrier from the input register, which holds the word
+    that the port carried one cycle earlier."""
     phases = np.zeros((cycles, 4), dtype=np.int64)
     p = f = s = 0
+    held = 0
     for t in range(cycles):
         for lane in range(4):
             phases[t, lane] = (p + lane * f + s * (lane * (lane - 1) // 2)) & MASK
         next_p = (p + 4 * f + 6 * s) & MASK
         if (t + 1) % PERIOD == 0:
-            f = ((carrier[t] << 12) + start[t] * 72816) & MASK
+            f = ((held << 12) + start[t] * 72816) & MASK
             s = ((end[t] - start[t]) * 103560) >> 12
         else:
             f = (f + 4 * s) & MASK
         p = next_p
+        held = carrier[t]
     return phases
 
 
