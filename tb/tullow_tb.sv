@@ -382,6 +382,56 @@ module tullow_tb;
     end
   end
 
+  // Zero crossings that a carrier word gives in one composite period
+  localparam logic [31:0] SWEEP_OLD = 32'h2D40_0000;
+  localparam logic [31:0] SWEEP_NEW = 32'h33C0_0000;
+
+  function automatic real crossings(input logic [31:0] carrier);
+    return 2.0 * real'(4 * PERIOD - 1) * real'(carrier) / 4294967296.0;
+  endfunction
+
+  // 0 old carrier, 1 new carrier, -1 anything else
+  function automatic int carrier_class(input int count);
+    real old_distance;
+    real new_distance;
+
+    old_distance = real'(count) - crossings(SWEEP_OLD);
+    new_distance = real'(count) - crossings(SWEEP_NEW);
+    if (old_distance <= 2.5 && old_distance >= -2.5)
+      return 0;
+    if (new_distance <= 2.5 && new_distance >= -2.5)
+      return 1;
+    return -1;
+  endfunction
+
+  // Sign changes over a number of cycles, the four lanes taken in order
+  task automatic count_sign_changes(input int cycles, output int count);
+    logic signed [15:0] sample;
+    bit sign;
+    bit started;
+
+    count = 0;
+    sign = 1'b0;
+    started = 1'b0;
+    repeat (cycles) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 4; lane++) begin
+        sample = dac_data[16 * lane +: 16];
+        if (started && (sample < 0) != sign)
+          count = count + 1;
+        sign = sample < 0;
+        started = 1'b1;
+      end
+    end
+  endtask
+
+  // Bus watch while every station is off
+  bit zero_bus = 1'b0;
+
+  always @(posedge clk)
+    if (zero_bus && dac_data !== 64'h0)
+      fail($sformatf("dac_data is %016h with every station off", dac_data));
+
   // Ingress driver: offers the queue in order as fast as s_axis_tready allows
   logic [67:0] feed [$];
   bit feed_on = 1'b0;
@@ -871,13 +921,128 @@ module tullow_tb;
     check_levels("workload");
   endtask
 
-  // Functional traffic on all four stations
+  // Functional traffic on all four stations, then the stream case
   task automatic test_traffic;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 100000;
     load_case("traffic");
     start_case();
     run_compare("traffic", 4000);
     check_levels("traffic");
+    standby("after traffic");
+    test_stream();
+  endtask
+
+  task automatic wait_channel_time(input longint t);
+    while (!valid_prev || channel_time() < t)
+      @(posedge clk);
+  endtask
+
+  // Streaming at the playback rate. Two frames a station go in before the
+  // first consumption, and then frame 2 + j of station k at channel time
+  // 720 + 2883 j + 11 k. Every buffer holds one or two frames, the read
+  // pointers pass 8, and the 3-cycle drift moves the writes across the
+  // interpolator's reads from one frame to the next.
+  localparam int STREAM_PRELOAD = 2;
+  localparam int STREAM_END = 49000;
+
+  function automatic longint stream_release(input int frame, input int station);
+    if (frame < STREAM_PRELOAD)
+      return 0;
+    return PERIOD + longint'(4 * PERIOD + 3) * (frame - STREAM_PRELOAD) + 11 * station;
+  endfunction
+
+  task automatic test_stream;
+    longint release_at [$];
+    int frames [4];
+    int station;
+    int next;
+    int previous;
+    int lowest;
+    int reads;
+    logic [31:0] data;
+    logic [31:0] subcarrier;
+    logic [31:0] control;
+
+    load_case("stream");
+    program_case();
+    compare_on = 1'b1;
+    reset_accounting();
+    feed.delete();
+    frames = '{0, 0, 0, 0};
+    for (int i = 0; i < beat_total; i++) begin
+      station = int'(beat_vectors[i][65:64]);
+      if (beat_vectors[i][66]) begin
+        release_at.push_back(0);
+      end else begin
+        release_at.push_back(stream_release(frames[station], station));
+        frames[station] = frames[station] + 1;
+      end
+    end
+    next = 0;
+    while (next < beat_total && release_at[next] == 0) begin
+      feed.push_back(beat_vectors[next]);
+      next = next + 1;
+    end
+    feed_on = 1'b1;
+    previous = streams;
+    wait_stream_start(previous, 4000, "stream");
+    down_expected = 1'b0;
+
+    fork
+      // Timed beats
+      while (next < beat_total) begin
+        @(posedge clk);
+        while (next < beat_total && channel_time() >= release_at[next]) begin
+          feed.push_back(beat_vectors[next]);
+          next = next + 1;
+        end
+      end
+
+      begin
+        // Pilot and RDS levels of station 0 changed just after a tick and
+        // restored well before the next. Both are taken at the tick, so the
+        // bus must not change. The write starts 3 cycles ahead of the tick,
+        // because the handshake's synchronizer puts a value in the shadow
+        // no sooner than 5 cycles after the transfer starts.
+        subcarrier = case_register(station_reg(0, REG_SUBCARRIER), 32'h0);
+        for (int m = 3; m < 7; m++) begin
+          wait_channel_time(PERIOD * m - 3);
+          apb_write(station_reg(0, REG_SUBCARRIER), subcarrier ^ 32'h0FFF_0FFF);
+          wait_channel_time(PERIOD * m + PERIOD / 2);
+          apb_write(station_reg(0, REG_SUBCARRIER), subcarrier);
+        end
+
+        // RDS switched on for station 3 in mid-bit, with its groups waiting.
+        // A group starts only at the first sample of a bit, so station 3
+        // stays without RDS for the rest of the run.
+        wait_channel_time(6000);
+        control = case_register(station_reg(3, REG_CONTROL), 32'h0000_FF00);
+        apb_write(station_reg(3, REG_CONTROL), control | 32'h4);
+
+        wait_channel_time(28200);
+        check_levels("stream");
+
+        // Station 2 has a look-ahead of 128, so its target cannot rise before
+        // sample 129, and G only moves towards the target. Its gain must
+        // never rise in this run, also once the loud frames are over.
+        lowest = 256;
+        reads = 0;
+        while (channel_time() < STREAM_END) begin
+          read_status(2, data);
+          check(int'(data[24:16]) <= lowest,
+                $sformatf("stream: station 2 gain rose from %0d to %0d within the look-ahead",
+                          lowest, data[24:16]));
+          if (int'(data[24:16]) < lowest)
+            lowest = int'(data[24:16]);
+          reads = reads + 1;
+          wait_cycles(300);
+        end
+        $display("stream: station 2 gain read %0d times, lowest %0d", reads, lowest);
+        check(lowest < 256, "stream: station 2 never limited");
+      end
+    join
+    check(accepted == beat_total,
+          $sformatf("stream: %0d of %0d beats were accepted", accepted, beat_total));
   endtask
 
   // Register map, then test mode
@@ -924,6 +1089,11 @@ module tullow_tb;
     logic [31:0] rdata;
     bit slverr;
     int waits;
+    int state;
+    bit good;
+    bit loaded;
+    bit fault;
+    int crossings_seen;
 
     // Power-good never rises in this run, so SEQ_STATUS stays predictable
     // after test mode has held the enable high
@@ -1005,11 +1175,17 @@ module tullow_tb;
     apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after the errors");
     check(!vdd_ch_en, "vdd_ch_en rose while STANDBY was set");
 
-    // Test mode: the rail stays on and every reset comes from its port
+    // Test mode: the rail stays on and every reset comes from its port.
+    // Every station is off, so the bus must read 0 throughout, also after a
+    // channel reset taken with the clock running.
+    for (int k = 0; k < 4; k++)
+      apb_write(station_reg(k, REG_CONTROL), 32'h0000_FF00);
+    wait_cycles(16);
     down_expected = 1'b1;
     bus_checks = 1'b0;
     @(negedge clk);
     test_mode = 1'b1;
+    zero_bus = 1'b1;
     wait_cycles(4);
     check(vdd_ch_en, "test mode: vdd_ch_en is not high with STANDBY set");
     wait_level(SIGNAL_READY, 1'b1, 16, "test mode: s_axis_tready with rst_n high");
@@ -1038,6 +1214,26 @@ module tullow_tb;
                     waits, rdata));
     apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "test mode: CTRL after presetn");
     check(vdd_ch_en, "test mode: vdd_ch_en fell after presetn");
+    wait_cycles(200);
+    zero_bus = 1'b0;
+
+    // STANDBY is still set and the sequencer is off, but test mode clocks
+    // the channels, so a station switched on now must put out its carrier.
+    // Nothing modulates it, and every period has the same crossings.
+    read_seq(state, good, loaded, fault);
+    check(state == STATE_OFF, $sformatf("test mode: sequencer in state %0d with STANDBY set", state));
+    apb_write(station_reg(0, REG_CARRIER), SWEEP_OLD);
+    apb_write(station_reg(0, REG_LEVEL), {16'h8000, 16'd40000});
+    apb_write(station_reg(0, REG_CONTROL), 32'h0000_0001);
+    wait_cycles(2 * PERIOD);
+    check(dac_valid, "test mode: dac_valid is low with the isolation open");
+    count_sign_changes(PERIOD, crossings_seen);
+    $display("test mode: %0d sign changes in a period, %0.1f expected", crossings_seen,
+             crossings(SWEEP_OLD));
+    check(carrier_class(crossings_seen) == 0,
+          $sformatf("test mode: %0d sign changes in a period, expected %0.1f", crossings_seen,
+                    crossings(SWEEP_OLD)));
+    apb_write(station_reg(0, REG_CONTROL), 32'h0000_FF00);
 
     @(negedge clk);
     test_mode = 1'b0;
@@ -1174,6 +1370,76 @@ module tullow_tb;
           $sformatf("disabled station 3 holds %0d frames and %0d groups", data[7:0], data[14:8]));
 
     wait_samples(dac_total, dac_total + 1000, "buffers");
+    standby("before the fill");
+    test_fill();
+  endtask
+
+  // Wait for the ingress to stall with beats on offer
+  task automatic wait_stall(input int length, input longint limit, input string what);
+    longint start;
+    int low;
+
+    start = cycle;
+    low = 0;
+    while (low < length && cycle - start < limit) begin
+      @(posedge clk);
+      low = s_axis_tvalid && !s_axis_tready ? low + 1 : 0;
+    end
+    check(low >= length, $sformatf("%s: the ingress did not stall within %0d cycles", what, limit));
+  endtask
+
+  // Every station filled to exactly 240 frames from one interleaved stream,
+  // so each staging register empties between the station's beats. The
+  // stream may stall only once every buffer is full, and then one frame a
+  // station goes in after each consumption.
+  task automatic test_fill;
+    logic [31:0] data;
+    int previous;
+    int total;
+    int taken [4];
+    longint now;
+
+    load_case("fill");
+    start_case();
+    previous = streams;
+    wait_stream_start(previous, 4000, "fill");
+    down_expected = 1'b0;
+
+    // A beat may wait up to 16 cycles while an interpolator reads, so a
+    // longer stall means a full buffer
+    wait_stall(40, 3000, "fill");
+    now = channel_time();
+    $display("fill: the stream stalled at t = %0d with %0d beats accepted", now, accepted);
+    check(now < 4 * PERIOD, $sformatf("fill: the stream stalled only at t = %0d", now));
+    for (int k = 0; k < 4; k++) begin
+      read_status(k, data);
+      check(data[7:0] == AUDIO_DEPTH,
+            $sformatf("fill: station %0d holds %0d frames when the stream stalls", k, data[7:0]));
+      check(accepted_audio[k] >= AUDIO_DEPTH + 1,
+            $sformatf("fill: only %0d frames accepted for station %0d", accepted_audio[k], k));
+    end
+
+    // Nothing goes in until the consumption at t = 3,600
+    total = accepted;
+    while (channel_time() < 5 * PERIOD - 20)
+      @(posedge clk);
+    check(accepted == total,
+          $sformatf("fill: %0d beats accepted before the consumption at t = 3600", accepted - total));
+    for (int k = 0; k < 4; k++)
+      taken[k] = accepted_audio[k];
+    while (channel_time() < 5 * PERIOD + 400)
+      @(posedge clk);
+    check(accepted == total + 4,
+          $sformatf("fill: %0d beats accepted after the consumption, expected 4", accepted - total));
+    for (int k = 0; k < 4; k++) begin
+      read_status(k, data);
+      check(data[7:0] == AUDIO_DEPTH,
+            $sformatf("fill: station %0d holds %0d frames after the consumption", k, data[7:0]));
+      check(accepted_audio[k] == taken[k] + 1,
+            $sformatf("fill: station %0d took %0d frames after the consumption", k,
+                      accepted_audio[k] - taken[k]));
+    end
+    wait_samples(dac_total, dac_total + 1000, "fill");
   endtask
 
   // Requested standby. The request is cleared 100 ns after the enable drops
@@ -1438,28 +1704,6 @@ module tullow_tb;
     wait_samples(dac_total, dac_total + 1000, "S2 power-up");
     check(accepted == beat_total, "S2 power-up: not every beat was accepted");
   endtask
-
-  // Zero crossings that a carrier word gives in one composite period
-  localparam logic [31:0] SWEEP_OLD = 32'h2D40_0000;
-  localparam logic [31:0] SWEEP_NEW = 32'h33C0_0000;
-
-  function automatic real crossings(input logic [31:0] carrier);
-    return 2.0 * real'(4 * PERIOD - 1) * real'(carrier) / 4294967296.0;
-  endfunction
-
-  // 0 old carrier, 1 new carrier, -1 anything else
-  function automatic int carrier_class(input int count);
-    real old_distance;
-    real new_distance;
-
-    old_distance = real'(count) - crossings(SWEEP_OLD);
-    new_distance = real'(count) - crossings(SWEEP_NEW);
-    if (old_distance <= 2.5 && old_distance >= -2.5)
-      return 0;
-    if (new_distance <= 2.5 && new_distance >= -2.5)
-      return 1;
-    return -1;
-  endfunction
 
   // presetn at swept points across a carrier write for an on-air station 0.
   // Both words are multiples of 2^22, so any mixture of their bits is at
