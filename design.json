@@ -23,6 +23,7 @@
     "rtl/channel/tullow_sine_lane.v",
     "rtl/channel/tullow_tone_table.v",
     "rtl/top/tullow_apb_regs.v",
+    "rtl/top/tullow_backoff.v",
     "rtl/top/tullow_exc.v",
     "rtl/top/tullow_ingress.v",
     "rtl/top/tullow_sequencer.v",

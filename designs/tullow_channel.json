@@ -40,6 +40,7 @@
       "rtl/lib/tullow_reset_sync.v",
       "rtl/lib/tullow_sync.v",
       "rtl/top/tullow_apb_regs.v",
+      "rtl/top/tullow_backoff.v",
       "rtl/top/tullow_exc.v",
       "rtl/top/tullow_ingress.v",
       "rtl/top/tullow_sequencer.v",

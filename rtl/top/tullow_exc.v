@@ -176,10 +176,9 @@ module tullow_exc (
     );
 
     // Ingress slice
-    wire        beat_valid;
+    wire [3:0]  station_valid;
     wire [63:0] beat_data;
-    wire [1:0]  beat_dest;
-    wire        beat_user;
+    wire [3:0]  beat_user;
     wire [3:0]  channel_tready;
 
     tullow_ingress u_ingress (
@@ -191,11 +190,10 @@ module tullow_exc (
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tdest  (s_axis_tdest),
         .s_axis_tuser  (s_axis_tuser),
-        .beat_valid    (beat_valid),
+        .station_valid (station_valid),
         .beat_data     (beat_data),
-        .beat_dest     (beat_dest),
         .beat_user     (beat_user),
-        .beat_ready    (channel_tready[beat_dest])
+        .station_ready (channel_tready)
     );
 
     // Summer, clipper and back-off
@@ -269,15 +267,13 @@ module tullow_exc (
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_clamp
-            wire station_valid = beat_valid & (beat_dest == k) & ~isolate;
-
             tullow_clamp #(
                 .WIDTH (188)
             ) u_inputs (
                 .data_in  ({cfg_carrier[32*k +: 32], cfg_level[16*k +: 16], cfg_audio_gain[16*k +: 16],
                             cfg_pilot_level[12*k +: 12], cfg_rds_level[12*k +: 12], cfg_lookahead[8*k +: 8],
                             cfg_enable[k], cfg_stereo[k], cfg_rds_enable[k], cfg_backoff_enable[k],
-                            station_valid, beat_data, beat_user, backoff,
+                            station_valid[k], beat_data, beat_user[k], backoff,
                             scan_en, test_mode, scan_in[3 + 4*k +: 4]}),
                 .enable   (input_enable),
                 .data_out ({ch_cfg_carrier[32*k +: 32], ch_cfg_level[16*k +: 16], ch_cfg_audio_gain[16*k +: 16],

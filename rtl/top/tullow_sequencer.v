@@ -103,7 +103,12 @@ module tullow_sequencer (
         endcase
     end
 
-    assign isolate_next = (state_next != RUN);
+    // The isolation of the next cycle also drives the ingress slice, so it is
+    // formed straight from the registers instead of through state_next. It
+    // is low exactly when state_next is RUN.
+    wire stay_up = ~request_down & power_good;
+
+    assign isolate_next = ~(stay_up & ((state == RUN) | ((state == RELEASE) & timer_done)));
 
     // State and control registers
     always @(posedge clk or negedge rst_n) begin

@@ -1,9 +1,9 @@
 // Shadow registers in the clk domain, the receive side of the transfer.
-// A word is applied when the synchronized request is seen high with the
-// acknowledge still low, and the acknowledge then follows the request. The
-// address and data come from holding registers in the pclk domain that are
-// stable whenever the request is high. START clears the loaded flag, and DONE
-// sets it again only if a START has been applied since rst_n.
+// When the synchronized request is seen, the held address and data are
+// copied into clk-domain registers. The next cycle decodes the code into one
+// load strobe a register, and the cycle after applies the word, together
+// with the acknowledge. START clears the loaded flag, and DONE sets it again
+// only if a START has been applied since rst_n.
 
 module tullow_shadow (
     input              clk,
@@ -27,9 +27,9 @@ module tullow_shadow (
 );
 
     // Transfer codes, as in tullow_apb_regs
-    localparam [4:0] CODE_START = 5'd0;
-    localparam [4:0] CODE_CTRL  = 5'd1;
-    localparam [4:0] CODE_DONE  = 5'd18;
+    localparam CODE_START = 0;
+    localparam CODE_CTRL  = 1;
+    localparam CODE_DONE  = 18;
 
     wire request_seen;
     reg  start_seen;
@@ -41,9 +41,41 @@ module tullow_shadow (
         .q     (request_seen)
     );
 
-    wire apply = request_seen & ~transfer_ack;
+    // Crossing. The pclk side holds transfer_code and transfer_data while
+    // the request is high, so each bit goes straight into one register here
+    // and the bounded crossing path has no decode on it.
+    reg        word_valid;
+    reg [4:0]  word_code;
+    reg [31:0] word_data;
+
+    // Load strobes, one a code, so that the nets to the station registers
+    // in their four placement guides start at registers
+    reg        apply;
+    reg [18:0] load;
+
+    wire capture = request_seen & ~transfer_ack & ~word_valid & ~apply;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid <= 1'b0;
+            word_code  <= 5'd0;
+            word_data  <= 32'd0;
+            apply      <= 1'b0;
+            load       <= 19'd0;
+        end else begin
+            word_valid <= capture;
+            if (capture) begin
+                word_code <= transfer_code;
+                word_data <= transfer_data;
+            end
+            apply <= word_valid;
+            load  <= word_valid ? (19'd1 << word_code) : 19'd0;
+        end
+    end
 
     // Handshake and loaded flag
+    // A request that presetn cuts short after its capture still applies its
+    // whole word, but gets no acknowledge.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             transfer_ack <= 1'b0;
@@ -51,17 +83,15 @@ module tullow_shadow (
             loaded       <= 1'b0;
             standby      <= 1'b1;
         end else begin
-            transfer_ack <= request_seen;
-            if (apply) begin
-                if (transfer_code == CODE_START) begin
-                    start_seen <= 1'b1;
-                    loaded     <= 1'b0;
-                end
-                if ((transfer_code == CODE_DONE) & start_seen)
-                    loaded <= 1'b1;
-                if (transfer_code == CODE_CTRL)
-                    standby <= transfer_data[0];
+            transfer_ack <= request_seen & (transfer_ack | apply);
+            if (load[CODE_START]) begin
+                start_seen <= 1'b1;
+                loaded     <= 1'b0;
             end
+            if (load[CODE_DONE] & start_seen)
+                loaded <= 1'b1;
+            if (load[CODE_CTRL])
+                standby <= word_data[0];
         end
     end
 
@@ -70,10 +100,10 @@ module tullow_shadow (
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_station
-            localparam [4:0] CODE_CARRIER    = 5'd2 + 5'd4 * station;
-            localparam [4:0] CODE_LEVEL      = CODE_CARRIER + 5'd1;
-            localparam [4:0] CODE_SUBCARRIER = CODE_CARRIER + 5'd2;
-            localparam [4:0] CODE_CONTROL    = CODE_CARRIER + 5'd3;
+            localparam CODE_CARRIER    = 2 + 4 * station;
+            localparam CODE_LEVEL      = CODE_CARRIER + 1;
+            localparam CODE_SUBCARRIER = CODE_CARRIER + 2;
+            localparam CODE_CONTROL    = CODE_CARRIER + 3;
 
             reg [31:0] carrier;
             reg [15:0] level;
@@ -92,20 +122,20 @@ module tullow_shadow (
                     rds_level   <= 12'd0;
                     control     <= 4'd0;
                     lookahead   <= 8'hFF;
-                end else if (apply) begin
-                    if (transfer_code == CODE_CARRIER)
-                        carrier <= transfer_data;
-                    if (transfer_code == CODE_LEVEL) begin
-                        level      <= transfer_data[15:0];
-                        audio_gain <= transfer_data[31:16];
+                end else begin
+                    if (load[CODE_CARRIER])
+                        carrier <= word_data;
+                    if (load[CODE_LEVEL]) begin
+                        level      <= word_data[15:0];
+                        audio_gain <= word_data[31:16];
                     end
-                    if (transfer_code == CODE_SUBCARRIER) begin
-                        pilot_level <= transfer_data[11:0];
-                        rds_level   <= transfer_data[27:16];
+                    if (load[CODE_SUBCARRIER]) begin
+                        pilot_level <= word_data[11:0];
+                        rds_level   <= word_data[27:16];
                     end
-                    if (transfer_code == CODE_CONTROL) begin
-                        control   <= transfer_data[3:0];
-                        lookahead <= transfer_data[15:8];
+                    if (load[CODE_CONTROL]) begin
+                        control   <= word_data[3:0];
+                        lookahead <= word_data[15:8];
                     end
                 end
             end

@@ -1,9 +1,9 @@
 // Status capture in the clk domain, the send side of the status handshake.
-// Events are kept in sticky flags. When the synchronized request is seen with
-// the acknowledge low, the levels and the flags are copied into held
-// registers and the flags restart from the events of that same cycle, so an
-// event is reported exactly once. The held registers then stay unchanged until
-// the pclk side has taken them and raised the next request.
+// Events are kept in sticky flags. A cycle after the synchronized request is
+// first seen, the levels and the flags are copied into held registers and the
+// flags restart from the events of that same cycle, so an event is reported
+// exactly once. The held registers then stay unchanged until the pclk side
+// has taken them and raised the next request.
 
 module tullow_status_capture #(
     parameter LEVEL_WIDTH = 1,
@@ -20,6 +20,7 @@ module tullow_status_capture #(
 );
 
     wire request_seen;
+    reg  capture;
     reg  [EVENT_WIDTH-1:0] flags;
 
     tullow_sync u_request_sync (
@@ -29,16 +30,19 @@ module tullow_status_capture #(
         .q     (request_seen)
     );
 
-    wire capture = request_seen & ~status_ack;
-
+    // The capture strobe is a register, because it fans out to every held
+    // bit across the spine. It follows a newly seen request by one cycle,
+    // and the acknowledge rises with the capture.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            capture         <= 1'b0;
             status_ack      <= 1'b0;
             flags           <= {EVENT_WIDTH{1'b0}};
             captured_levels <= {LEVEL_WIDTH{1'b0}};
             captured_flags  <= {EVENT_WIDTH{1'b0}};
         end else begin
-            status_ack <= request_seen;
+            capture    <= request_seen & ~status_ack & ~capture;
+            status_ack <= request_seen & (status_ack | capture);
             if (capture) begin
                 captured_levels <= levels;
                 captured_flags  <= flags;

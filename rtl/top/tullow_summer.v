@@ -1,9 +1,8 @@
-// Four-station summer, clipper and back-off register.
+// Four-station summer and clipper.
 // Each lane of the four clamped channel outputs is registered, summed to 18
-// bits, then saturated to 16 bits into the DAC register together with its
-// clip excess. The largest excess of the four lanes drives the back-off B,
-// which attacks by a quarter of the excess plus one and releases by one LSB a
-// cycle, and is held at 0 while the channels are isolated.
+// bits and saturated into the DAC register. Beside it the clip stage
+// registers, for the back-off B, each lane's attack step and which lane has
+// the largest excess, so that B only selects one step and adds it.
 
 module tullow_summer (
     input              clk,
@@ -13,21 +12,21 @@ module tullow_summer (
     output     [63:0]  dac_data,
     output             dac_valid,
     output reg [15:0]  backoff,
-    output             clipped
+    output reg         clipped
 );
-
-    localparam signed [17:0] SAMPLE_MAX = 18'sd32767;
-    localparam signed [17:0] SAMPLE_MIN = -18'sd32768;
 
     reg [255:0] lane_in;
     reg [71:0]  lane_sum;
     reg [63:0]  dac_word;
-    reg [67:0]  excess;
+    reg [59:0]  attack_step;
+    reg [3:0]   largest_lane;
     reg [2:0]   valid_delay;
 
     wire [71:0] sum_next;
     wire [63:0] dac_next;
-    wire [67:0] excess_next;
+    wire [59:0] attack_step_next;
+    wire [67:0] magnitude;
+    wire [3:0]  lane_clips;
 
     genvar lane;
 
@@ -37,54 +36,74 @@ module tullow_summer (
             wire [15:0] in1 = lane_in[64 + 16*lane +: 16];
             wire [15:0] in2 = lane_in[128 + 16*lane +: 16];
             wire [15:0] in3 = lane_in[192 + 16*lane +: 16];
-            wire signed [17:0] sum = lane_sum[18*lane +: 18];
-            wire over  = (sum > SAMPLE_MAX);
-            wire under = (sum < SAMPLE_MIN);
-            wire [16:0] over_by  = sum[16:0] - 17'd32767;
-            wire [16:0] under_by = ~sum[16:0] - 17'd32767;
+            wire [17:0] sum = lane_sum[18*lane +: 18];
+
+            // Below zero the ones' complement gives -1 - sum, so that the
+            // excess is size - 32767 on both sides when the lane clips, and
+            // (excess >> 2) + 1 is ((size + 1) >> 2) - 8191
+            wire [16:0] size  = sum[16:0] ^ {17{sum[17]}};
+            wire        clips = size[16] | size[15];
 
             assign sum_next[18*lane +: 18] = {{2{in0[15]}}, in0} + {{2{in1[15]}}, in1}
                                            + {{2{in2[15]}}, in2} + {{2{in3[15]}}, in3};
-            assign dac_next[16*lane +: 16] = over ? 16'h7FFF : (under ? 16'h8000 : sum[15:0]);
-            assign excess_next[17*lane +: 17] = over ? over_by : (under ? under_by : 17'd0);
+            assign dac_next[16*lane +: 16] = clips ? {sum[17], {15{~sum[17]}}} : sum[15:0];
+            assign attack_step_next[15*lane +: 15] = size[16:2] + {14'd0, &size[1:0]} - 15'd8191;
+            assign magnitude[17*lane +: 17] = size;
+            assign lane_clips[lane] = clips;
         end
     endgenerate
 
-    // Largest excess
-    wire [16:0] excess0 = excess[16:0];
-    wire [16:0] excess1 = excess[33:17];
-    wire [16:0] excess2 = excess[50:34];
-    wire [16:0] excess3 = excess[67:51];
-    wire [16:0] larger01 = (excess0 > excess1) ? excess0 : excess1;
-    wire [16:0] larger23 = (excess2 > excess3) ? excess2 : excess3;
-    wire [16:0] largest  = (larger01 > larger23) ? larger01 : larger23;
+    // Lane with the largest excess, one-hot, the lower lane on a tie.
+    // Every clipping lane has a larger magnitude than every lane that does
+    // not clip, so comparing magnitudes orders the excesses.
+    wire [16:0] magnitude0 = magnitude[16:0];
+    wire [16:0] magnitude1 = magnitude[33:17];
+    wire [16:0] magnitude2 = magnitude[50:34];
+    wire [16:0] magnitude3 = magnitude[67:51];
+    wire wins01 = (magnitude0 >= magnitude1);
+    wire wins02 = (magnitude0 >= magnitude2);
+    wire wins03 = (magnitude0 >= magnitude3);
+    wire wins12 = (magnitude1 >= magnitude2);
+    wire wins13 = (magnitude1 >= magnitude3);
+    wire wins23 = (magnitude2 >= magnitude3);
 
-    // Back-off attack and release
-    wire [16:0] attack = {1'b0, backoff} + {2'b00, largest[16:2]} + 17'd1;
+    wire [3:0] largest_lane_next = {~wins03 & ~wins13 & ~wins23,
+                                    ~wins02 & ~wins12 & wins23,
+                                    ~wins01 & wins12 & wins13,
+                                    wins01 & wins02 & wins03};
 
-    assign clipped = (largest != 17'd0);
+    // Back-off, and the copy of B for the channel clamps and the status
+    wire [15:0] backoff_next;
+
+    tullow_backoff u_backoff (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .isolate      (isolate),
+        .clipped      (clipped),
+        .largest_lane (largest_lane),
+        .attack_step  (attack_step),
+        .backoff_next (backoff_next)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_in     <= 256'd0;
-            lane_sum    <= 72'd0;
-            dac_word    <= 64'd0;
-            excess      <= 68'd0;
-            backoff     <= 16'd0;
-            valid_delay <= 3'd0;
+            lane_in      <= 256'd0;
+            lane_sum     <= 72'd0;
+            dac_word     <= 64'd0;
+            attack_step  <= 60'd0;
+            largest_lane <= 4'd0;
+            clipped      <= 1'b0;
+            backoff      <= 16'd0;
+            valid_delay  <= 3'd0;
         end else begin
-            lane_in     <= lanes;
-            lane_sum    <= sum_next;
-            dac_word    <= dac_next;
-            excess      <= excess_next;
-            valid_delay <= {valid_delay[1:0], ~isolate};
-
-            if (isolate)
-                backoff <= 16'd0;
-            else if (clipped)
-                backoff <= attack[16] ? 16'hFFFF : attack[15:0];
-            else if (backoff != 16'd0)
-                backoff <= backoff - 16'd1;
+            lane_in      <= lanes;
+            lane_sum     <= sum_next;
+            dac_word     <= dac_next;
+            attack_step  <= attack_step_next;
+            largest_lane <= largest_lane_next;
+            clipped      <= |lane_clips;
+            valid_delay  <= {valid_delay[1:0], ~isolate};
+            backoff      <= backoff_next;
         end
     end
 

@@ -634,9 +634,9 @@ module tullow_exc_tb;
                 sweep_copying = 1'b1;
             // Before the copy only the interrupted transfer may arrive, whole
             if (dut.u_shadow.apply && !sweep_copying) begin
-                `CHECK(dut.u_shadow.transfer_code == 5'd6
-                       && (dut.u_shadow.transfer_data == sweep_old || dut.u_shadow.transfer_data == sweep_new),
-                       ("transfer %0d with %h applied after presetn", dut.u_shadow.transfer_code, dut.u_shadow.transfer_data))
+                `CHECK(dut.u_shadow.word_code == 5'd6
+                       && (dut.u_shadow.word_data == sweep_old || dut.u_shadow.word_data == sweep_new),
+                       ("transfer %0d with %h applied after presetn", dut.u_shadow.word_code, dut.u_shadow.word_data))
             end
             if (!sweep_copied) begin
                 `CHECK(shadow_word == sweep_old || shadow_word == sweep_new,
@@ -644,14 +644,14 @@ module tullow_exc_tb;
             end else begin
                 `CHECK(shadow_word == 32'd0, ("shadow CARRIER of station 1 is %h after its copy", shadow_word))
             end
-            if (dut.u_shadow.apply && dut.u_shadow.transfer_code == 5'd0 && !sweep_started) begin
+            if (dut.u_shadow.apply && dut.u_shadow.word_code == 5'd0 && !sweep_started) begin
                 sweep_started = 1'b1;
                 if (shadow_word == sweep_new)
                     sweep_new_count = sweep_new_count + 1;
                 else
                     sweep_old_count = sweep_old_count + 1;
             end
-            if (dut.u_shadow.apply && dut.u_shadow.transfer_code == 5'd6 && sweep_started)
+            if (dut.u_shadow.apply && dut.u_shadow.word_code == 5'd6 && sweep_started)
                 sweep_copied = 1'b1;
         end
     end
@@ -909,7 +909,7 @@ module tullow_exc_tb;
         fork
             apb_write(ADDR_CTRL, 32'd1);
             begin
-                wait (dut.u_shadow.u_request_sync.stage[0] && dut.u_shadow.transfer_code == 5'd1);
+                wait (dut.u_shadow.word_valid && dut.u_shadow.word_code == 5'd1);
                 @(negedge clk);
                 good_forced      = 1'b1;
                 good_force_value = 1'b0;
