@@ -45,10 +45,12 @@ proc remove_rebuffer_chains {} {
         remove_buffers {*}$chained
     }
 }
+# Repair aims 0.1 ns above zero, because the legaliser later moves a path
+# repaired to exactly zero by a few tens of picoseconds.
 remove_rebuffer_chains
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 remove_rebuffer_chains
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 estimate_parasitics -placement
 puts $summary [format "after repair_timing: WNS %.3f ns, TNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
