@@ -32,3 +32,31 @@ set top_supply_layer TopMetal1
 set place_density 0.62
 set place_timing_driven 1
 set place_max_phi 1.05
+
+# Scan
+# One entry a chain, in chain order: the clock port of its flops
+set scan_chains {clk clk clk clk}
+set scan_first_stages {}
+set scan_row_height 15.0
+set scan_port_buffer sg13g2_buf_2
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too, so a leaf cluster takes
+# at most 8 sinks.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Routing
+set route_hold_margin 0.15
+set route_layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -56,3 +56,32 @@ set place_timing_driven 0
 # At the default step limit of 1.05 the placer diverges (GPL-0307) on the
 # thin spine between the fixed channels.
 set place_max_phi 1.02
+
+# Scan
+# One entry a chain, in chain order: the clock port of its flops. Chains 3
+# to 18 belong to the channels and pass the top through the input clamps.
+set scan_chains {clk clk pclk}
+set scan_first_stages {{_sync/stage\W*0\W*\$}}
+# The top's flops lie sparse in the spine and the gaps, so each chain's
+# band is walked in taller sub-rows than in the channel.
+set scan_row_height 90.0
+set scan_port_buffer sg13g2_buf_2
+
+# Clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Routing
+set route_hold_margin 0.15
+set route_layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,96 @@
+# Procedures shared by the stages after placement
+
+# Slow and fast views in one session
+# Setup binds at the slow corner and hold at the fast one, and timing repair
+# must see both. This replaces the single corner of flow/load.tcl. Hardened
+# blocks are timed by their routed views, whose clock pin carries the
+# block's own tree, so that the top's tree is balanced against it.
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $::cell_lib($corner)
+        foreach macro $::macros {
+            read_liberty -corner $corner [sram_lib $macro $corner]
+        }
+        foreach block $::blocks {
+            set view [file dirname $::out]/$block/views/${block}_$corner.lib
+            require_files $view
+            read_liberty -corner $corner $view
+        }
+    }
+}
+
+proc slack_line {label} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    return [format "%s: setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns, TNS %.3f ns (fast), hold WNS %.3f ns (slow)" $label \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
+}
+
+# Cells other than macros and blocks, and those among them of the given masters
+proc count_cells {{masters {}}} {
+    set cells 0
+    set matched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        incr cells
+        if {[$master getName] in $masters} {
+            incr matched
+        }
+    }
+    return [list $cells $matched]
+}
+
+# Rebuffer chains
+# repair_timing strings up to 30 single-fanout rebuffer cells in a row on
+# some paths and cannot undo them. The legaliser then spreads them out.
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+                    lappend chained [$inst getName]
+                }
+            }
+        }
+    }
+    set chained [lsort -unique $chained]
+    puts "Rebuffer chains: [llength $chained] cells"
+    # remove_buffers with no names strips every buffer, the clock tree too.
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+}
+
+# Guide members
+# New buffers join no placement guide, and the legaliser moves every
+# non-member out of a guide. Each ungrouped cell inside a guide joins it
+# before each legalisation.
+proc join_guides {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach boundary [$region getBoundaries] {
+                if {$x > [$boundary xMin] && $x < [$boundary xMax] && $y > [$boundary yMin] && $y < [$boundary yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "Guide [$region getName]: $joined new cells joined"
+    }
+}

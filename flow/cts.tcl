@@ -1,0 +1,81 @@
+# Clock tree, timing repair at the slow and fast corners, legalisation
+
+source flow/kit.tcl
+source flow/$::env(LEVEL)_settings.tcl
+source flow/backend.tcl
+set out $::env(OUT)
+set reports $out/reports
+set_thread_count $::env(THREADS)
+read_corner_views
+
+read_db $out/5_scan.odb
+read_sdc constraints/$top.sdc
+set_kit_rc
+set_dont_use $dont_use
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+estimate_parasitics -placement
+
+set summary [open $reports/6_cts_summary.txt w]
+fconfigure $summary -buffering line
+puts $summary [slack_line "before the tree (ideal clocks)"]
+
+# Clock tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+join_guides
+detailed_placement
+
+# Port budgets against the built tree
+# The SDC takes its input and output delays from the mean clock arrival at
+# the registers once ::clock_tree_built is set, so it is read again here.
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+estimate_parasitics -placement
+puts $summary [slack_line "after the tree"]
+report_clock_skew -setup > $reports/6_cts_skew.rpt
+report_clock_skew -hold >> $reports/6_cts_skew.rpt
+
+# Setup repair
+# Rebuffer chains left in place cost 0.7 ns on the worst path once
+# legalised. We strip them after each pass, and the second pass only sizes
+# and swaps, so that it makes no new ones.
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+estimate_parasitics -placement
+puts $summary [slack_line "after setup repair"]
+repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -placement
+puts $summary [slack_line "after hold repair"]
+
+# Legalisation
+join_guides
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net $supply_nets {
+    check_power_grid -net $net
+}
+estimate_parasitics -placement
+puts $summary [slack_line "legalised"]
+
+# Reports
+lassign [count_cells] cells
+set clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        incr clock_buffers
+    }
+}
+puts $summary "placed: $cells cells, $clock_buffers of them in the clock tree"
+close $summary
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 -corner slow > $reports/6_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner fast > $reports/6_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
+report_cell_usage -file $reports/6_cts_cells.rpt
+
+write_db $out/6_cts.odb

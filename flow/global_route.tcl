@@ -1,0 +1,62 @@
+# Global routing and antenna repair
+
+source flow/kit.tcl
+source flow/$::env(LEVEL)_settings.tcl
+source flow/backend.tcl
+set out $::env(OUT)
+set reports $out/reports
+set_thread_count $::env(THREADS)
+read_corner_views
+
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+set_kit_rc
+set_dont_use $dont_use
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+
+set summary [open $reports/7_1_global_route_summary.txt w]
+fconfigure $summary -buffering line
+estimate_parasitics -placement
+puts $summary [slack_line "placed estimate"]
+
+# Global routing
+# Metal2 and Metal3 give up most of their capacity, which leaves the
+# detailed router room for pin access and roughly halves its run time.
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/7_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts $summary [slack_line "after global routing"]
+
+# Hold repair on the global routes
+# Routed clock wires shift the SRAMs' own tree against the register tree,
+# and the SRAMs' data inputs then miss hold, so hold is repaired again. The
+# margin is wider than after the tree, because the extracted wires gave up
+# to 0.08 ns more hold than these estimates.
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_hold_margin
+join_guides
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts $summary [slack_line "after hold repair"]
+
+# Antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+puts $summary [slack_line "after antenna repair"]
+
+# Reports
+lassign [count_cells $antenna_diode] cells diodes
+puts $summary "routed globally: $cells cells, $diodes antenna diodes"
+close $summary
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 -corner slow \
+    > $reports/7_1_global_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner fast > $reports/7_1_global_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_1_global_route_electrical.rpt
+
+write_db $out/7_1_global_route.odb
