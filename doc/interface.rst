@@ -129,8 +129,8 @@ mode.
 CTRL and the four station registers are shadowed. A write to a shadowed
 register returns PREADY low until the previous transfer is acknowledged and,
 during a copy after a reset, until the copy ends; the new value then reads
-back at once and reaches the shadow within about eight ``clk`` cycles of the
-transfer starting. Reads never wait.
+back at once and reaches the shadow no sooner than five and within about
+ten ``clk`` cycles of the transfer starting. Reads never wait.
 
 Where requests meet
 -------------------

@@ -559,7 +559,10 @@ the R0 master), unrotated, pins facing the logic, with halos of 40 um. All
 signal pins are on the east edge, the lane outputs and ``clip_backoff`` at
 its south end.
 
-The sizes follow from the first placement (commit ef2445e):
+The sizes were derived from the first placement (commit ef2445e); the
+second placement (ab81900), with the timing fixes, grew the channel to
+1,380.96 x 759.78 um and the die to 3,107.04 x 1,617.84 um by the same
+rules:
 
 * The SRAM row is 596.48 + 416.64 + 236.80 = 1,249.92 um of macros plus three
   halos of 40.48 um, which sets the core width at 1,371.36 um.

@@ -50,3 +50,33 @@ routing, which no run has reached yet.
      - --
      - --
      - 202,981
+   * - `Second placement <second_placement.rst>`_
+     - ab81900
+     - channel
+     - placement
+     - +0.056
+     - 0.0
+     - +1.536
+     - --
+     - --
+     - 416,537
+   * - `Second placement <second_placement.rst>`_
+     - ab81900
+     - top
+     - placement
+     - +0.339
+     - 0.0
+     - +1.499
+     - --
+     - --
+     - 206,872
+   * - `Channel back end <channel_backend.rst>`_
+     - d4f4f28
+     - channel
+     - GDS
+     - -1.707
+     - -27.7
+     - +0.012
+     - 0
+     - 0
+     - --

@@ -9,46 +9,52 @@ lane, clips the sum to 16 bits and feeds the excess back as a level back-off,
 and holds the APB4 registers, the supply sequencer for the switched VDD_CH
 rail and the isolation clamps.
 
-![Placed top level: four channels around the spine](runs/pictures/tullow_exc_place_ef2445e.png)
+![Placed top level: four channels around the spine](runs/pictures/tullow_exc_place_ab81900.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing,
-GDS and a whole sign-off run are the next work.
+The design is not signed off. Both levels are placed and meet setup at
+placement; the channel has also been routed to a GDS once, on older RTL.
+Clock trees and routing of the top, the standby simulation on the final
+netlist, IR drop and a whole sign-off run are the next work. The figures
+below come from the commits named in the last column.
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 138.24 MHz (7.2338 ns), slow corner with OCV | placed WNS -1.573 ns channel, -1.371 ns top (open) | first placement, ef2445e |
-| DAC throughput | 4 samples a clock | 4.000 in the workload run | bench, d3314fd |
-| Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, d3314fd |
+| Core clock | 138.24 MHz (7.2338 ns), slow corner with OCV | placed WNS +0.056 ns channel, +0.339 ns top (ideal clocks) | second placement, ab81900 |
+| DAC throughput | 4 samples a clock | 4.000 in the workload run | bench, ab81900 |
+| Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, ab81900 |
 | Standby recovery | within 40,000 cycles of power-good | 94 cycles to the first valid sample, then bit-exact (RTL only) | bench `test=standby`, d3314fd |
-| Channel utilisation | 56% | 56.0% | first placement, ef2445e |
-| Plain channels between partitions | at most 40 um | 37.8 um | first placement, ef2445e |
-| Cells per channel | about 18,000 placed | 30,812 placed (open) | first placement, ef2445e |
-| Cells in the top | about 10,000 | 11,293 placed | first placement, ef2445e |
+| Channel utilisation | 56% | 55.3% | second placement, ab81900 |
+| Plain channels between partitions | at most 40 um | 37.8 um | second placement, ab81900 |
+| Cells per channel | about 18,000 placed | 30,825 placed (open) | second placement, ab81900 |
+| Cells in the top | about 10,000 | 10,481 placed | second placement, ab81900 |
 | Sine accuracy, S = 8 | reported | 2.0 LSB max, 0.73 LSB RMS | `make model`, d4c2b9d |
 | Stereo separation after the ramp | reported | 73.8 dB | `make model`, d4c2b9d |
 | Pilot after the ramp | 9% nominal | 9.01% | `make model`, d4c2b9d |
+| Mutants caught (bar 85% and 70%) | all, control | top 28/30, 18/20; channel 26/30, 17/20 | CI run, ab81900 |
 | Static IR drop | 2% on each rail | not run yet | |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the bit-exact
 reference model; the RTL of both levels, bit-exact with the model; the
-self-checking top-level bench (nine runs, about 17 s at RTL); constraints for
-every mode; the flow through placement of both levels on the planned
-floorplans; CI.
+self-checking top-level bench (nine runs, about 15 s at RTL) with both
+levels above their mutant bars; constraints for every mode; the flow through
+placement of both levels on the planned floorplans, meeting setup; the UPF;
+CI.
 
 Open:
-- Placed timing misses the bar of -0.36 ns at both levels; the paths are in
-  the RTL and listed in `runs/first_placement.rst`.
 - The channel has about 30,800 placed cells against the estimate of 18,000
   (`runs/segment_trial.rst`).
-- Mutants: the bench catches 25 of 30 at the top and 24 of 30 at the
-  channel, against 26; control logic 14 of 20 at both (bar 14).
-- Scan chains are not stitched; clock trees, routing, GDS, IR drop, the
-  standby simulation on the final netlist, flat timing and a whole sign-off
-  run are not done.
+- Clock trees and routing: the channel has been routed once on older RTL
+  (`runs/channel_backend.rst`), the top stops at global route on
+  congestion.
+- Not run yet: coverage, gate-level simulation, equivalence, crossings,
+  sign-off timing with parasitics, power and IR drop, DRC and LVS, the scan
+  shift simulation, the four-state simulation, the standby simulation on
+  the final netlist and flat timing.
+- The UPF is written for standard tools and is not read by the flow.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -59,8 +65,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs
 lock,design,bench,mutants` on both levels, the channel through global
 placement with its checks, `signoff run --early` on both levels, the
 floorplan checks and the unit benches. `make help` lists the other targets;
-`make flow` takes both levels through placement and `make model` prints the
-model's figures.
+`make flow` takes both levels through placement, `make backend` takes the
+channel on to its GDS, and `make model` prints the model's figures.
 
 The project needs, on the PATH: the `signoff` command (the project's sign-off
 tool; only its SIGNOFF PASS signs a level off), Yosys with its Slang
