@@ -55,6 +55,9 @@ Open:
   shift simulation, the four-state simulation, the standby simulation on
   the final netlist and flat timing.
 - The UPF is written for standard tools and is not read by the flow.
+- The prefix-adder and carry-save functions are repeated in the phase unit,
+  the sine lane and the level multiply; they should become one shared
+  module.
 
 Every miss stands in `signoff/pending` with its figure.
 
