@@ -14,6 +14,9 @@ help:
 	@echo "make bench      signoff bench on both levels"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      both levels through placement"
+	@echo "make flat-timing  flat timing of the top and four channels, every mode"
+	@echo "make check-layout final layout of both levels against the plan"
+	@echo "make check-ir   IR drop of both levels against their shares"
 	@echo "make ci         what CI runs"
 
 include mk/model.mk mk/bench.mk mk/flow.mk mk/unit.mk mk/ci.mk

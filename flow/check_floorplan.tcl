@@ -13,6 +13,10 @@ if {[file extension $::env(DB)] eq ".def"} {
     foreach macro $macros {
         read_lef [sram_lef $macro]
     }
+    # A block's abstract lies beside the DEF
+    foreach name $blocks {
+        read_lef [file dirname $::env(DB)]/$name.lef
+    }
     read_def $::env(DB)
 } else {
     read_db $::env(DB)
@@ -83,11 +87,12 @@ judge supply_layer [expr {$top_supply_layer eq $top_power_layer && ![llength $st
     "supply pins on $top_supply_layer, [llength $stray_supply] elsewhere, $top_power_layer planned"
 
 if {$top eq "tullow_channel"} {
-    # Utilisation of cells and macros over the core
+    # Utilisation of cells and macros over the core, fill left out
     set used 0.0
     set srams {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             lappend srams $inst
@@ -228,6 +233,11 @@ if {$top eq "tullow_channel"} {
         }
         judge supply_taps [expr {$found == $count && !$stray}] "$net: $found taps, planned $count, $stray away from the north and south edges"
     }
+}
+
+# flow/check_layout.tcl adds its own rules and gives the verdict
+if {[info exists layout_rules]} {
+    return
 }
 
 puts "check_floorplan $top: $failures failures"

@@ -4,7 +4,7 @@
 
 CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-model ci-vectors ci-function-channel ci-function-top ci-flow ci-early-channel \
-            ci-early-top ci-floorplan check-floorplan-selftest unit
+            ci-early-top ci-floorplan check-floorplan-selftest checks-selftest unit
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
