@@ -3,7 +3,7 @@
 source flow/load.tcl
 source flow/backend.tcl
 
-read_db $out/7_route.odb
+read_db $out/7_3_eco.odb
 set reports $out/reports
 
 # Plain fill only: the kit's decap cells can break Metal1 spacing (M1.b).

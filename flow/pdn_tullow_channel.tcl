@@ -15,10 +15,13 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # Cell grid
 # The vertical TopMetal1 straps are the partition's supply pins, which the
-# top joins from its TopMetal2 straps.
+# top joins from its TopMetal2 straps. The channel is fed only at the outer
+# ends of these straps, and most of its static drop lies along them, so
+# they are twice the width of the first grid (whose drop was 0.74% on
+# VDD_CH and 0.78% on VSS against 0.6%).
 define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer $top_supply_layer -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer $top_supply_layer -width $strap_width -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $top_supply_layer]
 
 # SRAM grid

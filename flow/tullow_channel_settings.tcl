@@ -27,6 +27,7 @@ set power_net VDD_CH
 set ground_net VSS
 set supply_nets [list $power_net $ground_net]
 set top_supply_layer TopMetal1
+set strap_width 4.4
 
 # Placement
 set place_density 0.62
@@ -57,6 +58,10 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
+
+# Timing ECO on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -83,5 +83,9 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
 
+# Timing ECO on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

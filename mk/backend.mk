@@ -17,12 +17,13 @@ CHANNEL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAM
 TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHANNEL)/tullow_channel.lef
 TOP_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(CHANNEL)/8_final.gds
 
-.PHONY: backend backend-top scan cts global-route route final gds channel-views
+.PHONY: backend backend-top scan cts global-route route eco final gds channel-views
 
 scan: $(BACKEND_CHANNEL)/5_scan.odb
 cts: $(BACKEND_CHANNEL)/6_cts.odb
 global-route: $(BACKEND_CHANNEL)/7_1_global_route.odb
 route: $(BACKEND_CHANNEL)/7_route.odb
+eco: $(BACKEND_CHANNEL)/7_3_eco.odb
 final: $(BACKEND_CHANNEL)/8_final.odb
 gds: $(BACKEND_CHANNEL)/8_final.gds
 channel-views: $(ROUTED_VIEWS)
@@ -53,7 +54,18 @@ $(BUILD)/flow/$(1)/7_route.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
 $(BUILD)/flow/$(1)/7_route.odb: $(BUILD)/flow/$(1)/stamps/7_route.sha
 	$$(call run,$(1),7_route,$$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/flow/$(1)/stamps/8_final.sha: $(BUILD)/flow/$(1)/7_route.odb FORCE
+$(BUILD)/flow/$(1)/stamps/7_2_eco.sha: $(BUILD)/flow/$(1)/7_route.odb FORCE
+	$$(call stamp,$$< $(5) flow/eco.tcl flow/backend.tcl flow/$(1)_settings.tcl flow/kit.tcl $$($(2)))
+$(BUILD)/flow/$(1)/7_2_eco.tcl: $(BUILD)/flow/$(1)/stamps/7_2_eco.sha
+	$$(call run,$(1),7_2_eco,$$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/flow/$(1)/stamps/7_3_eco.sha: $(BUILD)/flow/$(1)/7_2_eco.tcl $(BUILD)/flow/$(1)/7_1_global_route.odb FORCE
+	$$(call stamp,$$< $(BUILD)/flow/$(1)/7_1_global_route.odb $(5) flow/eco_route.tcl flow/backend.tcl flow/$(1)_settings.tcl $$(SESSION) $$($(2)))
+$(BUILD)/flow/$(1)/7_3_eco.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
+$(BUILD)/flow/$(1)/7_3_eco.odb: $(BUILD)/flow/$(1)/stamps/7_3_eco.sha
+	$$(call run,$(1),7_3_eco,$$(OPENROAD) flow/eco_route.tcl)
+
+$(BUILD)/flow/$(1)/stamps/8_final.sha: $(BUILD)/flow/$(1)/7_3_eco.odb FORCE
 	$$(call stamp,$$< $(5) flow/fill.tcl flow/backend.tcl flow/$(1)_settings.tcl $$(SESSION))
 $(BUILD)/flow/$(1)/8_final.odb $(BUILD)/flow/$(1)/8_final.def $(BUILD)/flow/$(1)/8_final.v &: $(BUILD)/flow/$(1)/stamps/8_final.sha
 	$$(call run,$(1),8_final,$$(OPENROAD) flow/fill.tcl)

@@ -3,7 +3,8 @@ design = "designs/tullow_channel.json"
 
 [files]
 synth = "build/flow/tullow_channel/1_synth.v"
-odb = "build/flow/tullow_channel/4_place.odb"
+odb = "build/flow/tullow_channel/8_final.odb"
+gds = "build/flow/tullow_channel/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +44,24 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# The channel's test_mode pin completes its scan interface. Scan muxing
+# needs only scan_en here, because the top bypasses every synchronized reset.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "part of the scan interface that the channel shares with the top, read by no channel logic"
+
+# Scan stitched in the back end: chains run only with scan_en high
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# Full load on the workload run. The top joins the channel at the outer
+# (north) ends of its TopMetal1 straps, so the drop along those straps counts.
+[power]
+mode = "func"
+sources.VDD_CH = [["TopMetal1", 56.2, 759.0], ["TopMetal1", 131.8, 759.0], ["TopMetal1", 207.4, 759.0], ["TopMetal1", 283.0, 759.0], ["TopMetal1", 358.6, 759.0], ["TopMetal1", 434.2, 759.0], ["TopMetal1", 509.8, 759.0], ["TopMetal1", 585.4, 759.0], ["TopMetal1", 661.0, 759.0], ["TopMetal1", 736.6, 759.0], ["TopMetal1", 812.2, 759.0], ["TopMetal1", 887.8, 759.0], ["TopMetal1", 963.4, 759.0], ["TopMetal1", 1039.0, 759.0], ["TopMetal1", 1114.6, 759.0], ["TopMetal1", 1190.2, 759.0], ["TopMetal1", 1265.8, 759.0], ["TopMetal1", 1341.4, 759.0]]
+sources.VSS = [["TopMetal1", 18.4, 759.0], ["TopMetal1", 94.0, 759.0], ["TopMetal1", 169.6, 759.0], ["TopMetal1", 245.2, 759.0], ["TopMetal1", 320.8, 759.0], ["TopMetal1", 396.4, 759.0], ["TopMetal1", 472.0, 759.0], ["TopMetal1", 547.6, 759.0], ["TopMetal1", 623.2, 759.0], ["TopMetal1", 698.8, 759.0], ["TopMetal1", 774.4, 759.0], ["TopMetal1", 850.0, 759.0], ["TopMetal1", 925.6, 759.0], ["TopMetal1", 1001.2, 759.0], ["TopMetal1", 1076.8, 759.0], ["TopMetal1", 1152.4, 759.0], ["TopMetal1", 1228.0, 759.0], ["TopMetal1", 1303.6, 759.0]]

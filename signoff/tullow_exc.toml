@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/tullow_exc/1_synth.v"
-odb = "build/flow/tullow_exc/4_place.odb"
+odb = "build/flow/tullow_exc/8_final.odb"
+gds = "build/flow/tullow_exc/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,11 +20,12 @@ sdc = ["constraints/tullow_exc_standby.sdc"]
 name = "shift"
 sdc = ["constraints/tullow_exc_shift.sdc"]
 
-# The channel partition, by its placed abstract until it is routed
+# The channel partition, by its routed views
 [[macro]]
 name = "tullow_channel"
-lef = "build/flow/tullow_channel/tullow_channel.lef"
-lib = { slow = "build/flow/tullow_channel/tullow_channel_slow.lib", typical = "build/flow/tullow_channel/tullow_channel_typ.lib", fast = "build/flow/tullow_channel/tullow_channel_fast.lib" }
+lef = "build/flow/tullow_channel/views/tullow_channel.lef"
+gds = "build/flow/tullow_channel/8_final.gds"
+lib = { slow = "build/flow/tullow_channel/views/tullow_channel_slow.lib", typical = "build/flow/tullow_channel/views/tullow_channel_typ.lib", fast = "build/flow/tullow_channel/views/tullow_channel_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -47,3 +49,11 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "standby"]
 input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
+
+# The top's own chains (scan_in[2:0], scan_out[2:0]) are stitched after
+# placement, and scan_out[2:0] is tied low in the RTL
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out[0]", "scan_out[1]", "scan_out[2]"]
+stage = "layout"
+reason = "the top's chains are stitched after placement"

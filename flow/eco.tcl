@@ -1,0 +1,181 @@
+# Timing ECO on the routed database, with extracted parasitics
+
+source flow/kit.tcl
+source flow/$::env(LEVEL)_settings.tcl
+source flow/backend.tcl
+set out $::env(OUT)
+set reports $out/reports
+set_thread_count $::env(THREADS)
+read_corner_views
+
+read_db $out/7_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+set_kit_rc
+set_dont_use $dont_use
+
+set summary [open $reports/7_2_eco_summary.txt w]
+fconfigure $summary -buffering line
+
+# Extracted parasitics
+# The same extraction serves both corners, as in the sign-off run.
+set rcx_rules $kit_dir/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+require_files $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/7_2_eco_start.spef
+
+# Old guides
+# The guides in the database are older than the antenna diodes. With them
+# in place, resizing a cell crashes OpenROAD (in GlobalRouter::addDirtyNet)
+# and an incremental session fails (RSZ-0074), so they are dropped here and
+# made afresh for every net after the repair.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+
+# Nets that the repair changes are estimated from their placement, the rest
+# keep their extracted parasitics.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+    read_spef -corner $scene $out/7_2_eco_start.spef
+}
+puts $summary [slack_line "routed, extracted"]
+
+# Cells before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# repair_timing cannot run on this database: without global routes it
+# crashes on its first resize (in GlobalRouter::addDirtyNet), and with them
+# it fails to build a tree for a net (RSZ-0074). The few endpoints left
+# after routing are mended here by hand, hold first with a delay cell at
+# the endpoint, then setup by upsizing the slowest stage of each failing
+# path.
+proc upsized {master} {
+    if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> stem drive]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet ${stem}*] {
+        set name [get_name $cell]
+        if {[regexp "^${stem}(\\d+)\$" $name -> other] && $other > $drive} {
+            if {$best eq "" || $other < $best_drive} {
+                set best $name
+                set best_drive $other
+            }
+        }
+    }
+    if {$best ne "" && $best in $::dont_use} {
+        return ""
+    }
+    return $best
+}
+
+proc failing_paths {delay corner margin} {
+    return [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$margin - 1e-6}]]
+}
+
+set eco_hold_setup_room 0.6
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_buffers 0
+set edit_lines {}
+for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach corner {fast slow} {
+        foreach path [failing_paths min $corner $eco_hold_margin] {
+            lappend pins [get_full_name [get_property $path endpoint]]
+        }
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} break
+    foreach name $pins {
+        set pin [get_pins $name]
+        # A delay cell goes only where the endpoint has setup slack to spare
+        set setup [find_timing_paths -to $pin -path_delay max -corner slow]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < $eco_hold_setup_room} {
+            puts "hold: $name left alone, setup slack [get_property [lindex $setup 0] slack]"
+            continue
+        }
+        puts "hold: delay cell [lindex $delay_cells $round] before $name"
+        set net [get_nets -of_objects $pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        insert_buffer -buffer_cell [lindex $delay_cells $round] -net $net -load_pins $pin \
+            -location $location -buffer_name eco_hold_$hold_buffers
+        lappend edit_lines "insert_buffer -buffer_cell [lindex $delay_cells $round] -load_pins \[get_pins [list $name]\]\
+            -location [list $location] -buffer_name eco_hold_$hold_buffers"
+        incr hold_buffers
+    }
+}
+puts $summary "hold: $hold_buffers delay cells"
+
+# Each upsize is kept only if the endpoint's slack improves, because a
+# larger cell also loads the stage before it.
+proc endpoint_slack {pin} {
+    return [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+}
+
+set resized 0
+set tried {}
+for {set step 0} {$step < 200} {incr step} {
+    set paths [failing_paths max slow $eco_setup_margin]
+    if {![llength $paths]} break
+    set path [lindex $paths 0]
+    set endpoint [get_property $path endpoint]
+    set before_slack [get_property $path slack]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+            set inst [get_full_name [get_cells -of_objects $pin]]
+            set master [get_property [get_cells $inst] ref_name]
+            if {[upsized $master] ne "" && $inst ni $tried} {
+                lappend stages [list [expr {$arrival - $previous}] $inst]
+            }
+        }
+        set previous $arrival
+    }
+    if {![llength $stages]} break
+    set inst [lindex [lsort -real -decreasing -index 0 $stages] 0 1]
+    lappend tried $inst
+    set master [get_property [get_cells $inst] ref_name]
+    replace_cell $inst [upsized $master]
+    set after_slack [endpoint_slack $endpoint]
+    if {$after_slack > $before_slack} {
+        puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $inst to [upsized $master]"
+        lappend edit_lines [list replace_cell $inst [upsized $master]]
+        incr resized
+    } else {
+        replace_cell $inst $master
+    }
+}
+puts $summary "setup: $resized cells upsized"
+puts $summary [slack_line "after the edits (estimated on changed nets)"]
+
+# Edits for the routing session
+# The router cannot read back the wires that end off the track grid on the
+# SRAM pins and the ports (DRT-1010), and a new global route over the
+# routed database left 180,000 markers to mend, so the edits are replayed
+# on the globally routed database and the detailed route is done again
+# (flow/eco_route.tcl).
+set edits [open $out/7_2_eco.tcl w]
+puts $edits "# Timing ECO edits, written by flow/eco.tcl from the extracted routed database"
+foreach line $edit_lines {
+    puts $edits $line
+}
+close $edits
+puts $summary "edits: [llength $edit_lines]"
+close $summary
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 -corner slow \
+    > $reports/7_2_eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner fast > $reports/7_2_eco_hold.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner slow > $reports/7_2_eco_hold_slow.rpt
