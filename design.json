@@ -77,7 +77,8 @@
       "+test=power_fault",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=backoff"
+      "+test=backoff",
+      "+test=pilot_cycle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,7 +66,8 @@
       "+test=power_fault",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=backoff"
+      "+test=backoff",
+      "+test=pilot_cycle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,8 +3,8 @@
 # them.
 
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-vectors ci-function-channel ci-function-top ci-flow ci-early-channel \
-            ci-early-top ci-floorplan check-floorplan-selftest checks-selftest unit
+CI_STEPS := ci-model ci-vectors ci-function-channel ci-function-top ci-coverage ci-flow \
+            ci-early-channel ci-early-top ci-floorplan check-floorplan-selftest checks-selftest unit
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -31,6 +31,28 @@ ci-function-channel:
 
 ci-function-top:
 	signoff run signoff/tullow_exc.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
+
+# Both levels run, also when the channel fails
+ci-coverage:
+	status=0; \
+	 signoff run signoff/tullow_channel.toml --only coverage --out $(CI_DIR)/channel_coverage || status=1; \
+	 signoff run signoff/tullow_exc.toml --only coverage --out $(CI_DIR)/top_coverage || status=1; \
+	 exit $$status
+
+# The pilot-cycle run must fail on a case whose station 0 never clips. It is
+# left out of CI because it needs the bench built outside the sign-off tool.
+BENCH_BAD_DIR := $(CI_DIR)/bench_bad
+
+.PHONY: bench-selftest
+
+bench-selftest: $(BENCH_BIN)
+	rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)/tb/vectors
+	$(MODEL_RUN) model/scenario.py --out $(BENCH_BAD_DIR)/tb/vectors tests/cases/bench_bad/pilot_cycle.json
+	@cd $(BENCH_BAD_DIR) && timeout $(BENCH_TIMEOUT) $(abspath $(BENCH_BIN)) +test=pilot_cycle \
+	     +period_ns=$(BENCH_PERIOD) > run.log 2>&1; \
+	 grep -q "station 0 shows limiting 0 and composite clip 0" run.log && grep -q "^BENCH FAIL" run.log || \
+	 { cat run.log; echo "bench-selftest: the bad case did not fail on the clip flags"; exit 1; }
+	@echo "bench-selftest: the bad case failed as expected"
 
 ci-early-channel: $(CHANNEL)/4_place.odb
 	signoff run signoff/tullow_channel.toml --early $(CHANNEL)/4_place.odb --out $(CI_DIR)/channel_early

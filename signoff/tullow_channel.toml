@@ -65,3 +65,24 @@ reason = "the chains are stitched after placement, and scan_out is tied low in t
 mode = "func"
 sources.VDD_CH = [["TopMetal1", 56.2, 759.0], ["TopMetal1", 131.8, 759.0], ["TopMetal1", 207.4, 759.0], ["TopMetal1", 283.0, 759.0], ["TopMetal1", 358.6, 759.0], ["TopMetal1", 434.2, 759.0], ["TopMetal1", 509.8, 759.0], ["TopMetal1", 585.4, 759.0], ["TopMetal1", 661.0, 759.0], ["TopMetal1", 736.6, 759.0], ["TopMetal1", 812.2, 759.0], ["TopMetal1", 887.8, 759.0], ["TopMetal1", 963.4, 759.0], ["TopMetal1", 1039.0, 759.0], ["TopMetal1", 1114.6, 759.0], ["TopMetal1", 1190.2, 759.0], ["TopMetal1", 1265.8, 759.0], ["TopMetal1", 1341.4, 759.0]]
 sources.VSS = [["TopMetal1", 18.4, 759.0], ["TopMetal1", 94.0, 759.0], ["TopMetal1", 169.6, 759.0], ["TopMetal1", 245.2, 759.0], ["TopMetal1", 320.8, 759.0], ["TopMetal1", 396.4, 759.0], ["TopMetal1", 472.0, 759.0], ["TopMetal1", 547.6, 759.0], ["TopMetal1", 623.2, 759.0], ["TopMetal1", 698.8, 759.0], ["TopMetal1", 774.4, 759.0], ["TopMetal1", 850.0, 759.0], ["TopMetal1", 925.6, 759.0], ["TopMetal1", 1001.2, 759.0], ["TopMetal1", 1076.8, 759.0], ["TopMetal1", 1152.4, 759.0], ["TopMetal1", 1228.0, 759.0], ["TopMetal1", 1303.6, 759.0]]
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "tullow_tone_table"
+text = ["default: tone"]
+reason = "the index is a pilot phase reduced modulo 192 (pilot, twice and three times), so 192 to 255 never occur"
+
+[[coverage.exclude]]
+module = "tullow_droop_coef"
+text = ["default: coef"]
+reason = "the multiplex counts the tap from 0 to 6 and then back to 0, so tap 7 never occurs"
+
+[[coverage.exclude]]
+module = "tullow_sine_coef"
+text = ["default: begin"]
+reason = "with SEGMENTS = 8 the segment is v[15:13], so 8 to 15 never occur"
+
+[[coverage.exclude]]
+module = "tullow_sine_lane"
+text = ["if (y < 18'sd0)", "if (y > 18'sd0)"]
+reason = "with the SEGMENTS = 8 tables the unclamped value lies within 0 to 32767 at every one of the 2^18 phases (the lane bench run over all of them with line coverage), so y never takes the sign of the other half-wave"

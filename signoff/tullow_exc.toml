@@ -57,3 +57,24 @@ hold = { scan_en = 0 }
 ports = ["scan_out[0]", "scan_out[1]", "scan_out[2]"]
 stage = "layout"
 reason = "the top's chains are stitched after placement"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "tullow_tone_table"
+text = ["default: tone"]
+reason = "the index is a pilot phase reduced modulo 192 (pilot, twice and three times), so 192 to 255 never occur"
+
+[[coverage.exclude]]
+module = "tullow_droop_coef"
+text = ["default: coef"]
+reason = "the multiplex counts the tap from 0 to 6 and then back to 0, so tap 7 never occurs"
+
+[[coverage.exclude]]
+module = "tullow_sine_coef"
+text = ["default: begin"]
+reason = "with SEGMENTS = 8 the segment is v[15:13], so 8 to 15 never occur"
+
+[[coverage.exclude]]
+module = "tullow_sine_lane"
+text = ["if (y < 18'sd0)", "if (y > 18'sd0)"]
+reason = "with the SEGMENTS = 8 tables the unclamped value lies within 0 to 32767 at every one of the 2^18 phases (the lane bench run over all of them with line coverage), so y never takes the sign of the other half-wave"

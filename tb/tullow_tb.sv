@@ -30,7 +30,7 @@ module tullow_tb;
   localparam int RDS_DEPTH = 64;
 
   // Bench sizes
-  localparam int DAC_MAX = 65536;
+  localparam int DAC_MAX = 262144;
   localparam int BEAT_MAX = 4096;
   localparam int APB_MAX = 256;
   localparam int CAPTURE_MAX = 2048;
@@ -1887,6 +1887,70 @@ module tullow_tb;
     end
   endtask
 
+  // One whole turn of the pilot phase, 192 composite samples, so that the
+  // pilot, subcarrier and RDS carrier between them use every tone in the
+  // table, the history of every station fills to 16 frames and the RDS
+  // encoder moves on to the second bit of its group. Station 0 plays loud
+  // noise at twice the audio gain with a look-ahead of one sample and a
+  // faint pilot, so its limiter clips both ways and raises its target by
+  // steps under 8. Its frames after the first 24 come in bursts of 12 just
+  // after a tick, where the interpolator's reads hold the staging head and
+  // the second staging entry fills.
+  localparam int CYCLE_PRELOAD = 24;
+  localparam int CYCLE_BURST = 12;
+  localparam int CYCLE_SPACING = 20;
+
+  task automatic test_pilot_cycle;
+    logic [67:0] held [$];
+    logic [31:0] data;
+    int frames;
+    int burst;
+
+    watchdog_cycles = 150000;
+    load_case("pilot_cycle");
+    program_case();
+    compare_on = 1'b1;
+    reset_accounting();
+    feed.delete();
+    frames = 0;
+    for (int i = 0; i < beat_total; i++) begin
+      if (!beat_vectors[i][66] && beat_vectors[i][65:64] == 2'd0) begin
+        if (frames < CYCLE_PRELOAD)
+          feed.push_back(beat_vectors[i]);
+        else
+          held.push_back(beat_vectors[i]);
+        frames = frames + 1;
+      end else begin
+        feed.push_back(beat_vectors[i]);
+      end
+    end
+    check(held.size() > 2 * CYCLE_BURST, "pilot cycle: too few frames of station 0 for the bursts");
+    feed_on = 1'b1;
+    wait_stream_start(0, 4000, "pilot cycle");
+    down_expected = 1'b0;
+
+    // Bursts 40 cycles after the ticks of samples 9, 29, 49 and so on
+    burst = 0;
+    while (held.size() > 0) begin
+      wait_channel_time(PERIOD * (10 + CYCLE_SPACING * burst) + 40);
+      for (int i = 0; i < CYCLE_BURST && held.size() > 0; i++)
+        feed.push_back(held.pop_front());
+      burst = burst + 1;
+    end
+
+    wait_samples(dac_total, dac_total + 1000, "pilot cycle");
+    check(accepted == beat_total,
+          $sformatf("pilot cycle: %0d of %0d beats were accepted", accepted, beat_total));
+
+    // The composite clip and limiting flags of station 0 stay set until
+    // this first read of its status
+    read_status(0, data);
+    check(data[25] && data[29],
+          $sformatf("pilot cycle: station 0 shows limiting %0d and composite clip %0d",
+                    data[25], data[29]));
+    check_levels("pilot cycle");
+  endtask
+
   // Scenario selection. Finding R4 (droop compensation) has no run here
   // because it is a property of the arithmetic alone, measured by the model.
   initial begin
@@ -1907,6 +1971,7 @@ module tullow_tb;
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
       "backoff": test_backoff();
+      "pilot_cycle": test_pilot_cycle();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     check(mismatches == 0, $sformatf("%0d DAC samples differed from the model", mismatches));

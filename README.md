@@ -33,14 +33,18 @@ below come from the commits named in the last column.
 | Stereo separation after the ramp | reported | 73.8 dB | `make model`, d4c2b9d |
 | Pilot after the ramp | 9% nominal | 9.01% | `make model`, d4c2b9d |
 | Mutants caught (bar 85% and 70%) | all, control | top 28/30, 18/20; channel 26/30, 17/20 | CI run, ab81900 |
+| Line and branch coverage (bar 90%) | each level | lines 98.6%, branches 98.0% channel; 98.9%, 98.4% top | coverage check, ten runs |
 | Static IR drop | 2% on each rail | not run yet | |
+| Flat timing, top with four channels | no negative setup or hold slack in any mode, 0.22 ns and 0.05 ns uncertainty, 5% derates | not a pass, since the top has no extraction yet. Setup WNS +0.088 ns (func), hold WNS +0.070 ns (fast), worst path across a channel port +1.276 ns | `make flat-timing`, channel routed, top placed, ideal clocks |
+| Final layout against the plan | channel 56% utilisation, gaps at most 40 um, every pin on its planned edge | channel 57.6% routed, top placed with gaps of 37.8 um and a spine at 46.7% (at most 52%), every pin in place | `make check-layout`, channel routed, top placed |
+| Static IR drop by level, full load | channel 0.6%, top 1.0%, at most 1.6% on a rail | channel 0.128% VDD_CH and 0.114% VSS, top not run yet | `make check-ir`, channel routed |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the bit-exact
 reference model; the RTL of both levels, bit-exact with the model; the
-self-checking top-level bench (nine runs, about 15 s at RTL) with both
-levels above their mutant bars; constraints for every mode; the flow through
+self-checking top-level bench (ten runs, about 19 s at RTL) with both
+levels above their mutant and coverage bars; constraints for every mode; the flow through
 placement of both levels on the planned floorplans, meeting setup; the UPF;
 CI.
 
@@ -50,7 +54,7 @@ Open:
 - Clock trees and routing: the channel has been routed once on older RTL
   (`runs/channel_backend.rst`), the top stops at global route on
   congestion.
-- Not run yet: coverage, gate-level simulation, equivalence, crossings,
+- Not run yet: gate-level simulation, equivalence, crossings,
   sign-off timing with parasitics, power and IR drop, DRC and LVS, the scan
   shift simulation, the four-state simulation, the standby simulation on
   the final netlist and flat timing.
@@ -65,16 +69,20 @@ Every miss stands in `signoff/pending` with its figure.
 
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the model's checks, the vector check, `signoff run --only
-lock,design,bench,mutants` on both levels, the channel through global
+lock,design,bench,mutants` and `--only coverage` on both levels, the channel through global
 placement with its checks, `signoff run --early` on both levels, the
-floorplan checks and the unit benches. `make help` lists the other targets;
-`make flow` takes both levels through placement, `make backend` takes the
-channel on to its GDS, and `make model` prints the model's figures.
+floorplan checks, the self-tests of the physical checks and the unit
+benches. `make help` lists the other targets; `make flow` takes both levels
+through placement, `make backend` takes the channel on to its GDS, and `make
+model` prints the model's figures. `make flat-timing`, `make check-layout`
+and `make check-ir` hold the finished levels to the plan. They read the
+sign-off runs in `build/signoff` and the flow's databases, and build
+nothing.
 
-The project needs, on the PATH: the `signoff` command (the project's sign-off
-tool; only its SIGNOFF PASS signs a level off), Yosys with its Slang
-frontend, OpenROAD, Verilator, Python 3 with numpy, and the IHP SG13G2 kit
-in `$PDK_ROOT/ihp-sg13g2`.
+The project needs, on the PATH: the `signoff` command (the project's
+sign-off tool; only its SIGNOFF PASS signs a level off), Yosys with its
+Slang frontend, OpenROAD, OpenSTA (`sta`), Verilator, Python 3 with numpy,
+and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 | Folder | Contents |
 |---|---|
