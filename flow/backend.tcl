@@ -94,3 +94,43 @@ proc join_guides {} {
         puts "Guide [$region getName]: $joined new cells joined"
     }
 }
+
+# Detailed routing with antenna repair and a count of the router's markers
+# Each antenna round reroutes the nets that got a diode, so we allow two.
+# The database is written either way, with the markers' count in the name
+# of a failed one.
+proc route_in_detail {stage label} {
+    set reports $::out/reports
+    set route_args [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
+    file delete $reports/${stage}_drc.rpt
+    detailed_route {*}$route_args
+
+    for {set round 1} {$round <= 2} {incr round} {
+        set violations [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]
+        puts "Antenna violations before round $round: $violations"
+        if {$violations == 0} break
+        repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin
+        global_connect
+        detailed_route {*}$route_args
+    }
+
+    require_files $reports/${stage}_drc.rpt
+    set markers 0
+    set report [open $reports/${stage}_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $report
+    set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
+    lassign [count_cells] cells
+    set summary [open $reports/${stage}_summary.txt w]
+    puts $summary "$label: $cells cells, $markers router markers, $antennas antenna violations"
+    close $summary
+    if {$markers > 0} {
+        write_db $::out/${stage}_markers.odb
+        error "the router left $markers markers, see $reports/${stage}_drc.rpt and ${stage}_markers.odb"
+    }
+    write_db $::out/$stage.odb
+}

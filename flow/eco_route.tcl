@@ -43,38 +43,4 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_3_eco_congestion.rpt
-set route_args [list -output_drc $reports/7_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-file delete $reports/7_3_eco_drc.rpt
-detailed_route {*}$route_args
-
-# Antennas left by the router
-for {set round 1} {$round <= 2} {incr round} {
-    set violations [check_antennas -report_file $reports/7_3_eco_antennas_$round.rpt]
-    puts "Antenna violations before round $round: $violations"
-    if {$violations == 0} break
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    global_connect
-    detailed_route {*}$route_args
-}
-
-# Router markers
-require_files $reports/7_3_eco_drc.rpt
-set markers 0
-set report [open $reports/7_3_eco_drc.rpt]
-foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
-}
-close $report
-set antennas [check_antennas -report_file $reports/7_3_eco_antennas.rpt]
-lassign [count_cells] cells
-set summary [open $reports/7_3_eco_summary.txt w]
-puts $summary "routed after the ECO: $cells cells, $markers router markers, $antennas antenna violations"
-close $summary
-if {$markers > 0} {
-    write_db $out/7_3_eco_markers.odb
-    error "the router left $markers markers, see $reports/7_3_eco_drc.rpt and 7_3_eco_markers.odb"
-}
-
-write_db $out/7_3_eco.odb
+route_in_detail 7_3_eco "routed after the ECO"
