@@ -118,10 +118,11 @@ puts $summary "hold: $hold_buffers delay cells"
 
 # SRAM pins
 # The macros' Liberty limits (0.595 ns of slew on an input, 64 fF on an
-# output) bind where a wire is long, and sign-off's extraction reads up to
-# a tenth more than the flow's, so both are held with a margin here. A slow
-# input gets a larger driver, and a loaded output a buffer beside the pin.
-set eco_sram_slew 0.45
+# output) bind where a wire is long, and sign-off's extraction read them up
+# to a quarter higher than the flow's after the ECO's own routing, so both
+# are held with a wide margin here. A slow input and a loaded output each
+# get a buffer beside the pin.
+set eco_sram_slew 0.35
 set eco_sram_load 0.045
 set eco_sram_buffer sg13g2_buf_4
 set sram_edits 0
@@ -133,19 +134,17 @@ foreach inst [$block getInsts] {
         set name [$inst getName]/[[$iterm getMTerm] getName]
         set pin [get_pins $name]
         set sta_net [get_nets -of_objects $pin]
+        # The clock pin belongs to the tree
+        if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
         if {[$iterm isInputSignal]} {
             if {[get_property $pin slew_max] <= $eco_sram_slew} continue
-            foreach other [get_pins -of_objects $sta_net] {
-                if {[get_property $other direction] ne "output"} continue
-                set driver [get_full_name [get_cells -of_objects $other]]
-                set master [get_property [get_cells $driver] ref_name]
-                if {[upsized $master] ne ""} {
-                    puts "sram: $name slew [get_property $pin slew_max], $driver to [upsized $master]"
-                    lappend edit_lines [list replace_cell $driver [upsized $master]]
-                    replace_cell $driver [upsized $master]
-                    incr sram_edits
-                }
-            }
+            lassign [$iterm getAvgXY] found x y
+            set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+            puts "sram: $name slew [get_property $pin slew_max], buffer eco_sram_$sram_edits"
+            insert_buffer -buffer_cell $eco_sram_buffer -load_pins $pin -location $location -buffer_name eco_sram_$sram_edits
+            lappend edit_lines "insert_buffer -buffer_cell $eco_sram_buffer -load_pins \[get_pins [list $name]\]\
+                -location [list $location] -buffer_name eco_sram_$sram_edits"
+            incr sram_edits
         } elseif {[$iterm isOutputSignal]} {
             set load [$sta_net capacitance [sta::cmd_scene] max]
             if {$load <= $eco_sram_load * 1e-12} continue
