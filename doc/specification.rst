@@ -590,7 +590,11 @@ enters at four TopMetal2 taps (two on the north edge above ``u_ch0`` and
 The static drop limit is 2% (24 mV) at 1.25 times full-load power. Drop is
 linear in current, so at the full-load workload the whole path may drop
 1.6%. The levels' drops add, so the channel gets 0.6% and the top 1.0% at
-full load. The channel's own run feeds its grid where the top joins it.
+full load. The channel's own run feeds its grid where the top joins it,
+at the outer ends of its TopMetal1 straps. Most of the channel's drop lies
+along those straps, so they are 4.4 um wide at a 75.6 um pitch. The first
+routed channel, with 2.2 um straps, dropped 0.785% on VSS, and the second
+0.430% (run record "Channel sign-off runs").
 
 Scan and test
 -------------

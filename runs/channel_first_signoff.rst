@@ -1,5 +1,5 @@
-Channel first sign-off run
-==========================
+Channel sign-off runs
+=====================
 
 The channel was built from a clean checkout of commit bd83209 with
 ``make backend THREADS=8`` (synthesis to routed views in about 25 minutes)
@@ -58,3 +58,92 @@ period gave 30,348 synthesized cells against 29,504 and a placement WNS of
 
 The lock group was not applicable in this run, because it ran outside the
 project's home. Coverage is taken up separately.
+
+Second run
+----------
+
+The second run was built from commit f222875 (wider straps) with the ECO
+scripts that commit 178abdf lands, less their SRAM pin step, again with
+``make backend THREADS=8``.
+
+The first ECO design repaired timing on the routed database itself and
+failed three ways. repair_timing crashed on its first resize without
+global routes (``Signal 11`` in ``GlobalRouter::addDirtyNet``), and with
+global routes stopped on a net it could not rebuild::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7350/X' and net 'net7349'
+
+A new global route over the routed database left 182,387 router markers to
+mend, and the router cannot read back its own wires where they end off the
+track grid on the SRAM pins and the ports::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1345.44, 161.7) end=(1380.48, 162.12), layer Metal3 on net lane_data[26]
+
+The ECO therefore works in two steps. ``flow/eco.tcl`` reads the routed
+database with its extracted parasitics, finds the edits (a delay cell ahead
+of each hold miss that has setup slack to spare, then upsizing of the
+slowest stage of each setup miss, kept only where the endpoint improves),
+and writes them as a script. ``flow/eco_route.tcl`` replays them on the
+globally routed database, legalises only the new and resized cells, and
+routes again in detail.
+
+======================================  ===============  ===============
+Figure                                  First run        Second run
+======================================  ===============  ===============
+ECO edits                               --               14 delay cells, 8 upsized
+setup, slow corner (sign-off)           +0.053 ns        +0.125 ns
+hold, fast corner (sign-off)            -0.015 ns        +0.024 ns
+hold, slow corner (sign-off)            -0.009 ns        +0.092 ns
+static drop, worst rail                 0.785%           0.430% (5.16 mV)
+placed cells                            32,366           32,404
+utilisation                             57.6%            57.6%
+DRC, LVS, antenna, routing              pass             pass
+groups failed                           5                3
+======================================  ===============  ===============
+
+The second run failed coverage (unchanged bench), the record (no row yet)
+and electrical, where the routes after the ECO gave two SRAM pins more than
+their Liberty limits::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_audio_buffer.u_sram.u_macro/A_ADDR[0] 0.6374 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_audio_buffer.u_sram.u_macro/A_DOUT[31] 70.69 fF (at most 64)
+
+The read-data flop of that output was placed 226 um from its pin. The ECO
+now also holds every SRAM input to 0.45 ns of slew and every SRAM output
+to 45 fF, by a larger driver or a buffer beside the pin, because sign-off's
+extraction read these pins 8 to 11% above the flow's.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+The third run was built from an empty build folder at commit 178abdf
+(``make backend THREADS=8``, 52 minutes to the routed views), and its ECO
+stages again at d9feba7, whose SRAM input buffers are the only change.
+``make signoff-channel RECORD=--record`` then gave::
+
+    SIGNOFF PASS tullow_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The ECO made 32 edits: 14 delay cells for hold at SRAM inputs, 5 buffers
+on loaded SRAM outputs, 5 buffers on slow SRAM inputs and 8 upsized cells.
+
+============================================  ==================
+Figure (sign-off, third run)                  Value
+============================================  ==================
+setup, slow corner, func                      +0.141 ns
+hold, fast corner, func                       +0.035 ns
+hold, slow corner, func                       +0.111 ns
+clock latency / skew, slow                    1.862 / 0.192 ns
+static drop, worst rail, full load            0.430% (5.16 mV)
+power on the workload                         37.85 mW
+placed cells, cell area                       32,408, 440,360 um2
+utilisation                                   57.7%
+die                                           1380.96 x 759.78 um
+lines / branches covered                      98.6% / 98.0%
+mutants caught, all / control                 26 of 30, 17 of 20
+DRC, LVS, antenna, router markers             0, pass, 0, 0
+============================================  ==================
+
+.. image:: pictures/tullow_channel_routed_d9feba7.png
+
+The picture shows the routed channel before fill, with the SRAM row along
+its north edge and the pins on its east edge.
