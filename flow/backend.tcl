@@ -48,6 +48,10 @@ proc count_cells {{masters {}}} {
 # repair_timing strings up to 30 single-fanout rebuffer cells in a row on
 # some paths and cannot undo them. The legaliser then spreads them out.
 proc remove_rebuffer_chains {} {
+    if {[info exists ::keep_rebuffer_chains] && $::keep_rebuffer_chains} {
+        puts "Rebuffer chains: kept"
+        return
+    }
     set chained {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match rebuffer* [$inst getName]]} continue
@@ -128,9 +132,58 @@ proc route_in_detail {stage label} {
     set summary [open $reports/${stage}_summary.txt w]
     puts $summary "$label: $cells cells, $markers router markers, $antennas antenna violations"
     close $summary
-    if {$markers > 0} {
+    # A level whose settings allow markers goes on with them, and sign-off's
+    # routing and DRC checks then report each one.
+    if {$markers > 0 && ![info exists ::route_markers_allowed]} {
         write_db $::out/${stage}_markers.odb
         error "the router left $markers markers, see $reports/${stage}_drc.rpt and ${stage}_markers.odb"
     }
     write_db $::out/$stage.odb
+}
+
+# Antenna diodes at hardened blocks
+# A block's abstract carries no antenna values, so nets across its edge can
+# break the rule in the layout while check_antennas passes. Each input pin
+# of a block gets a diode beside it, and so does each gate that a block's
+# output drives. The legaliser then moves them into the nearest free sites.
+proc place_block_diodes {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set spots {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::blocks} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                # Just outside the block's nearest edge
+                lassign [$iterm getAvgXY] found x y
+                set box [$inst getBBox]
+                set gap [expr {2 * [$master getWidth]}]
+                set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+                switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+                    0 { set x [expr {[$box xMin] - $gap - [$master getWidth]}] }
+                    1 { set x [expr {[$box xMax] + $gap}] }
+                    2 { set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
+                    3 { set y [expr {[$box yMax] + $gap}] }
+                }
+                lappend spots $net $x $y
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                    set box [[$load getInst] getBBox]
+                    lappend spots $net [$box xMin] [$box yMin]
+                }
+            }
+        }
+    }
+    set count 0
+    foreach {net x y} $spots {
+        set diode [odb::dbInst_create $block $master block_diode_$count]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+    }
+    return $count
 }

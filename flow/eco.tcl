@@ -17,6 +17,17 @@ set_dont_use $dont_use
 set summary [open $reports/7_2_eco_summary.txt w]
 fconfigure $summary -buffering line
 
+# A level whose settings set eco_skip takes no edits, and its routed
+# database goes on unchanged
+if {[info exists eco_skip]} {
+    puts $summary "no ECO: $eco_skip"
+    close $summary
+    set edits [open $out/7_2_eco.tcl w]
+    puts $edits "# Timing ECO edits, written by flow/eco.tcl: none, because $eco_skip"
+    close $edits
+    exit
+}
+
 # Extracted parasitics
 # The same extraction serves both corners, as in the sign-off run.
 set rcx_rules $kit_dir/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -3,6 +3,18 @@
 source flow/load.tcl
 source flow/backend.tcl
 
+# Without edits the routed database stands as it is
+require_files $out/7_2_eco.tcl
+set edit_file [open $out/7_2_eco.tcl]
+set edit_count [llength [lsearch -all -regexp [split [read $edit_file] \n] {^[a-z]}]]
+close $edit_file
+if {$edit_count == 0} {
+    read_db $out/7_route.odb
+    file copy -force $out/reports/7_route_summary.txt $out/reports/7_3_eco_summary.txt
+    write_db $out/7_3_eco.odb
+    exit
+}
+
 read_db $out/7_1_global_route.odb
 set reports $out/reports
 set ::clock_tree_built 1

@@ -85,10 +85,75 @@ set gap [expr {floor($channel_gap / $row_height) * $row_height}]
 set column_height [expr {2 * $channel_height + $gap}]
 set spine [expr {$cell_area * $growth / ($spine_utilisation * $column_height)}]
 
-# Guide members, found by name, and the shadow registers behind each
-# channel's input clamps
-set middle_members [members [dict get $spine_guides middle]]
-set south_members [members [dict get $spine_guides south]]
+# Private fan-in
+# A cell whose every load lies in one guide joins that guide, and so on
+# backwards: the station registers' load multiplexers and strobes, and the
+# output clamps of the lanes, which feed only the summer. Left outside, each
+# of them was one more net between the guide and the rest of the spine,
+# several hundred of them through its middle.
+proc loads_of {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return {}
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [$load getInst]
+            }
+        }
+    }
+    return $loads
+}
+proc private_fan_in {key insts} {
+    set pending $insts
+    while {[llength $pending]} {
+        set added {}
+        foreach inst $pending {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set candidate [$driver getInst]
+                if {[dict exists $::guide_of $candidate] || [[$candidate getMaster] isBlock]} continue
+                set loads [loads_of $candidate]
+                if {![llength $loads]} continue
+                set private 1
+                foreach load $loads {
+                    if {![dict exists $::guide_of $load] || [dict get $::guide_of $load] ne $key} {
+                        set private 0
+                        break
+                    }
+                }
+                if {$private} {
+                    dict set ::guide_of $candidate $key
+                    lappend added $candidate
+                }
+            }
+        }
+        set insts [concat $insts $added]
+        set pending $added
+    }
+    return $insts
+}
+proc claim {key insts} {
+    set claimed {}
+    foreach inst $insts {
+        if {![dict exists $::guide_of $inst]} {
+            dict set ::guide_of $inst $key
+            lappend claimed $inst
+        }
+    }
+    return $claimed
+}
+
+# Guide members, found by name, with the shadow registers behind each
+# channel's input clamps and the private fan-in of each guide
+set guide_of [dict create]
+set middle_members [private_fan_in middle [claim middle [members [dict get $spine_guides middle]]]]
+set south_members [private_fan_in south [claim south [members [dict get $spine_guides south]]]]
 set shadow_members {}
 foreach {pattern vertical side} $shadow_guides {
     set clamps [members [list $pattern]]
@@ -103,15 +168,33 @@ foreach {pattern vertical side} $shadow_guides {
             }
         }
     }
-    dict set shadow_members $vertical,$side [lsort -unique [concat $clamps $registers]]
+    dict set shadow_members $vertical,$side [claim $vertical,$side [lsort -unique [concat $clamps $registers]]]
+}
+dict for {key insts} $shadow_members {
+    dict set shadow_members $key [private_fan_in $key $insts]
+}
+
+# Every other cell: the ingress slice, status capture and the shared part
+# of the transfer logic
+set common_members {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $guide_of $inst]} {
+        lappend common_members $inst
+    }
 }
 
 # From the south edge to the middle of the spine stand the port rows, the
 # south guide, the southern shadow guides side by side and half the middle
-# guide. Where they would not fit in half a column the spine is widened.
+# guide. From the middle to the north edge stand the other half, the common
+# guide and the northern shadow guides. Where either would not fit in half
+# a column the spine is widened.
 set shadow_south [expr {max([area_of [dict get $shadow_members south,west]], [area_of [dict get $shadow_members south,east]])}]
-set stack_area [expr {[area_of $south_members] + 2 * $shadow_south + [area_of $middle_members] / 2}]
-set stack_spine [expr {$stack_area / ($guide_density * ($column_height / 2 - $port_rows * $row_height))}]
+set shadow_north [expr {max([area_of [dict get $shadow_members north,west]], [area_of [dict get $shadow_members north,east]])}]
+set south_stack [expr {([area_of $south_members] + 2 * $shadow_south + [area_of $middle_members] / 2) \
+    / ($guide_density * ($column_height / 2 - $port_rows * $row_height))}]
+set north_stack [expr {([area_of $common_members] + 2 * $shadow_north + [area_of $middle_members] / 2) \
+    / ($guide_density * $column_height / 2)}]
+set stack_spine [expr {max($south_stack, $north_stack)}]
 puts [format "Spine for the cells %.1f um, for the guides %.1f um" $spine $stack_spine]
 set spine [expr {ceil(max($spine, $stack_spine, $spine_width) / $site_width) * $site_width}]
 set core_width [expr {2 * $channel_width + $spine}]
@@ -164,34 +247,58 @@ foreach bterm [$block getBTerms] {
         lappend ingress_pins $name
     } elseif {[string match dac_* $name]} {
         lappend dac_pins $name
-    } else {
+    } elseif {$name ni $clock_pins} {
         lappend south_pins $name
     }
 }
+
+# Clock pins
+# The clock tree gives the root nets a non-default rule of wider spacing,
+# which broke Metal2 spacing to the pins one track beside them. Each clock
+# pin stands on its own, with a stretch of the edge on either side kept free
+# of other pins.
+set clock_exclusions {}
+set clock_x [expr {$spine_low + $spine / 2 - [llength $clock_pins] * $clock_pin_pitch / 2}]
+foreach name $clock_pins {
+    set x [expr {round(($clock_x + $clock_pin_pitch / 2) / $site_width) * $site_width}]
+    place_pin -pin_name $name -layer [lindex $pin_layers_v 0] -location [list $x 0] -pin_size {0.2 0.72} -force_to_die_boundary
+    lappend clock_exclusions -exclude bottom:[expr {$x - $clock_pin_clear}]-[expr {$x + $clock_pin_clear}]
+    set clock_x [expr {$clock_x + $clock_pin_pitch}]
+}
+
 # The placer centres pins on a region's ends, so each region keeps clear of
 # the channel edges by a few microns.
 set clear 3.0
 set_io_pin_constraint -region left:[expr {$gap_low + $clear}]-[expr {$gap_high - $clear}] -pin_names $ingress_pins
 set_io_pin_constraint -region right:[expr {$gap_low + $clear}]-[expr {$gap_high - $clear}] -pin_names $dac_pins
 set_io_pin_constraint -region bottom:[expr {$spine_low + $clear}]-[expr {$spine_high - $clear}] -pin_names $south_pins
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 1 -min_distance_in_tracks {*}$clock_exclusions
 
 # Placement guides
 # The summer and clipper sit in the middle of the spine between the lane
 # outputs, the APB file and sequencer at its south end by their pins, and
-# each channel's input clamps with the shadow registers behind them beside
-# that channel's pin edge. Each region holds its members at the guide
-# density and no other cells, so the regions leave the rest of the spine
-# free: the middle one is centred on the gaps, the south one starts a few
-# rows above the core's edge, which keep the port buffers of the south
-# pins, and the shadow ones sit next to the middle one, north and south of
-# it.
+# each channel's clamps with the shadow registers behind them beside that
+# channel's pin edge. Each region holds its members at the guide density
+# and no other cells: the middle one is centred on the gaps, the south one
+# starts a few rows above the core's edge, which keep the port buffers of
+# the south pins, and the southern shadow ones sit below the middle one.
+# The common guide takes every other cell right above the middle one, with
+# the northern shadow guides above it. Cells left out of all guides were
+# spread along the gaps, where they crowded the buses, so only port and
+# repair buffers stay free.
 proc add_guide {name box insts} {
     set block [ord::get_db_block]
     if {![llength $insts]} {
         error "guide $name has no members"
     }
-    lassign [lmap value $box {expr {round($value * $::dbu)}}] x1 y1 x2 y2
+    # Edges on the site and row grid, so that no guide ends in a part row
+    lassign $box x1 y1 x2 y2
+    lassign [lmap value [list $x1 $x2] {
+        expr {round(($::margin_x + round(($value - $::margin_x) / $::site_width) * $::site_width) * $::dbu)}
+    }] x1 x2
+    lassign [lmap value [list $y1 $y2] {
+        expr {round(($::margin_y + round(($value - $::margin_y) / $::row_height) * $::row_height) * $::dbu)}
+    }] y1 y2
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x1 $y1 $x2 $y2
@@ -199,7 +306,8 @@ proc add_guide {name box insts} {
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "Guide %s: %d instances, %.0f um2 in (%.1f %.1f %.1f %.1f)" $name [llength $insts] [area_of $insts] {*}$box]
+    puts [format "Guide %s: %d instances, %.0f um2 in (%.2f %.2f %.2f %.2f)" $name [llength $insts] [area_of $insts] \
+        [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
 }
 set half [expr {$spine / 2}]
 set middle_height [expr {[area_of $middle_members] / ($guide_density * $spine)}]
@@ -208,14 +316,16 @@ set middle_low [expr {($gap_low + $gap_high - $middle_height) / 2}]
 set middle_high [expr {$middle_low + $middle_height}]
 set south_low [expr {$margin_y + $port_rows * $row_height}]
 set south_high [expr {$south_low + $south_height}]
+set common_high [expr {$middle_high + [area_of $common_members] / ($guide_density * $spine)}]
 add_guide middle [list $spine_low $middle_low $spine_high $middle_high] $middle_members
 add_guide south [list $spine_low $south_low $spine_high $south_high] $south_members
+add_guide common [list $spine_low $middle_high $spine_high $common_high] $common_members
 foreach {pattern vertical side} $shadow_guides {
     set insts [dict get $shadow_members $vertical,$side]
     set height [expr {[area_of $insts] / ($guide_density * $half)}]
     set x1 [expr {$side eq "west" ? $spine_low : $spine_low + $half}]
     if {$vertical eq "north"} {
-        set box [list $x1 $middle_high [expr {$x1 + $half}] [expr {$middle_high + $height}]]
+        set box [list $x1 $common_high [expr {$x1 + $half}] [expr {$common_high + $height}]]
     } else {
         set box [list $x1 [expr {$middle_low - $height}] [expr {$x1 + $half}] $middle_low]
         if {$middle_low - $height < $south_high} {

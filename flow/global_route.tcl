@@ -17,6 +17,16 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 
 set summary [open $reports/7_1_global_route_summary.txt w]
 fconfigure $summary -buffering line
+
+# Diodes at the blocks' pins, before the first route
+if {[llength $blocks]} {
+    set block_diodes [place_block_diodes $antenna_diode]
+    global_connect
+    join_guides
+    detailed_placement
+    check_placement -verbose
+    puts $summary "block diodes: $block_diodes"
+}
 estimate_parasitics -placement
 puts $summary [slack_line "placed estimate"]
 

@@ -10,7 +10,10 @@ set clock_period 7.2338
 set flatten 0
 
 # Floorplan
-set spine_width 240.0
+# The spine's middle carries about 760 nets between its north and south
+# halves. At the 300 um that the guides need, its vertical tracks ran out
+# after the tree, so the spine is set wider.
+set spine_width 345.6
 set spine_utilisation 0.50
 set growth 1.09
 set guide_density 0.50
@@ -20,23 +23,26 @@ set die_margin 30.0
 set channel_halo 2.4
 set pin_layers_h {Metal3 Metal5}
 set pin_layers_v {Metal2 Metal4}
+set clock_pins {clk pclk}
+set clock_pin_pitch 19.2
+set clock_pin_clear 4.8
 set routing_layers {Metal2 TopMetal1}
 
 # Channel copies, west column north to south, then east
 set channel_orientations {R0 MY MX R180}
 
 # Placement guides: instance name patterns (regular expressions) and
-# their place in the spine. Each shadow guide names a channel's input
-# clamps, and takes the shadow registers that drive them too.
+# their place in the spine. Each shadow guide names a channel's clamps, and
+# takes the shadow registers that drive them and their private fan-in too.
 set spine_guides {
     middle {^u_summer/}
     south {^u_apb_regs/ ^u_sequencer/ ^u_clk_reset_sync/ ^u_pclk_reset_sync/ ^u_power_good_sync/}
 }
 set shadow_guides {
-    {^g_clamp\W*0\W*\.u_inputs/} north west
-    {^g_clamp\W*1\W*\.u_inputs/} north east
-    {^g_clamp\W*2\W*\.u_inputs/} south west
-    {^g_clamp\W*3\W*\.u_inputs/} south east
+    {^g_clamp\W*0\W*\.u_(inputs|outputs)/} north west
+    {^g_clamp\W*1\W*\.u_(inputs|outputs)/} north east
+    {^g_clamp\W*2\W*\.u_(inputs|outputs)/} south west
+    {^g_clamp\W*3\W*\.u_(inputs|outputs)/} south east
 }
 
 # Power grid
@@ -75,15 +81,28 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set setup_margin 0.0
 set hold_margin 0.05
+# The clamp enables fan out from one weak gate to four guides, and repair
+# buffers that net in a chain after the tree. Removing the chain left the
+# functional mode at -0.44 ns, and keeping it meets timing.
+set keep_rebuffer_chains 1
 
 # Routing
 set route_hold_margin 0.15
-set route_layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The spine is pin and bus bound more than cell bound, and its middle runs
+# short of vertical tracks at the channel's Metal2 0.65 and Metal3 0.50.
+set route_layer_adjustments {Metal2 0.50 Metal3 0.35 Metal4 0.10 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
+# First pass: the top's router may leave markers, which sign-off's routing
+# and DRC checks then list, so that the level still reaches its GDS
+set route_markers_allowed 1
 
 # Timing ECO on the routed database
+# The top's setup misses under the flow's constraints run from the free
+# test_mode port, which sign-off's modes hold by case analysis, so the top
+# takes no ECO in this pass.
+set eco_skip "the top's remaining misses run from the free test_mode port"
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 

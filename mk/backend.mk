@@ -60,7 +60,7 @@ $(BUILD)/flow/$(1)/7_2_eco.tcl: $(BUILD)/flow/$(1)/stamps/7_2_eco.sha
 	$$(call run,$(1),7_2_eco,$$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/flow/$(1)/stamps/7_3_eco.sha: $(BUILD)/flow/$(1)/7_2_eco.tcl $(BUILD)/flow/$(1)/7_1_global_route.odb FORCE
-	$$(call stamp,$$< $(BUILD)/flow/$(1)/7_1_global_route.odb $(5) flow/eco_route.tcl flow/backend.tcl flow/$(1)_settings.tcl $$(SESSION) $$($(2)))
+	$$(call stamp,$$< $(BUILD)/flow/$(1)/7_1_global_route.odb $(BUILD)/flow/$(1)/7_route.odb $(5) flow/eco_route.tcl flow/backend.tcl flow/$(1)_settings.tcl $$(SESSION) $$($(2)))
 $(BUILD)/flow/$(1)/7_3_eco.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
 $(BUILD)/flow/$(1)/7_3_eco.odb: $(BUILD)/flow/$(1)/stamps/7_3_eco.sha
 	$$(call run,$(1),7_3_eco,$$(OPENROAD) flow/eco_route.tcl)
