@@ -1,24 +1,50 @@
 # Whole sign-off: both levels to GDS, the signoff command on each, then the
-# project's own scripts. It takes hours and runs outside CI. Each step runs
-# even when an earlier one failed, and the last line counts them.
+# project's own scripts. It takes hours and runs outside CI.
+# Each step runs in a make of its own and leaves pass or fail in the status
+# folder, so that a failed step stops none of the others. Steps that need
+# only finished files run side by side (SIGNOFF_JOBS), and the last line
+# counts them.
 
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-layouts signoff-channel signoff-top flat-timing check-layout check-ir \
+SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
+SIGNOFF_JOBS ?= 3
+SIGNOFF_STEPS := backend backend-top signoff-channel signoff-top flat-timing check-layout check-ir \
                  sim-four-state sim-scan sim-standby
 
-.PHONY: signoff signoff-layouts signoff-channel signoff-top
+.PHONY: signoff signoff-steps signoff-channel signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
 	@passed=0; failed=0; \
 	 for step in $(SIGNOFF_STEPS); do \
-	     echo "signoff: $$step"; \
-	     if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	     else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	     if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	     else failed=$$((failed + 1)); echo "signoff: $$step FAILED, see $(SIGNOFF_STATUS)/$$step.log"; fi; \
 	 done; \
 	 echo "signoff: $$passed passed, $$failed failed"; \
 	 test $$failed -eq 0
 
-signoff-layouts: backend backend-top
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+# One step: $(1) target, $(2) steps that must have ended first
+define signoff_step
+signoff-step-$(1): $(addprefix signoff-step-,$(2))
+	@echo "signoff: $(1) started"
+	@if $$(MAKE) --no-print-directory -j 1 $(1) > $(SIGNOFF_STATUS)/$(1).log 2>&1; \
+	 then echo pass > $(SIGNOFF_STATUS)/$(1); else echo fail > $(SIGNOFF_STATUS)/$(1); fi
+	@echo "signoff: $(1) $$$$(cat $(SIGNOFF_STATUS)/$(1))"
+endef
+
+$(eval $(call signoff_step,backend,))
+$(eval $(call signoff_step,backend-top,backend))
+$(eval $(call signoff_step,signoff-channel,backend))
+$(eval $(call signoff_step,signoff-top,backend-top signoff-channel))
+$(eval $(call signoff_step,flat-timing,signoff-top))
+$(eval $(call signoff_step,check-layout,backend-top))
+$(eval $(call signoff_step,check-ir,signoff-top))
+$(eval $(call signoff_step,sim-four-state,))
+$(eval $(call signoff_step,sim-scan,backend-top))
+$(eval $(call signoff_step,sim-standby,backend-top))
 
 # The top's levels check reads the channel's run at its default place.
 # RECORD=--record renews runs/signoff.csv from the run.
