@@ -603,3 +603,13 @@ Every flop is a scan flop. Each channel has four chains stitched inside it,
 on its own scan ports. The top has two ``clk`` chains and one ``pclk`` chain,
 so no chain crosses a clock domain or the VDD_CH boundary, and none ends on a
 synchronizer's first stage. Scan shift runs both clocks at 25 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 48ad3cd, the last change under ``rtl/``. Scan
+stitching, routing, the timing ECO after routing and the project's own
+simulations and checks have called for no further RTL change, since the
+remaining work lies in the top's layout. A later change to the RTL needs a
+reason from a report, a review or a failing test, and that reason is
+recorded with it.

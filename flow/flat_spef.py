@@ -128,9 +128,18 @@ def main():
                       for line in first.header]
         top.units = first.units
     for spef in parsed.values():
-        for key in ("*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER"):
+        for key in ("*C_UNIT", "*R_UNIT", "*DELIMITER"):
             if spef.units.get(key) != top.units.get(key):
                 sys.exit(f"flat_spef: {spef.path} has {key} {spef.units.get(key)}, the top {top.units.get(key)}")
+        # A flat block may name its hierarchy with another divider, since it
+        # has none. Its names then join the top's under the top's divider.
+        if spef.units.get("*DIVIDER") != top.units.get("*DIVIDER"):
+            own = spef.units.get("*DIVIDER")
+            for net in spef.nets:
+                if own in net["name"].replace("\\" + own, ""):
+                    sys.exit(f"flat_spef: {spef.path} has *DIVIDER {own}, the top {top.units.get('*DIVIDER')}, "
+                             f"and its net {net['name']} is hierarchical")
+    divider = top.units["*DIVIDER"]
 
     # Block pins on top nets, and block nets on block ports
     joined = {}
@@ -181,14 +190,14 @@ def main():
             port_net = port_nets[spef.path].get(owner)
             if port_net is None:
                 sys.exit(f"flat_spef: {spef.path}: port node {owner} is on no net")
-            return f"{instance}/{port_net['name']}:{JUNCTION_BASE}"
+            return f"{instance}{divider}{port_net['name']}:{JUNCTION_BASE}"
         port = net_ports[spef.path].get(owner)
         if port is not None and (instance, port) in joined and pin.isdigit():
             number = int(pin)
             if number >= BLOCK_BASE:
                 sys.exit(f"flat_spef: {spef.path}: node {node} is numbered too high to rename")
             return f"{joined[(instance, port)]}:{BLOCK_BASE * (copy_index[instance] + 1) + number}"
-        return f"{instance}/{owner}:{pin}"
+        return f"{instance}{divider}{owner}:{pin}"
 
     for net in top.nets:
         for owner_pin in net["cap_lines"] + net["res"]:
@@ -256,7 +265,7 @@ def main():
                 ports = [node for kind, node, direction, rest in net["conn"] if kind == "*P"]
                 if ports and (instance, ports[0]) in joined:
                     continue
-                write_net(f"{instance}/{net['name']}",
+                write_net(f"{instance}{divider}{net['name']}",
                           [(block_rename(instance, spef), net, block_keep)])
 
     print(f"flat_spef: {len(top.nets)} top nets, {len(blocks)} blocks, {len(joined)} block pins joined")

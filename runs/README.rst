@@ -1,11 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Figures are from the flow's
-own reports at the slow corner (1.08 V, 125 C) in the functional mode, with
-5% derates, 0.22 ns setup uncertainty and scan flops, before clock tree
-synthesis (ideal clocks). Overflow and DRC counts need global and detailed
-routing, which no run has reached yet.
+One row for each run that decided something. Placement figures are from
+the flow's own reports at the slow corner (1.08 V, 125 C) in the functional
+mode, with 5% derates, 0.22 ns setup uncertainty and ideal clocks. Figures
+of routed runs are sign-off's, with extracted parasitics and the built
+clock tree; their hold figure is the fast corner's.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +80,53 @@ routing, which no run has reached yet.
      - 0
      - 0
      - --
+   * - `Channel sign-off runs <channel_first_signoff.rst>`_, first
+     - bd83209
+     - channel
+     - sign-off
+     - +0.053
+     - 0.0
+     - -0.015
+     - 0
+     - 0
+     - 440,032
+   * - `Channel sign-off runs <channel_first_signoff.rst>`_, second
+     - f222875
+     - channel
+     - sign-off
+     - +0.125
+     - 0.0
+     - +0.024
+     - 0
+     - 0
+     - 440,248
+   * - `Channel sign-off runs <channel_first_signoff.rst>`_, third (PASS)
+     - d9feba7
+     - channel
+     - sign-off
+     - +0.141
+     - 0.0
+     - +0.035
+     - 0
+     - 0
+     - 440,360
+   * - `Top first pass to GDS <top_first_pass.rst>`_
+     - bd83209
+     - top
+     - global route
+     - --
+     - --
+     - --
+     - 68,110
+     - --
+     - --
+   * - `Top first pass to GDS <top_first_pass.rst>`_, ``make signoff``
+     - e588c10
+     - top
+     - sign-off
+     - -0.362
+     - -3.73
+     - +0.155
+     - 0
+     - 0
+     - 227,934

@@ -20,10 +20,12 @@ sdc = ["constraints/tullow_exc_standby.sdc"]
 name = "shift"
 sdc = ["constraints/tullow_exc_shift.sdc"]
 
-# The channel partition, by its routed views
+# The channel partition. The top's floorplan is made on the channel's
+# placed abstract, whose obstructions cover the whole block, so that LEF
+# stands here, with the timing views of the routed channel.
 [[macro]]
 name = "tullow_channel"
-lef = "build/flow/tullow_channel/views/tullow_channel.lef"
+lef = "build/flow/tullow_channel/tullow_channel.lef"
 gds = "build/flow/tullow_channel/8_final.gds"
 lib = { slow = "build/flow/tullow_channel/views/tullow_channel_slow.lib", typical = "build/flow/tullow_channel/views/tullow_channel_typ.lib", fast = "build/flow/tullow_channel/views/tullow_channel_fast.lib" }
 
@@ -78,3 +80,49 @@ reason = "with SEGMENTS = 8 the segment is v[15:13], so 8 to 15 never occur"
 module = "tullow_sine_lane"
 text = ["if (y < 18'sd0)", "if (y > 18'sd0)"]
 reason = "with the SEGMENTS = 8 tables the unclamped value lies within 0 to 32767 at every one of the 2^18 phases (the lane bench run over all of them with line coverage), so y never takes the sign of the other half-wave"
+
+# Crossings, as the specification's clocks, resets and configuration and
+# status sections describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["vdd_ch_good"]
+to = ["u_power_good_sync.stage"]
+reason = "power-good of VDD_CH comes from the board, asynchronous to every clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.status_req", "u_apb_regs.transfer_req", "u_shadow.loaded", "u_shadow.transfer_ack", "u_status_capture.status_ack"]
+reason = "request and acknowledge levels of the configuration and status handshakes between pclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage"]
+modes = ["func", "standby"]
+reason = "presetn is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage"]
+modes = ["func", "standby"]
+reason = "rst_n is asserted asynchronously and released through its synchronizer"
+
+# In scan shift test_mode takes every reset straight from its port, so that
+# shifting never resets a chain
+[[crossing]]
+scheme = "other"
+from = ["presetn", "rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.transfer_data", "u_apb_regs.transfer_code"]
+to = ["u_shadow.word_data", "u_shadow.word_code"]
+reason = "the transfer word is held from before the request rises until the acknowledge returns, and the shadow takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_capture.captured_flags", "u_status_capture.captured_levels"]
+reason = "the captured status is held from before the acknowledge rises, and the APB file takes it on the synchronized acknowledge"
