@@ -80,6 +80,8 @@ Open:
 - The prefix-adder and carry-save functions are repeated in the phase unit,
   the sine lane and the level multiply. They would be one shared module,
   but the RTL is frozen.
+- The four-state and standby benches repeat the top's port hookup of the
+  top-level bench.
 - The standby simulation compares each station over about 5.6 composite
   periods after power-up, and replays only the first part of the bench's
   standby run, because the bench does not elaborate in Icarus.
@@ -89,7 +91,7 @@ Every miss of the top stands in `signoff/pending` with its figure.
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it uses and runs
-`make ci` (about 13 minutes on four threads): the model's checks, the
+`make ci` (about 14 minutes on four threads): the model's checks, the
 vector check, `signoff run --only lock,design,bench,mutants` and `--only
 coverage` on both levels, the channel through global placement with its
 checks, `signoff run --early` on both levels, the floorplan checks, the
