@@ -100,16 +100,17 @@ proc join_guides {} {
 }
 
 # Detailed routing with antenna repair and a count of the router's markers
-# Each antenna round reroutes the nets that got a diode, so we allow two.
-# The database is written either way, with the markers' count in the name
-# of a failed one.
+# Each antenna round reroutes the nets that got a diode, so we allow two
+# unless the level asks for more. The database is written either way, with
+# the markers' count in the name of a failed one.
 proc route_in_detail {stage label} {
     set reports $::out/reports
     set route_args [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
     file delete $reports/${stage}_drc.rpt
     detailed_route {*}$route_args
 
-    for {set round 1} {$round <= 2} {incr round} {
+    set rounds [expr {[info exists ::antenna_rounds] ? $::antenna_rounds : 2}]
+    for {set round 1} {$round <= $rounds} {incr round} {
         set violations [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]
         puts "Antenna violations before round $round: $violations"
         if {$violations == 0} break

@@ -229,7 +229,11 @@ set corners [list [list $west $north] [list $east $north] [list $west $south] [l
 foreach inst $channels location $corners orientation $channel_orientations {
     place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
 }
-cut_rows -halo_width_x $channel_halo -halo_width_y 0
+
+# Rows beside the channels
+# The gap rows next to a channel go, since their outer Metal1 rail lay half
+# over the channel's obstruction, which sign-off reads as a short.
+cut_rows -halo_width_x $channel_halo -halo_width_y [expr {$row_height / 2}]
 
 # Pins
 # Ingress enters at the west gap and the DAC bus leaves at the east gap.

@@ -17,7 +17,9 @@ global_placement -density $place_density {*}$timing_args -max_phi_coef $place_ma
 estimate_parasitics -placement
 
 # Electrical repair
-repair_design
+# A level may bound the wire length, for long buses that the estimate
+# underrates.
+repair_design {*}[expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
 estimate_parasitics -placement
 set summary [open $out/reports/4_place_summary.txt w]
 puts $summary [format "after repair_design: WNS %.3f ns, TNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]

@@ -34,9 +34,12 @@ set channel_orientations {R0 MY MX R180}
 # Placement guides: instance name patterns (regular expressions) and
 # their place in the spine. Each shadow guide names a channel's clamps, and
 # takes the shadow registers that drive them and their private fan-in too.
+# The sequencer is left to the common guide, so that its clamp enable
+# register stands beside the gate that fans out to all four clamp banks.
+# From the south end that path missed setup by 0.36 ns.
 set spine_guides {
     middle {^u_summer/}
-    south {^u_apb_regs/ ^u_sequencer/ ^u_clk_reset_sync/ ^u_pclk_reset_sync/ ^u_power_good_sync/}
+    south {^u_apb_regs/ ^u_clk_reset_sync/ ^u_pclk_reset_sync/ ^u_power_good_sync/}
 }
 set shadow_guides {
     {^g_clamp\W*0\W*\.u_(inputs|outputs)/} north west
@@ -62,6 +65,11 @@ set place_timing_driven 0
 # At the default step limit of 1.05 the placer diverges (GPL-0307) on the
 # thin spine between the fixed channels.
 set place_max_phi 1.02
+# The ingress and DAC buses cross the gaps, 1.4 mm each, where the extracted
+# wires came to 0.3 fF/um against the estimate's 0.17 and the port buffers
+# drove up to 437 fF against their limit of 300. Placement repair therefore
+# buffers them every 600 um.
+set max_wire_length 600
 
 # Scan
 # One entry a chain, in chain order: the clock port of its flops. Chains 3
@@ -93,7 +101,12 @@ set route_hold_margin 0.15
 set route_layer_adjustments {Metal2 0.50 Metal3 0.35 Metal4 0.10 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
-set antenna_ratio_margin 10
+# The ingress and back-off buses run to all four clamp banks, and the
+# status words from the middle to the south end. Such nets still broke the
+# rule after two rounds in detailed routing (55, 27, then 13 nets), each
+# round about halving them, so the top allows five.
+set antenna_ratio_margin 30
+set antenna_rounds 5
 # First pass: the top's router may leave markers, which sign-off's routing
 # and DRC checks then list, so that the level still reaches its GDS
 set route_markers_allowed 1

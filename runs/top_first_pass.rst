@@ -159,3 +159,28 @@ misses listed in ``signoff/pending``, a second whole run of the command on
 the same top layout gave::
 
     SIGNOFF OPEN tullow_exc (not signed off): 25 passed; open: gatesim, routing, antenna, ir, slack, electrical; not applicable: frozen, rebuilt, faults
+
+Third top layout (not yet through a whole sign-off)
+---------------------------------------------------
+
+The commit after 1109316 changes the top's flow again. The rows beside
+the channels are cut, which removes the four rail shorts. The sequencer
+joins the middle guide beside the clamp-enable gate. Placement repair bounds
+the top's wires at 600 um, which puts repeaters on the gap buses. The
+routing stage allows the top five antenna rounds (53, 4, 2, 1, then 0
+nets). A ``make backend-top THREADS=4`` from an empty build folder took
+61 minutes with the channel, and gave 0 overflow (1.68e6 um of wire), 0
+router markers and 0 antenna violations. ``signoff run --only`` placement,
+macros, grid, routing, antenna, corners, parasitics, slack, clocks,
+electrical, sdc, constrained and exceptions passed every group except two:
+
+* slack, with setup at -0.016 ns on one path (``s_axis_tdest[1]`` to
+  ``u_ingress/beat_user[2]``), which the new gap repeaters cost;
+* electrical, with ``u_summer/backoff[*]/Q`` loaded up to 382.5 fF
+  against 300.
+
+Hold was +0.155 ns at the fast corner. DRC, LVS, IR drop, power, gate-level
+simulation, crossings and the project's own scripts were not run on this
+layout, so ``signoff/pending`` still describes the e588c10 run. Two RTL
+changes would answer the remaining misses: one clamp-enable register for
+each channel, and one copy of the back-off register for each clamp bank.
