@@ -70,6 +70,11 @@ Open:
   rails touch the channels' obstructions; VDD drop 1.273% at the DAC
   buffers against 1.0%; and gate-level `test=apb` from random starts,
   whose cause is not yet found.
+- The top's flow at 3ba7672 routes the top with no router marker and no
+  antenna violation and clears the shorts and the gap buses' slew and load
+  misses, but has had only a partial sign-off (setup -0.016 ns on one
+  ingress path, back-off register outputs at 382.5 fF against 300). The
+  figures above and `signoff/pending` are those of e588c10.
 - Flat timing across the levels misses setup by 0.781 ns on the same clamp
   enable, and reads 2,016 drivers in each channel without parasitics,
   whose net names hold the characters `/` and `:`.
