@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at the specification's 56% channel utilisation: the channel's
+# cells and SRAMs over a 56% core give a die of 1,380.96 x 782.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 1081000

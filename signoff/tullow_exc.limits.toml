@@ -74,3 +74,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# Outline that four channels at 56% utilisation, the spine and the two
+# gaps give: a die of 3,168.48 x 1,663.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 5270000
