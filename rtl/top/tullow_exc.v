@@ -133,6 +133,7 @@ module tullow_exc (
     wire       sequencer_isolate_next;
     wire       sequencer_channel_rst_n;
     wire       sequencer_input_enable;
+    wire       sequencer_input_enable_next;
     wire       sequencer_supply_enable;
     wire       power_fault;
 
@@ -144,24 +145,24 @@ module tullow_exc (
     );
 
     tullow_sequencer u_sequencer (
-        .clk           (clk),
-        .rst_n         (clk_rst_n),
-        .standby       (standby),
-        .loaded        (loaded),
-        .power_good    (power_good),
-        .state         (sequencer_state),
-        .isolate       (sequencer_isolate),
-        .isolate_next  (sequencer_isolate_next),
-        .channel_rst_n (sequencer_channel_rst_n),
-        .input_enable  (sequencer_input_enable),
-        .supply_enable (sequencer_supply_enable),
-        .power_fault   (power_fault)
+        .clk               (clk),
+        .rst_n             (clk_rst_n),
+        .standby           (standby),
+        .loaded            (loaded),
+        .power_good        (power_good),
+        .state             (sequencer_state),
+        .isolate           (sequencer_isolate),
+        .isolate_next      (sequencer_isolate_next),
+        .channel_rst_n     (sequencer_channel_rst_n),
+        .input_enable      (sequencer_input_enable),
+        .input_enable_next (sequencer_input_enable_next),
+        .supply_enable     (sequencer_supply_enable),
+        .power_fault       (power_fault)
     );
 
     // Test mode opens the isolation, passes the inputs and keeps the supply on
     wire isolate       = sequencer_isolate & ~test_mode;
     wire isolate_next  = sequencer_isolate_next & ~test_mode;
-    wire input_enable  = sequencer_input_enable | test_mode;
     wire output_enable = ~isolate;
     wire channel_rst_n = test_mode ? rst_n : sequencer_channel_rst_n;
     wire channel_clk;
@@ -199,17 +200,31 @@ module tullow_exc (
     // Summer, clipper and back-off
     wire [255:0] channel_lanes;
     wire [15:0]  backoff;
+    wire [15:0]  backoff_next;
     wire         clipped;
+    wire [63:0]  clip_data;
+    wire         clip_valid;
 
     tullow_summer u_summer (
-        .clk       (clk),
-        .rst_n     (clk_rst_n),
-        .isolate   (isolate),
-        .lanes     (channel_lanes),
-        .dac_data  (dac_data),
-        .dac_valid (dac_valid),
-        .backoff   (backoff),
-        .clipped   (clipped)
+        .clk            (clk),
+        .rst_n          (clk_rst_n),
+        .isolate        (isolate),
+        .lanes          (channel_lanes),
+        .station_enable (cfg_enable),
+        .clip_data      (clip_data),
+        .clip_valid     (clip_valid),
+        .backoff        (backoff),
+        .backoff_next   (backoff_next),
+        .clipped        (clipped)
+    );
+
+    tullow_dac_stage u_dac_stage (
+        .clk        (clk),
+        .rst_n      (clk_rst_n),
+        .clip_data  (clip_data),
+        .clip_valid (clip_valid),
+        .dac_data   (dac_data),
+        .dac_valid  (dac_valid)
     );
 
     // Status capture
@@ -267,13 +282,36 @@ module tullow_exc (
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_clamp
+            // Input enable and back-off, copied beside this bank
+            wire        enable_copy;
+            wire [15:0] backoff_copy;
+            wire        input_enable = enable_copy | test_mode;
+
+            tullow_copy_register #(
+                .WIDTH (1)
+            ) u_enable_copy (
+                .clk   (clk),
+                .rst_n (clk_rst_n),
+                .d     (sequencer_input_enable_next),
+                .q     (enable_copy)
+            );
+
+            tullow_copy_register #(
+                .WIDTH (16)
+            ) u_backoff_copy (
+                .clk   (clk),
+                .rst_n (clk_rst_n),
+                .d     (backoff_next),
+                .q     (backoff_copy)
+            );
+
             tullow_clamp #(
                 .WIDTH (188)
             ) u_inputs (
                 .data_in  ({cfg_carrier[32*k +: 32], cfg_level[16*k +: 16], cfg_audio_gain[16*k +: 16],
                             cfg_pilot_level[12*k +: 12], cfg_rds_level[12*k +: 12], cfg_lookahead[8*k +: 8],
                             cfg_enable[k], cfg_stereo[k], cfg_rds_enable[k], cfg_backoff_enable[k],
-                            station_valid[k], beat_data, beat_user[k], backoff,
+                            station_valid[k], beat_data, beat_user[k], backoff_copy,
                             scan_en, test_mode, scan_in[3 + 4*k +: 4]}),
                 .enable   (input_enable),
                 .data_out ({ch_cfg_carrier[32*k +: 32], ch_cfg_level[16*k +: 16], ch_cfg_audio_gain[16*k +: 16],

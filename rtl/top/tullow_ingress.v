@@ -35,9 +35,7 @@ module tullow_ingress (
     // Head entry of the next cycle
     wire       beat_valid_next = ~head_free | spare_valid | push;
     wire [1:0] refill_dest     = spare_valid ? spare_dest : s_axis_tdest;
-    wire       refill_user     = spare_valid ? spare_user : s_axis_tuser;
     wire [1:0] beat_dest_next  = head_free ? refill_dest : beat_dest;
-    wire [3:0] refill_station  = 4'd1 << refill_dest;
 
     // Station valid bits, as held, refilled from the spare or refilled from
     // the port. s_axis_tvalid arrives late through the west gap, so it
@@ -47,7 +45,11 @@ module tullow_ingress (
     wire [3:0] port_station  = {4{head_free & ~spare_valid & s_axis_tready}} & (4'd1 << s_axis_tdest);
     wire [3:0] station_next  = held_station | spare_station | ({4{s_axis_tvalid}} & port_station);
 
-    integer index;
+    // Station tuser bits. The port's tdest and tuser also arrive late, so
+    // they select only in the last stage.
+    wire [3:0] spare_user_next = (4'd1 << spare_dest) & {4{spare_user}} | ~(4'd1 << spare_dest) & beat_user;
+    wire [3:0] port_user_next  = (4'd1 << s_axis_tdest) & {4{s_axis_tuser}} | ~(4'd1 << s_axis_tdest) & beat_user;
+    wire [3:0] beat_user_next  = ~head_free ? beat_user : (spare_valid ? spare_user_next : port_user_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -79,9 +81,7 @@ module tullow_ingress (
         end else begin
             if (head_free)
                 beat_data <= spare_valid ? spare_data : s_axis_tdata;
-            for (index = 0; index < 4; index = index + 1)
-                if (head_free & refill_station[index])
-                    beat_user[index] <= refill_user;
+            beat_user <= beat_user_next;
             if (~spare_valid) begin
                 spare_data <= s_axis_tdata;
                 spare_dest <= s_axis_tdest;

@@ -16,6 +16,7 @@ module tullow_sequencer (
     output           isolate_next,
     output reg       channel_rst_n,
     output reg       input_enable,
+    output           input_enable_next,
     output reg       supply_enable,
     output           power_fault
 );
@@ -110,6 +111,11 @@ module tullow_sequencer (
 
     assign isolate_next = ~(stay_up & ((state == RUN) | ((state == RELEASE) & timer_done)));
 
+    // The channels' clamp banks keep copies of the input enable, loaded
+    // from the same next value
+    assign input_enable_next = (state_next == CLOCK) |
+                               (input_enable & (state_next != DOWN_CLAMP) & (state_next != OFF));
+
     // State and control registers
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,10 +135,7 @@ module tullow_sequencer (
             else if ((state_next == DOWN_RESET) | (state_next == OFF))
                 channel_rst_n <= 1'b0;
 
-            if (state_next == CLOCK)
-                input_enable <= 1'b1;
-            else if ((state_next == DOWN_CLAMP) | (state_next == OFF))
-                input_enable <= 1'b0;
+            input_enable <= input_enable_next;
 
             supply_enable <= (state_next != OFF);
         end

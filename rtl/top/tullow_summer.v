@@ -1,26 +1,30 @@
 // Four-station summer and clipper.
 // Each lane of the four clamped channel outputs is registered, summed to 18
-// bits and saturated into the DAC register. Beside it the clip stage
+// bits and saturated for the DAC register, which is placed at the port end
+// of the east gap. Beside it the clip stage
 // registers, for the back-off B, each lane's attack step and which lane has
 // the largest excess, so that B only selects one step and adds it.
+// A station whose enable is low adds zero, whatever its channel holds.
 
 module tullow_summer (
     input              clk,
     input              rst_n,
     input              isolate,
     input      [255:0] lanes,
-    output     [63:0]  dac_data,
-    output             dac_valid,
+    input      [3:0]   station_enable,
+    output     [63:0]  clip_data,
+    output             clip_valid,
     output reg [15:0]  backoff,
+    output     [15:0]  backoff_next,
     output reg         clipped
 );
 
     reg [255:0] lane_in;
     reg [71:0]  lane_sum;
-    reg [63:0]  dac_word;
     reg [59:0]  attack_step;
     reg [3:0]   largest_lane;
-    reg [2:0]   valid_delay;
+    reg [1:0]   valid_delay;
+    reg [15:0]  enable_delay;
 
     wire [71:0] sum_next;
     wire [63:0] dac_next;
@@ -72,9 +76,14 @@ module tullow_summer (
                                     ~wins01 & wins12 & wins13,
                                     wins01 & wins02 & wins03};
 
-    // Back-off, and the copy of B for the channel clamps and the status
-    wire [15:0] backoff_next;
+    // Station enables, delayed as the channel's level register and level
+    // multiply delay them, so that a station's lanes are dropped from the
+    // cycle in which its channel would first put out zero. A channel that
+    // was released from reset with its clock stopped (test mode entry) may
+    // still hold samples from before, and these never reach the sum.
+    wire [3:0] station_live = enable_delay[15:12];
 
+    // Back-off, and the copy of B for the status
     tullow_backoff u_backoff (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -88,26 +97,27 @@ module tullow_summer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_in      <= 256'd0;
+            enable_delay <= 16'd0;
             lane_sum     <= 72'd0;
-            dac_word     <= 64'd0;
             attack_step  <= 60'd0;
             largest_lane <= 4'd0;
             clipped      <= 1'b0;
             backoff      <= 16'd0;
-            valid_delay  <= 3'd0;
+            valid_delay  <= 2'd0;
         end else begin
-            lane_in      <= lanes;
+            lane_in      <= lanes & {{64{station_live[3]}}, {64{station_live[2]}},
+                                         {64{station_live[1]}}, {64{station_live[0]}}};
+            enable_delay <= {enable_delay[11:0], station_enable};
             lane_sum     <= sum_next;
-            dac_word     <= dac_next;
             attack_step  <= attack_step_next;
             largest_lane <= largest_lane_next;
             clipped      <= |lane_clips;
-            valid_delay  <= {valid_delay[1:0], ~isolate};
+            valid_delay  <= {valid_delay[0], ~isolate};
             backoff      <= backoff_next;
         end
     end
 
-    assign dac_data  = dac_word;
-    assign dac_valid = valid_delay[2];
+    assign clip_data  = dac_next;
+    assign clip_valid = valid_delay[1];
 
 endmodule
