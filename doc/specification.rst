@@ -396,11 +396,36 @@ changes the samples of the stations with ``cfg_backoff_enable`` set at cycle
 DAC bus
 ~~~~~~~
 
-``dac_data`` is the clip register, lane 0 in bits 15:0. ``dac_valid`` is
-high when every summer input of the sample was taken with the clamps open:
-it is the isolation signal delayed by three registers, inverted. After
-channel reset release the isolation opens at ``t = 16`` and the first valid
-sample, at ``t = 19``, is the sum of the lane outputs at ``t = 16``.
+``dac_data`` is the clip register, lane 0 in bits 15:0. It is placed at
+the port end of the east gap, and the clipped sum crosses the gap ahead of
+it. ``dac_valid`` is high when every summer input of the sample was taken
+with the clamps open: it is the isolation signal delayed by three registers,
+inverted. After channel reset release the isolation opens at ``t = 16`` and
+the first valid sample, at ``t = 19``, is the sum of the lane outputs at
+``t = 16``.
+
+A disabled station adds zero to the sum, whatever its channel holds. The
+summer delays each station's shadow enable (CONTROL bit 0) by four
+registers, as the channel's level register and level multiply do, and
+clears that station's summer inputs while the delayed enable is low. When
+the shadow enable changes at the clock edge ``t``, the station's lanes leave
+(or join) the summer input register at ``t + 5`` and the DAC bus at ``t +
+7``, the same cycles in which the channel's own output would reach them.
+The rule holds for any start state of the channels, also in test mode,
+where the channels may be released from reset as their clock starts and
+still hold samples from before.
+
+The DAC bus therefore reads zero:
+
+- while the synchronized ``rst_n`` is asserted, and from its release until
+  seven cycles after the copy from the APB file has set a station's enable;
+- from seven cycles after the shadow enables of all four stations are low,
+  in every mode;
+- in every cycle in which ``dac_valid`` is low, outside test mode.
+
+After ``presetn`` alone the copy sets the enables to the APB file's reset
+value (low), so the bus reads zero from seven cycles after the copy's
+CONTROL transfers.
 
 Configuration and status
 ------------------------
