@@ -3,6 +3,7 @@
 # several corners gives every view the slow clock-to-output times.
 
 source flow/load.tcl
+source flow/antenna_lef.tcl
 
 read_db $out/4_place.odb
 set_kit_rc
@@ -35,4 +36,5 @@ if {$corner eq "slow"} {
         odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
     write_abstract_lef -bloat_occupied_layers $out/$top.lef
+    add_pin_antennas $out/$top.lef
 }

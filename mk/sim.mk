@@ -25,7 +25,7 @@ STANDBY_SELFTEST_TOP_NETLIST ?= $(TOP)/1_synth.v
 STANDBY_SELFTEST_CHANNEL_NETLIST ?= $(CHANNEL)/1_synth.v
 
 .PHONY: sim sim-selftest sim-four-state sim-four-state-selftest sim-scan sim-scan-channel sim-scan-top \
-        sim-scan-selftest sim-standby sim-standby-selftest
+        sim-scan-selftest sim-standby sim-standby-selftest sim-standby-summary
 
 sim: sim-four-state sim-scan sim-standby
 sim-selftest: sim-four-state-selftest sim-scan-selftest sim-standby-selftest
@@ -156,6 +156,36 @@ STANDBY_ARGS := +vectors=tb/vectors/restart +trace=$(STANDBY_TRACE)
 
 sim-standby: $(STANDBY_DIR)/run/standby_tb.vvp $(STANDBY_TRACE)
 	$(call sim_run,$<,$(STANDBY_DIR)/run/standby.log,$(STANDBY_ARGS),STANDBY PASS)
+	@$(MAKE) --no-print-directory sim-standby-summary
+
+# Summary of a passed run, from its log and probes
+# The bench prints the power-up figure once, for the summed DAC samples,
+# and no figure for each station. The cycle count comes from the end time
+# and the clock period of 7.2338 ns.
+STANDBY_LOG ?= $(STANDBY_DIR)/run/standby.log
+STANDBY_PROBES ?= $(STANDBY_DIR)/run/power_probes.vh
+STANDBY_SUMMARY ?= $(STANDBY_DIR)/run/standby_summary.txt
+
+sim-standby-summary:
+	@for file in $(STANDBY_LOG) $(STANDBY_PROBES); do test -f $$file || { echo "sim-standby-summary: missing $$file"; exit 1; }; done
+	@grep -q "^STANDBY PASS" $(STANDBY_LOG) || { echo "sim-standby-summary: $(STANDBY_LOG) has no STANDBY PASS"; exit 1; }
+	@set -e; log=$(STANDBY_LOG); \
+	 end_ps=$$(sed -n 's/.*\$$finish called at \([0-9]*\) (1ps).*/\1/p' $$log); \
+	 test -n "$$end_ps" || { echo "sim-standby-summary: no end time in $$log"; exit 1; }; \
+	 words=$$(sed -n '/^task channels_off/,/^endtask/s/.*word < \([0-9]*\);.*/\1/p' $(STANDBY_PROBES) | awk '{sum += $$1} END {print sum / 4}'); \
+	 { echo "Standby simulation on the final netlists, summarized by mk/sim.mk from $$log"; \
+	   echo "checkout: $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	   echo "cycles simulated: $$(( end_ps * 10 / 72338 ))"; \
+	   sed -n 's/^standby: unknown state on \([0-9]*\) flops, \([0-9]*\) SRAMs and \([0-9]*\) outputs of each channel, \([0-9]*\) top flops/unknown while off, each channel: \1 flops, \2 SRAMs ('"$$words"' words), \3 outputs; top flops: \4/p' $$log; \
+	   for port in dac_data dac_valid apb_prdata; do \
+	       count=$$(sed -n "s/.*unknown on $$port \([0-9]*\) times.*/\1/p" $$log | head -1); \
+	       echo "cycles with $$port unknown: $${count:-0}"; \
+	   done; \
+	   sed -n 's/^standby: \([0-9]*\) power-ups from unknown state.*/power-ups: \1/p' $$log; \
+	   sed -n 's/^standby: power-good to the first valid sample in \([0-9]*\) cycles.*/power-good to the first valid DAC sample: \1 cycles, one figure for the summed output/p' $$log; \
+	   sed -n 's/^standby: station \([0-9]*\) bit-exact in both streams/station \1: bit-exact after each power-up/p' $$log; \
+	   echo "verdict: STANDBY PASS"; } > $(STANDBY_SUMMARY)
+	@cat $(STANDBY_SUMMARY)
 
 # Self-test on the synthesized netlists: the summer's flops go unknown with
 # the channels, and station 2 gets a carrier that the model never saw. A
