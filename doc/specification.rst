@@ -606,11 +606,60 @@ Power grid and IR drop
 The channel routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
 vertical TopMetal1 straps, which are its supply pins, and Metal5 straps over
 the SRAMs that cross their Metal4 supply pins. The top routes up to
-TopMetal1. Its grid is TopMetal1 in the spine, the gaps and the margins, and
-TopMetal2 across the die, joined to the channels' TopMetal1 pins. VDD_CH
-enters at four TopMetal2 taps (two on the north edge above ``u_ch0`` and
-``u_ch1``, two on the south edge below ``u_ch2`` and ``u_ch3``), VDD at four
-(two at each end of the spine) and VSS at six (three on each edge).
+TopMetal1, and its grid reaches the channels' TopMetal1 pins from TopMetal2.
+
+The top's own cells stand in the spine and in the two gaps, so all of the
+top's VDD current runs along the spine from its ends and then out along the
+gaps, up to 1.4 mm, to the ingress repeaters at the west edge and the DAC
+output buffers at the east edge. The top's grid is built for that path.
+
+=========  ========  =======  ========  ===================================
+Layer      Net       Width    Pitch     Where
+=========  ========  =======  ========  ===================================
+Metal1     VDD, VSS  0.44 um  one row   rails of every row
+TopMetal1  VDD, VSS  5.0 um   37.8 um   spine and gaps
+TopMetal1  VDD_CH    2.2 um   37.8 um   spine and gaps
+TopMetal2  VDD_CH    4.8 um   37.8 um   whole die
+TopMetal2  VSS       5.0 um   37.8 um   whole die
+TopMetal2  VDD       5.0 um   37.8 um   whole die
+=========  ========  =======  ========  ===================================
+
+The TopMetal2 pitch equals the height of a gap (ten rows, 37.8 um), and the
+pattern is laid from the middle of the gap, so each gap holds one whole set
+of three straps with at least 5.5 um to either channel. The gap's loads
+thus reach the spine over a 5 um VDD and a 5 um VSS strap. The grid before
+had one 3 um VDD strap joined to the gap's TopMetal1, and its VDD drop rose
+along the gaps. No TopMetal2 strap is wider than 5 um. A wider strap needs
+5 um to its neighbours under the kit's spacing table, and OpenROAD's grid
+generator then dropped nearly all straps of that net without a message,
+which is why the grid script counts them. TopMetal1 VDD and VSS are 5 um
+wide because they carry the top's whole current about 780 um along the
+spine, from the taps to the gaps. The via stacks from the rails up to them
+are five cuts wide, as under 2.2 um straps, because full-width stacks took
+a tenth of the Metal2 and Metal4 tracks. VDD_CH has no load in the top,
+and its TopMetal1 straps only tie the north and south channels into one
+net.
+
+Every supply enters at TopMetal2 taps on the north and south edges. Each
+tap is a 20 um block pin on the outermost TopMetal2 strap of its net, and
+sign-off feeds each net over exactly these pins. The positions below are
+those of the 3,168.48 um wide die.
+
+=======  ====  ============================================================
+Net      Taps  Position
+=======  ====  ============================================================
+VDD      4     both ends of the spine, a quarter of the spine's width
+               either side of its middle (x = 1,497.7 and 1,670.8 um)
+VDD_CH   4     above ``u_ch0`` and ``u_ch1``, below ``u_ch2`` and ``u_ch3``,
+               at each channel's middle (x = 720.7 and 2,447.8 um)
+VSS      6     both edges, at the middle of each column and of the spine
+               (x = 720.7, 1,584.2 and 2,447.8 um)
+=======  ====  ============================================================
+
+The taps follow the load map. Every VDD load lies in the spine or in a gap,
+and the gaps are fed through the spine, so VDD enters at the spine's ends.
+VDD_CH serves only the channels and has one tap for each, and VSS serves
+both, with a tap for each column and one for the spine.
 
 The static drop limit is 2% (24 mV) at 1.25 times full-load power. Drop is
 linear in current, so at the full-load workload the whole path may drop
@@ -619,7 +668,8 @@ full load. The channel's own run feeds its grid where the top joins it,
 at the outer ends of its TopMetal1 straps. Most of the channel's drop lies
 along those straps, so they are 4.4 um wide at a 75.6 um pitch. The first
 routed channel, with 2.2 um straps, dropped 0.785% on VSS, and the second
-0.430% (run record "Channel sign-off runs").
+0.430% (run record "Channel sign-off runs"). The top's drop on each rail,
+before and after the present grid, is in the run record "Top power grid".
 
 Scan and test
 -------------

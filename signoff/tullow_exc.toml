@@ -38,6 +38,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# Each supply enters only at its taps, the TopMetal2 block pins that the
+# grid script places on the north and south edges. With no sources named,
+# the ir check feeds each net over exactly those pins.
+[power]
+mode = "func"
+
 # Scan pins outside shift: quiet test pins, given the on-chip budget that the
 # channel's ports have, which a tester meets easily at the functional clocks
 [[timing.port]]
