@@ -17,6 +17,10 @@ help:
 	@echo "make flat-timing  flat timing of the top and four channels, every mode"
 	@echo "make check-layout final layout of both levels against the plan"
 	@echo "make check-ir   IR drop of both levels against their shares"
+	@echo "make check-upf  every name in the UPF against the top's final netlist and layout"
+	@echo "make clock-report  insertion delays of the channel and arrivals at the top"
+	@echo "make handoff    hand-off views of both levels from a make signoff run"
+	@echo "make signoff    both levels to GDS, the signoff command and the project's own checks"
 	@echo "make ci         what CI runs"
 
 include mk/model.mk mk/bench.mk mk/flow.mk mk/unit.mk mk/ci.mk

@@ -2,67 +2,299 @@ Integration notes
 =================
 
 Tullow-EXC is delivered as one hard block, ``tullow_exc``, that holds four
-placed copies of the channel partition ``tullow_channel``. This note covers
-what the chip around it has to provide and what it can rely on.
+placed copies of the channel partition ``tullow_channel``. The block runs on
+two supplies of its own, the always-on VDD and the switched VDD_CH of the
+channels, with VSS shared, and the board switches VDD_CH under the control
+of the block's sequencer. These notes give what the chip around the block
+has to provide and what it can rely on. Values marked @FIGURE@ are still to
+be taken from the closing run.
 
-Clocks and resets
------------------
+Pins and budgets
+----------------
 
-``clk`` must be 138.24 MHz, a quarter of the DAC's sample clock, and in a
+Every signal pin is on the west, east or south edge. The north edge carries
+supply taps only. The budgets below are the time outside the block, counted
+from the mean arrival of the block's clock at its own registers, with an
+``sg13g2_buf_2`` driving each input and 10 fF on each output.
+
+=====  ========================================  ========  ======================  ==============
+Edge   Pins                                      Clock     Outside, functional     Outside, shift
+=====  ========================================  ========  ======================  ==============
+west   ``s_axis_tvalid``, ``s_axis_tdata``,      ``clk``   3.3 ns in, 3.3 ns out   10 ns
+       ``s_axis_tdest``, ``s_axis_tuser``,
+       ``s_axis_tready``
+east   ``dac_data``, ``dac_valid``               ``clk``   3.6 ns out              10 ns
+south  ``clk``, ``pclk``                         clocks
+south  ``rst_n``, ``presetn``                    none      asynchronous assertion
+south  ``apb_*``                                 ``pclk``  8.0 ns in, 8.0 ns out   10 ns
+south  ``vdd_ch_en``, ``vdd_ch_good``            none      asynchronous
+south  ``scan_en``, ``test_mode``, ``scan_in``,  ``clk``   1.8 ns in, 1.8 ns out   10 ns
+       ``scan_out`` (all but chain 2)
+south  ``scan_in[2]``, ``scan_out[2]``           ``pclk``  5.0 ns in, 5.0 ns out   10 ns
+=====  ========================================  ========  ======================  ==============
+
+The west pins sit on the gap between the two western channels and the east
+pins on the gap between the eastern ones. Both buses cross about 1.4 mm of
+gap inside the block, which the budgets already allow for. The south pins
+sit under the spine. ``clk`` and ``pclk`` are placed by hand in its middle on
+Metal2, 19.2 um apart, with 4.8 um of edge kept free on either side because
+their nets carry a wider spacing rule. Other pins are on Metal3 and Metal5
+(west and east) and on Metal2 and Metal4 (south).
+
+Inside the block, ``vdd_ch_good`` and both resets are bounded to 7 ns to
+their synchronizers, and ``vdd_ch_en`` to 7 ns from its register. The chip
+need not time them against a clock.
+
+Clocks
+------
+
+``clk`` must be 138.24 MHz, a quarter of the DAC's sample clock and in a
 fixed phase with it, since the DAC bus carries four samples a cycle. ``pclk``
-may be any clock up to 50 MHz, with no phase relation to ``clk``. Both
-resets may be asserted at any time and released asynchronously. The block
-synchronizes their release.
+may be any clock up to 50 MHz, with no phase relation to ``clk``. In scan
+shift both run at 25 MHz.
 
-After ``rst_n`` alone the block restores its settings from the APB file by
-itself and powers the channels up again. After ``presetn`` the settings are
-at their reset values, STANDBY included, and software must program them
-again.
+Inside the block, ``clk`` feeds the top's registers and, through one clock
+gate (``u_channel_clock_gate``), the four channels' clock pins. Each channel
+has its own tree behind its pin.
 
-Bringing the stations up
-------------------------
+===============================================  ==========  ==========  ==========
+Insertion delay                                  slow        typical     fast
+===============================================  ==========  ==========  ==========
+channel ``clk`` pin to the channel's registers   @FIGURE@    @FIGURE@    @FIGURE@
+``clk`` port to the four channel ``clk`` pins    @FIGURE@    @FIGURE@    @FIGURE@
+``clk`` port to the ingress slice                @FIGURE@    @FIGURE@    @FIGURE@
+``clk`` port to the DAC register                 @FIGURE@    @FIGURE@    @FIGURE@
+``pclk`` port to the APB registers               @FIGURE@    @FIGURE@    @FIGURE@
+===============================================  ==========  ==========  ==========
 
-The block comes out of reset in standby, with VDD_CH off. Software writes
-each station's CARRIER, LEVEL, SUBCARRIER and CONTROL registers, then writes
-0 to CTRL. The sequencer then raises ``vdd_ch_en``, waits for ``vdd_ch_good``,
-and releases the channels. ``s_axis_tready`` rises when the stations can take
-data, and the first audio frames and RDS groups of each station should arrive
-within about 700 cycles of that, or the station starts with silence and sends
-no RDS until its first group arrives. SEQ_STATUS shows the sequencer's state.
+The channel's own insertion delay depends on the slew at its pin. In the
+e588c10 views it was 1.21 to 1.42 ns at the slow corner, 0.79 to 0.93 ns at
+the typical one and 0.55 to 0.65 ns at the fast one.
 
-Board load switch
+Each port budget is counted from the clock edge at the block register
+whose arrival is nearest the mean insertion delay of the block's registers.
+The chip's tree must therefore reach the block's ``clk`` pin earlier than
+its own registers on the AXI4-Stream and DAC interfaces by that mean
+insertion delay (@FIGURE@), or take the difference out of the budgets
+above. The same holds for ``pclk`` and the APB master. Setup is timed at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns of uncertainty, hold
+at the fast corner too with 50 ps.
+
+Resets
+------
+
+Both resets may be asserted at any time and are released asynchronously. The
+block synchronizes each release with two flops. After ``rst_n`` alone the
+block restores its settings from the APB file by itself and powers the
+channels up again. After ``presetn`` the settings are at their reset values,
+STANDBY included, and software must program them again.
+
+Supplies
+--------
+
+========  =======================================  ============================================
+Net       Feeds                                    Taps
+========  =======================================  ============================================
+VDD       the top: APB file, sequencer, clamps,    four, two at each end of the spine (north
+          summer, ingress and DAC register         and south)
+VDD_CH    the four channels, switched on the       four, above ``u_ch0`` and ``u_ch1`` (north)
+          board                                    and below ``u_ch2`` and ``u_ch3`` (south)
+VSS       both                                     six, one above and one below each column and
+                                                   the spine
+========  =======================================  ============================================
+
+Each tap is a block pin on the outermost TopMetal2 strap of its net, 20 um
+long along the edge and as wide as that strap. Its name gives the net, the edge and the x position in microns
+(``VDD_CH_north_721`` for example), and the block's LEF and its netlist
+with supplies show each tap as a pin of its own. Behind the taps the
+block's TopMetal2 straps cross the whole die and land on the channels' own
+TopMetal1 straps, which are the channels' supply pins. The chip's grid must
+join every tap on TopMetal2 and must not route over the block on
+TopMetal2.
+
+=========  =====  ==========  =========  ==========
+Tap        Edge   x (um)      Layer      Width (um)
+=========  =====  ==========  =========  ==========
+VDD        north  @FIGURE@    TopMetal2  5.0
+VDD        north  @FIGURE@    TopMetal2  5.0
+VDD        south  @FIGURE@    TopMetal2  5.0
+VDD        south  @FIGURE@    TopMetal2  5.0
+VDD_CH     north  @FIGURE@    TopMetal2  4.8
+VDD_CH     north  @FIGURE@    TopMetal2  4.8
+VDD_CH     south  @FIGURE@    TopMetal2  4.8
+VDD_CH     south  @FIGURE@    TopMetal2  4.8
+VSS        north  @FIGURE@    TopMetal2  5.0
+VSS        north  @FIGURE@    TopMetal2  5.0
+VSS        north  @FIGURE@    TopMetal2  5.0
+VSS        south  @FIGURE@    TopMetal2  5.0
+VSS        south  @FIGURE@    TopMetal2  5.0
+VSS        south  @FIGURE@    TopMetal2  5.0
+=========  =====  ==========  =========  ==========
+
+The static drop limit is 2% (24 mV) at 1.25 times full-load power, counted
+from the taps. At the full-load workload the block may therefore drop 1.6%,
+which is split into 0.6% inside the channel and 1.0% in the top. Any drop
+in the chip's grid up to the taps comes on top of this and is the chip's
+to budget.
+
+==========  ======================  ======================
+Rail        Channel (limit 0.6%)    Top (limit 1.0%)
+==========  ======================  ======================
+VDD         none                    @FIGURE@
+VDD_CH      @FIGURE@                @FIGURE@
+VSS         @FIGURE@                @FIGURE@
+==========  ======================  ======================
+
+The channel's last sign-off (commit d9feba7) gave 0.430% on its worst rail,
+VSS. On the workload the block drew 170.5 mW at the typical corner in the
+e588c10 build, of which 151.4 mW (37.85 mW a channel) on VDD_CH. At 1.2 V
+that is about 126 mA on VDD_CH and 16 mA on VDD, which the board's load
+switch and the chip's grid must carry with margin.
+
+Power-down and power-up
+-----------------------
+
+The block comes out of reset in standby, with ``vdd_ch_en`` low. Software
+writes each station's CARRIER, LEVEL, SUBCARRIER and CONTROL registers, then
+writes 0 to CTRL. From then on the sequencer drives the board's load switch
+through ``vdd_ch_en`` and watches the rail through ``vdd_ch_good``.
+
+The board's side of the switch must behave as follows:
+
+* ``vdd_ch_en`` high asks for VDD_CH, and low allows the board to remove it.
+* ``vdd_ch_good`` rises only once the rail is within its limits, and falls
+  as soon as it leaves them. It is taken through a two-flop synchronizer,
+  so it needs no timing relation to ``clk``.
+* The ramp may take as long as it needs, because the sequencer waits for
+  power-good with the channels isolated.
+
+Power-up runs from ``vdd_ch_en`` rising, with every step counted in ``clk``
+cycles from the rise of ``vdd_ch_good``:
+
+==================  ============  ===============================================
+Step                Cycle         What the block does
+==================  ============  ===============================================
+WAIT_GOOD           before 0      ``vdd_ch_en`` high, waits for power-good
+synchronizer        0 to 2        power-good seen
+SETTLE              2 to 66       the rail settles, channels still held
+CLOCK               66 to 74      channel inputs and clock released, reset held
+RELEASE             74 to 90      channel reset released, outputs still clamped
+RUN                 from 90       output clamps open
+first valid sample  93            ``dac_valid`` rises (0.67 us after power-good)
+==================  ============  ===============================================
+
+The specification allows 40,000 cycles (289 us) from power-good to the first
+valid sample. The stations restart from empty buffers, so the audio and RDS
+sources should send within about 700 cycles of ``s_axis_tready`` rising, or
+a station starts with silence. The bench's standby test measured 94 cycles
+to the first valid sample on the RTL before commit ae9430e, and it has not
+been run since.
+
+Power-down starts when software writes STANDBY. The sequencer closes the
+output clamps, asserts the channel reset and holds the channel inputs and
+clock low, one cycle each, and then drops ``vdd_ch_en``. Before it raises
+``vdd_ch_en`` again, ``vdd_ch_good`` must have read low, and at least 2,048
+cycles (14.8 us) must have passed since it dropped the enable, so the switch
+may take that long to discharge the rail.
+
+A fall of ``vdd_ch_good`` that was not requested is treated as a fault. The
+channels are isolated within about three cycles and SEQ_STATUS sets its
+sticky fault flag, but the samples of those cycles are not guaranteed. In
+``test_mode`` the sequencer holds ``vdd_ch_en`` high.
+
+Power intent
+------------
+
+The UPF of the block (``upf/tullow_exc.upf``, IEEE 1801-2013) describes the
+two domains, one supply port for each tap under the name of its pin in the
+layout, the channels' supply pins (VDD_CH and VSS) and the clamps. The
+hand-off carries it as committed. The clamps are kit AND cells instantiated in the RTL, one for every channel
+pin, so the UPF names them with ``set_isolation -instance`` as isolation
+that already exists, and a UPF-aware tool should insert none of its own.
+The controls are named by their nets in the netlist:
+
+===========================  ====================================================
+Net                          Use
+===========================  ====================================================
+``output_enable``            output clamps of all four channels, low to clamp
+``g_clamp[k].input_enable``  input clamps of channel ``k``, low to clamp, from
+                             that bank's own copy of the sequencer's register
+``sequencer_input_enable``   the channel clock gate
+``channel_rst_n``            the channels' reset, low while VDD_CH is off
+===========================  ====================================================
+
+No tool of the flow reads the UPF. Synthesis and the back end build the
+clamps from the RTL, and the sign-off tool takes every supply as on and does
+not judge power intent. ``make check-upf`` reads the UPF for names and
+connections only. It holds every instance, pin, net and supply port that the
+UPF names against the top's netlist (flat or hierarchical), its DEF and the
+channel's LEF, traces each clamp to its channel pin and its enable, and
+fails on any clamp, channel pin or tap that the UPF leaves out. It passed on
+the synthesized netlist of commit ae9430e and on the flat netlist of its
+placement. On the final netlist of e588c10 it fails on exactly the four
+per-bank input enables, which that RTL did not have yet. No UPF-aware
+simulation or static power-intent check has been run.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. The block has 19 chains on ``scan_in[18:0]`` and
+``scan_out[18:0]``:
+
+======================  ==========  ===================================  =================
+Chains                  Clock       Where                                Length (flops)
+======================  ==========  ===================================  =================
+0, 1                    ``clk``     top                                  @FIGURE@
+2                       ``pclk``    top (APB file)                       @FIGURE@
+``3 + 4 k`` to          ``clk``     channel ``k``, through its input     637 or 638
+``6 + 4 k``                         and output clamps
+======================  ==========  ===================================  =================
+
+The top's chains are stitched after placement by location, and at e588c10
+they held 644, 645 and 634 flops. The copy registers of ae9430e add to the
+``clk`` chains. No chain crosses a clock domain or the VDD_CH boundary, and
+none ends on a synchronizer's first stage.
+
+``test_mode`` opens the output clamps, passes the input clamps, opens the
+channel clock gate, keeps ``vdd_ch_en`` high and takes every synchronized
+reset and the channel reset straight from the ``rst_n`` and ``presetn``
+ports, so shifting never resets a chain or cuts the channels' supply. The
+tester must hold both resets high while it shifts. ``make sim-scan``
+shifted every chain of the e588c10 netlists with exactly its reported
+length, and has not been run on a later netlist.
+
+Antenna at the block edge
+-------------------------
+
+An abstract as OpenROAD writes it carries no antenna areas on its pins, so
+at e588c10 the top's router could not tell how much gate hung on a channel
+input, and the sign-off tool noted that it could not check the channel
+inputs. The top's flow therefore places an ``sg13g2_antennanp`` diode just
+outside the channel's edge beside every input pin, and one at every top gate
+that a channel output drives, before global routing (1,152 diodes at
+e588c10). The flow now also adds to each abstract the gate and diffusion
+areas of the cells behind each pin, and writes the top's hand-off LEF the
+same way, so the chip's router can check the nets it routes to the block.
+That hand-off LEF has not been read back here. Where a LEF of the block
+without those areas is used, the chip should put a diode on each net that it
+routes to a block input.
+
+Estimated figures
 -----------------
 
-``vdd_ch_en`` high asks the board for VDD_CH. ``vdd_ch_good`` must rise only
-once the rail is within its limits and must fall as soon as it leaves them.
-After dropping the enable, the sequencer waits for power-good to read low and
-at least 2,048 ``clk`` cycles (14.8 us) before it raises the enable again, so
-the switch may take that long to discharge the rail. A fall of power-good
-that was not requested is treated as a fault: the channels are isolated
-within a few cycles and SEQ_STATUS sets its sticky fault flag, but the
-samples of those few cycles are not guaranteed.
+Some figures above come from models, not from a full analysis:
 
-While VDD_CH is off, every channel input, the clock included, is held low by
-the top, and every channel output is clamped to 0, so the always-on logic
-never drives the unpowered rail.
-
-Data interfaces
----------------
-
-The AXI4-Stream port takes one 64-bit beat a clock for any station. An audio
-beat waits while its station's buffer is full, which holds the shared stream
-for at most one frame time (2,880 cycles). An RDS group is never held for a
-full buffer: it is dropped and flagged. A disabled station takes and drops
-its beats. The DAC bus is registered, lane 0 in bits 15:0, and ``dac_valid``
-is high while the samples are live. ``dac_data`` is 0 whenever ``dac_valid``
-is low.
-
-Test
-----
-
-In ``test_mode`` the isolation is open, the channels' clock runs and every
-reset comes straight from its port, and ``vdd_ch_en`` is held high. The scan
-chains are listed in the interface document. They are not stitched yet.
+* Power is taken at the typical corner only (1.2 V, 25 C), with activity
+  from a run without cell delays, so glitch power is left out. Each channel
+  counts with its own run.
+* IR drop is static, with ideal supplies at the taps. The top's run sees
+  each channel as a load on its pins, and the channel's own run gives its
+  share.
+* The top is timed through the channels' Liberty views, which leave out
+  the paths inside them. Flat timing over both levels exists but leaves
+  2,016 drivers a channel without parasitics.
+* The kit's extraction rules are nominal only, so the maximum and minimum
+  RC corners are its capacitance times 1.12 and 0.88.
 
 Known limitations
 -----------------
@@ -76,4 +308,4 @@ Known limitations
   sample leaves the delay, and the final clamp bounds the deviation instead
   (7 composite clip events in 6,000 samples of full-scale noise in the
   model).
-* The channel is about 30,800 placed cells against the estimate of 18,000.
+* The channel has 32,408 placed cells against the estimate of 18,000.

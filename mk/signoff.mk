@@ -9,7 +9,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 SIGNOFF_JOBS ?= 3
 SIGNOFF_STEPS := backend backend-top signoff-channel signoff-top flat-timing check-layout check-ir \
-                 sim-four-state sim-scan sim-standby
+                 check-upf clock-report sim-four-state sim-scan sim-standby handoff
 
 .PHONY: signoff signoff-steps signoff-channel signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -42,9 +42,12 @@ $(eval $(call signoff_step,signoff-top,backend-top signoff-channel))
 $(eval $(call signoff_step,flat-timing,signoff-top))
 $(eval $(call signoff_step,check-layout,backend-top))
 $(eval $(call signoff_step,check-ir,signoff-top))
+$(eval $(call signoff_step,check-upf,backend-top))
+$(eval $(call signoff_step,clock-report,signoff-top))
 $(eval $(call signoff_step,sim-four-state,))
 $(eval $(call signoff_step,sim-scan,backend-top))
 $(eval $(call signoff_step,sim-standby,backend-top))
+$(eval $(call signoff_step,handoff,check-ir clock-report sim-standby))
 
 # The top's levels check reads the channel's run at its default place.
 # RECORD=--record renews runs/signoff.csv from the run.
