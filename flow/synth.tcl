@@ -7,6 +7,73 @@ source flow/$::env(LEVEL)_settings.tcl
 set out $::env(OUT)
 set threads $::env(THREADS)
 
+# Net and instance names
+# Every public net name must be letters, digits and '_', with at most a bus
+# index at the end. Other characters do not survive the SPEF of the routed
+# layout, and the flat timing then misses the parasitics of those nets.
+# Instances keep their hierarchical names (u_phase.count[3]), which guides,
+# constraints and the sign-off configuration find them by, but hold no '$',
+# '/', ':' or '\\'.
+set plain_pattern {^[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?$}
+set instance_pattern {^[A-Za-z_][A-Za-z0-9_.\[\]]*$}
+
+proc listed_names {selection} {
+    set file $::out/names.txt
+    file delete $file
+    select -write $file {*}$selection
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    set names {}
+    foreach line $lines {
+        set cut [string first / $line]
+        if {$cut < 1} {
+            error "name check: cannot read the line '$line' of $file"
+        }
+        lappend names [string range $line 0 $cut-1] [string range $line $cut+1 end]
+    }
+    return $names
+}
+
+proc check_names {} {
+    set nets [listed_names {w:*}]
+    set instances [listed_names {c:*}]
+    set names [concat $nets $instances]
+    if {![llength $nets] || ![llength $instances]} {
+        error "name check: the design lists no net or no instance"
+    }
+    set bad {}
+    foreach {module name} $nets {
+        # Private names are numbered by write_verilog
+        if {[string index $name 0] eq "\$"} continue
+        if {![regexp $::plain_pattern $name]} {
+            lappend bad "$module/$name"
+        }
+    }
+    foreach {module name} $instances {
+        if {[string index $name 0] eq "\$"} continue
+        if {![regexp $::instance_pattern $name]} {
+            lappend bad "$module/$name"
+        }
+    }
+    if {[llength $bad]} {
+        foreach name [lrange $bad 0 19] {
+            puts "name check: $name"
+        }
+        error "name check: [llength $bad] of [expr {[llength $names] / 2}] nets and instances have names that are not allowed: a net takes letters, digits, '_' and a bus index, an instance no '\$', '/', ':' or '\\'"
+    }
+    puts "name check: [expr {[llength $names] / 2}] nets and instances, all plain"
+}
+
+# Name check of a given netlist, for the check's own test
+if {[info exists ::env(CHECK_NAMES)]} {
+    require_files $::env(CHECK_NAMES)
+    read_liberty -lib $cell_lib(slow)
+    read_verilog $::env(CHECK_NAMES)
+    check_names
+    return
+}
+
 # Views
 read_liberty -lib $cell_lib(slow)
 foreach macro $macros {
@@ -24,6 +91,14 @@ foreach file $::env(BLACKBOX_FILES) {
     read_verilog -lib $file
 }
 hierarchy -check -top $top
+
+# Shared arithmetic
+# The adders and compressors shared by the channel's units are dissolved
+# into the units that use them, so that logic mapping sees the same module
+# boundaries as before they were shared.
+yosys proc
+flatten t:*tullow_row_compress*
+flatten t:*tullow_carry_save* t:*tullow_prefix_add*
 
 # Generic synthesis
 # Modules stay apart through logic mapping. ABC relaxes every path up to
@@ -64,6 +139,10 @@ foreach block $blocks {
     }
 }
 
+# Sizes of the units, before the channel is flattened
+set stat_libs [concat {*}[lmap macro $macros {list -liberty [sram_lib $macro slow]}]]
+tee -o $out/reports/synth_units.txt stat -liberty $cell_lib(slow) {*}$stat_libs -top $top
+
 if {$flatten} {
     flatten
     opt_clean -purge
@@ -76,6 +155,40 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$min_buffer
 check -assert -mapped
 
+# Plain names
+# Names that Yosys made up, with a '$' in them (function results, for one),
+# become private and are numbered on writing. Other nets lose '.' and inner
+# indices to '_' (the net u_phase.count[3] becomes u_phase_count[3]). Ports
+# and instances keep their names.
+yosys rename -hide {w:*$*} {c:*$*}
+set taken [dict create]
+foreach {module name} [listed_names {w:*}] {
+    dict set taken $module $name 1
+}
+set renamed 0
+foreach {module name} [listed_names {w:* x:* %d}] {
+    if {[string index $name 0] eq "\$" || [regexp $plain_pattern $name]} continue
+    set index ""
+    set suffix ""
+    regexp {^(.*?)(\[[0-9]+\])?(_reg)?$} $name -> stem index suffix
+    regsub -all {\[([0-9]+)\]} $stem {_\1} stem
+    regsub -all {[^A-Za-z0-9_]+} $stem _ stem
+    regsub {^([0-9])} $stem {_\1} stem
+    set new $stem$suffix$index
+    set count 0
+    while {[dict exists $taken $module $new]} {
+        incr count
+        set new ${stem}_$count$suffix$index
+    }
+    dict set taken $module $new 1
+    yosys cd $module
+    yosys rename $name $new
+    yosys cd
+    incr renamed
+}
+puts "plain names: $renamed nets renamed"
+check_names
+
 # Results
-tee -o $out/reports/synth_stat.txt stat -liberty $cell_lib(slow) {*}[concat {*}[lmap macro $macros {list -liberty [sram_lib $macro slow]}]]
+tee -o $out/reports/synth_stat.txt stat -liberty $cell_lib(slow) {*}$stat_libs
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

@@ -45,7 +45,8 @@ define run
 	 echo "$(2) $$(( $$(date +%s) - start )) s" > $(FLOW)/$(1)/logs/$(2).time
 endef
 
-.PHONY: synth place flow flow-abstract flow-pictures flow-timing ci-flow check-floorplan check-floorplan-selftest
+.PHONY: synth place flow flow-abstract flow-pictures flow-timing ci-flow check-floorplan check-floorplan-selftest \
+        synth-names-selftest
 FORCE:
 
 synth: $(CHANNEL)/1_synth.v $(TOP)/1_synth.v
@@ -142,6 +143,22 @@ check-floorplan-selftest:
 	     { cat $(FLOW)/selftest/check_floorplan.log; echo "check-floorplan-selftest: no FAIL $$finding"; exit 1; }; \
 	 done
 	@echo "check-floorplan-selftest: the bad floorplan failed as expected"
+
+# Name check of synthesis on a netlist with names that are not plain
+synth-names-selftest:
+	@mkdir -p $(FLOW)/selftest
+	@if LEVEL=tullow_channel OUT=$(FLOW)/selftest THREADS=$(THREADS) CHECK_NAMES=tests/cases/synth_names_bad/tullow_channel.v \
+	     timeout 300 $(YOSYS) flow/synth.tcl > $(FLOW)/selftest/synth_names.log 2>&1; then \
+	     echo "synth-names-selftest: the bad names passed"; exit 1; \
+	 fi
+	@while read -r name; do \
+	     grep -qxF "name check: $$name" $(FLOW)/selftest/synth_names.log || \
+	     { tail -n 30 $(FLOW)/selftest/synth_names.log; echo "synth-names-selftest: $$name not reported"; exit 1; }; \
+	 done < tests/cases/synth_names_bad/expected.txt
+	@if grep -q "name check: .*\(plain_buffer\|sum_low\|u_cell\)$$" $(FLOW)/selftest/synth_names.log; then \
+	     echo "synth-names-selftest: an allowed name was reported"; exit 1; \
+	 fi
+	@echo "synth-names-selftest: the bad names failed as expected"
 
 # CI: the channel through global placement, held to its constraints in
 # every mode, to legal macro placement and to connected supplies

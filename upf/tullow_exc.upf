@@ -121,7 +121,7 @@ foreach channel $channels {
         -applies_to inputs \
         -clamp_value 0 \
         -isolation_supply SS_ALWAYS_ON \
-        -isolation_signal g_clamp\[$index\].input_enable \
+        -isolation_signal g_clamp_${index}_input_enable \
         -isolation_sense low \
         -location parent \
         -instance $inputs

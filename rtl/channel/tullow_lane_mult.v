@@ -26,65 +26,6 @@ module tullow_lane_mult (
         end
     endfunction
 
-    // Kogge-Stone add. Synthesis keeps this depth, where a plain "+" is
-    // remapped into a ripple carry that misses the clock.
-    function automatic [47:0] fast_sum;
-        input [47:0] a;
-        input [47:0] b;
-        input        carry_in;
-        reg   [47:0] generated;
-        reg   [47:0] propagated;
-        reg   [47:0] next_generated;
-        reg   [47:0] next_propagated;
-        integer      span;
-        integer      index;
-        begin
-            generated     = a & b;
-            propagated    = a ^ b;
-            generated[0]  = generated[0] | (propagated[0] & carry_in);
-            for (span = 1; span < 48; span = span * 2) begin
-                next_generated  = generated;
-                next_propagated = propagated;
-                for (index = span; index < 48; index = index + 1) begin
-                    next_generated[index]  = generated[index] | (propagated[index] & generated[index - span]);
-                    next_propagated[index] = propagated[index] & propagated[index - span];
-                end
-                generated  = next_generated;
-                propagated = next_propagated;
-            end
-            fast_sum = a ^ b ^ {generated[46:0], carry_in};
-        end
-    endfunction
-
-    // Nine rows to two in four full-adder levels; returns {carry, sum}
-    function automatic [95:0] compress;
-        input [431:0] rows;
-        reg   [95:0]  level_a;
-        reg   [95:0]  level_b;
-        reg   [95:0]  level_c;
-        reg   [95:0]  level_d;
-        reg   [95:0]  level_e;
-        reg   [95:0]  level_f;
-        begin
-            level_a  = add3(rows[47:0], rows[95:48], rows[143:96]);
-            level_b  = add3(rows[191:144], rows[239:192], rows[287:240]);
-            level_c  = add3(rows[335:288], rows[383:336], rows[431:384]);
-            level_d  = add3(level_a[47:0], level_a[95:48], level_b[47:0]);
-            level_e  = add3(level_b[95:48], level_c[47:0], level_c[95:48]);
-            level_f  = add3(level_d[47:0], level_d[95:48], level_e[47:0]);
-            compress = add3(level_f[47:0], level_f[95:48], level_e[95:48]);
-        end
-    endfunction
-
-    function automatic [95:0] add3;
-        input [47:0] a;
-        input [47:0] b;
-        input [47:0] c;
-        begin
-            add3 = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
-        end
-    endfunction
-
     // Booth rows of level by the digits of sine
     wire [16:0] sine_bits = {sine, 1'b0};
 
@@ -113,10 +54,26 @@ module tullow_lane_mult (
         rows[48 * 8 +: 48] = constant_row;
     end
 
-    wire [95:0] compressed = compress(rows);
+    wire [47:0] compressed_sum;
+    wire [47:0] compressed_carry;
+
+    tullow_row_compress u_compress (
+        .rows  (rows),
+        .sum   (compressed_sum),
+        .carry (compressed_carry)
+    );
 
     // Multiply stage 1: carry-save product, the low half reduced to its carry
-    wire [47:0] low_total = fast_sum({32'd0, compressed[15:0]}, {32'd0, compressed[63:48]}, 1'b0);
+    wire [16:0] low_total;
+
+    tullow_prefix_add #(
+        .WIDTH (17)
+    ) u_low_add (
+        .a        ({1'b0, compressed_sum[15:0]}),
+        .b        ({1'b0, compressed_carry[15:0]}),
+        .carry_in (1'b0),
+        .sum      (low_total)
+    );
 
     reg [15:0] product_sum;
     reg [15:0] product_carry;
@@ -128,14 +85,23 @@ module tullow_lane_mult (
             product_carry    <= 16'd0;
             product_carry_in <= 1'b0;
         end else begin
-            product_sum      <= compressed[31:16];
-            product_carry    <= compressed[79:64];
+            product_sum      <= compressed_sum[31:16];
+            product_carry    <= compressed_carry[31:16];
             product_carry_in <= low_total[16];
         end
     end
 
     // Multiply stage 2: carry-propagate add of the high half
-    wire [47:0] product = fast_sum({32'd0, product_sum}, {32'd0, product_carry}, product_carry_in);
+    wire [15:0] product;
+
+    tullow_prefix_add #(
+        .WIDTH (16)
+    ) u_product_add (
+        .a        (product_sum),
+        .b        (product_carry),
+        .carry_in (product_carry_in),
+        .sum      (product)
+    );
 
     reg signed [15:0] rounded;
 
@@ -143,11 +109,11 @@ module tullow_lane_mult (
         if (!rst_n)
             rounded <= 16'sd0;
         else
-            rounded <= product[15:0];
+            rounded <= product;
     end
 
-    // The generic adder and compressor are wider than needed
-    wire unused_bits = ^{compressed[95:80], compressed[47:32], low_total[47:17], low_total[15:0], product[47:16]};
+    // The compressor is wider than needed, and the low add gives only a carry
+    wire unused_bits = ^{compressed_carry[47:32], compressed_sum[47:32], low_total[15:0]};
 
     // Lane output register
     always @(posedge clk or negedge rst_n) begin

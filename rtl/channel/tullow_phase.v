@@ -21,36 +21,6 @@ module tullow_phase (
     localparam [12:0] STEP_FACTOR = 13'd4551;
     localparam [4:0]  LAST_STEP   = 5'd18;
 
-    // Kogge-Stone add. Synthesis keeps this depth, where a plain "+" is
-    // remapped into a ripple carry that misses the clock.
-    function automatic [43:0] fast_sum;
-        input [43:0] a;
-        input [43:0] b;
-        input        carry_in;
-        reg   [43:0] generated;
-        reg   [43:0] propagated;
-        reg   [43:0] next_generated;
-        reg   [43:0] next_propagated;
-        integer      span;
-        integer      index;
-        begin
-            generated     = a & b;
-            propagated    = a ^ b;
-            generated[0]  = generated[0] | (propagated[0] & carry_in);
-            for (span = 1; span < 44; span = span * 2) begin
-                next_generated  = generated;
-                next_propagated = propagated;
-                for (index = span; index < 44; index = index + 1) begin
-                    next_generated[index]  = generated[index] | (propagated[index] & generated[index - span]);
-                    next_propagated[index] = propagated[index] & propagated[index - span];
-                end
-                generated  = next_generated;
-                propagated = next_propagated;
-            end
-            fast_sum = a ^ b ^ {generated[42:0], carry_in};
-        end
-    endfunction
-
     // Carry out of a 26-bit add, from a tree of group generates
     function automatic low_carry;
         input [25:0] a;
@@ -153,8 +123,26 @@ module tullow_phase (
     wire [43:0] engine_b_right = tripling ? {{21{ramp_word[21]}}, ramp_word, 1'b0} : step_factor;
     wire        engine_b_carry = step_down & ~tripling;
 
-    wire [43:0] engine_a_sum = fast_sum(engine_a_left, engine_a_right, engine_a_carry);
-    wire [43:0] engine_b_sum = fast_sum(engine_b_left, engine_b_right, engine_b_carry);
+    wire [43:0] engine_a_sum;
+    wire [43:0] engine_b_sum;
+
+    tullow_prefix_add #(
+        .WIDTH (44)
+    ) u_engine_a_add (
+        .a        (engine_a_left),
+        .b        (engine_a_right),
+        .carry_in (engine_a_carry),
+        .sum      (engine_a_sum)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (44)
+    ) u_engine_b_add (
+        .a        (engine_b_left),
+        .b        (engine_b_right),
+        .carry_in (engine_b_carry),
+        .sum      (engine_b_sum)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -199,11 +187,29 @@ module tullow_phase (
     // Tick reload values
     // f = (carrier << 12) + D and h = 2 (carrier << 12) + 2D + 3S. The
     // carrier only reaches bits 43:12, so only those bits are added.
-    wire [43:0] f_load_high = fast_sum({12'd0, carrier_held}, {12'd0, {11{step_word[32]}}, step_word[32:12]}, 1'b0);
-    wire [43:0] h_load_high = fast_sum({12'd0, carrier_held[30:0], 1'b0}, {12'd0, {10{offset_double[33]}}, offset_double[33:12]}, 1'b0);
+    wire [31:0] f_load_high;
+    wire [31:0] h_load_high;
 
-    wire [43:0] f_load = {f_load_high[31:0], step_word[11:0]};
-    wire [43:0] h_load = {h_load_high[31:0], offset_double[11:0]};
+    tullow_prefix_add #(
+        .WIDTH (32)
+    ) u_f_load_add (
+        .a        (carrier_held),
+        .b        ({{11{step_word[32]}}, step_word[32:12]}),
+        .carry_in (1'b0),
+        .sum      (f_load_high)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (32)
+    ) u_h_load_add (
+        .a        ({carrier_held[30:0], 1'b0}),
+        .b        ({{10{offset_double[33]}}, offset_double[33:12]}),
+        .carry_in (1'b0),
+        .sum      (h_load_high)
+    );
+
+    wire [43:0] f_load = {f_load_high, step_word[11:0]};
+    wire [43:0] h_load = {h_load_high, offset_double[11:0]};
 
     // Phase registers
     reg        [43:0] p;
@@ -216,14 +222,48 @@ module tullow_phase (
     wire [42:0] s3_wide = {{19{s3[23]}}, s3};
 
     // p + 4f + 6s
-    wire [43:0] p_third = {s3_wide, 1'b0};
-    wire [43:0] p_left  = {f[41:0], 2'b00};
-    wire [43:0] p_sum   = p ^ p_left ^ p_third;
-    wire [43:0] p_carry = {(p[42:0] & p_left[42:0]) | (p[42:0] & p_third[42:0]) | (p_left[42:0] & p_third[42:0]), 1'b0};
+    wire [43:0] p_sum;
+    wire [43:0] p_carry;
+    wire [43:0] p_next;
+    wire [43:0] f_next;
+    wire [43:0] h_next;
 
-    wire [43:0] p_next  = fast_sum(p_sum, p_carry, 1'b0);
-    wire [43:0] f_next  = fast_sum(f, {s_wide[41:0], 2'b00}, 1'b0);
-    wire [43:0] h_next  = fast_sum(h, {s_wide[40:0], 3'b000}, 1'b0);
+    tullow_carry_save #(
+        .WIDTH (44)
+    ) u_p_save (
+        .a     (p),
+        .b     ({f[41:0], 2'b00}),
+        .c     ({s3_wide, 1'b0}),
+        .sum   (p_sum),
+        .carry (p_carry)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (44)
+    ) u_p_add (
+        .a        (p_sum),
+        .b        (p_carry),
+        .carry_in (1'b0),
+        .sum      (p_next)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (44)
+    ) u_f_add (
+        .a        (f),
+        .b        ({s_wide[41:0], 2'b00}),
+        .carry_in (1'b0),
+        .sum      (f_next)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (44)
+    ) u_h_add (
+        .a        (h),
+        .b        ({s_wide[40:0], 3'b000}),
+        .carry_in (1'b0),
+        .sum      (h_next)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -248,28 +288,71 @@ module tullow_phase (
 
     // Lane phases of the previous cycle
     // p + 2f + s and p + f + h each go through one carry-save level
-    wire [43:0] double_f     = {f[42:0], 1'b0};
-    wire [43:0] second_sum   = p ^ double_f ^ s_wide;
-    wire [43:0] second_carry = {(p[42:0] & double_f[42:0]) | (p[42:0] & s_wide[42:0]) | (double_f[42:0] & s_wide[42:0]), 1'b0};
-    wire [43:0] third_sum    = p ^ f ^ h;
-    wire [43:0] third_carry  = {(p[42:0] & f[42:0]) | (p[42:0] & h[42:0]) | (f[42:0] & h[42:0]), 1'b0};
+    wire [43:0] second_sum;
+    wire [43:0] second_carry;
+    wire [43:0] third_sum;
+    wire [43:0] third_carry;
+
+    tullow_carry_save #(
+        .WIDTH (44)
+    ) u_second_save (
+        .a     (p),
+        .b     ({f[42:0], 1'b0}),
+        .c     (s_wide),
+        .sum   (second_sum),
+        .carry (second_carry)
+    );
+
+    tullow_carry_save #(
+        .WIDTH (44)
+    ) u_third_save (
+        .a     (p),
+        .b     (f),
+        .c     (h),
+        .sum   (third_sum),
+        .carry (third_carry)
+    );
 
     // Only bits 43:26 are kept: a carry out of the low bits, then an 18-bit add
-    wire [43:0] phase_1 = fast_sum({26'd0, p[43:26]}, {26'd0, f[43:26]}, low_carry(p[25:0], f[25:0]));
-    wire [43:0] phase_2 = fast_sum({26'd0, second_sum[43:26]}, {26'd0, second_carry[43:26]},
-                                   low_carry(second_sum[25:0], second_carry[25:0]));
-    wire [43:0] phase_3 = fast_sum({26'd0, third_sum[43:26]}, {26'd0, third_carry[43:26]},
-                                   low_carry(third_sum[25:0], third_carry[25:0]));
+    wire [17:0] phase_1;
+    wire [17:0] phase_2;
+    wire [17:0] phase_3;
 
-    // The narrow adds use only the low bits of the adder
-    wire unused_bits = ^{phase_1[43:18], phase_2[43:18], phase_3[43:18], engine_a_sum[43:34], engine_b_sum[43:29],
-                         f_load_high[43:32], h_load_high[43:32]};
+    tullow_prefix_add #(
+        .WIDTH (18)
+    ) u_phase_1_add (
+        .a        (p[43:26]),
+        .b        (f[43:26]),
+        .carry_in (low_carry(p[25:0], f[25:0])),
+        .sum      (phase_1)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (18)
+    ) u_phase_2_add (
+        .a        (second_sum[43:26]),
+        .b        (second_carry[43:26]),
+        .carry_in (low_carry(second_sum[25:0], second_carry[25:0])),
+        .sum      (phase_2)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (18)
+    ) u_phase_3_add (
+        .a        (third_sum[43:26]),
+        .b        (third_carry[43:26]),
+        .carry_in (low_carry(third_sum[25:0], third_carry[25:0])),
+        .sum      (phase_3)
+    );
+
+    // The engine adders are wider than their results
+    wire unused_bits = ^{engine_a_sum[43:34], engine_b_sum[43:29]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             lane_phase <= 72'd0;
         else
-            lane_phase <= {phase_3[17:0], phase_2[17:0], phase_1[17:0], p[43:26]};
+            lane_phase <= {phase_3, phase_2, phase_1, p[43:26]};
     end
 
 endmodule

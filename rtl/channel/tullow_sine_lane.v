@@ -38,65 +38,6 @@ module tullow_sine_lane #(
         end
     endfunction
 
-    // Kogge-Stone add. Synthesis keeps this depth, where a plain "+" is
-    // remapped into a ripple carry that misses the clock.
-    function automatic [47:0] fast_sum;
-        input [47:0] a;
-        input [47:0] b;
-        input        carry_in;
-        reg   [47:0] generated;
-        reg   [47:0] propagated;
-        reg   [47:0] next_generated;
-        reg   [47:0] next_propagated;
-        integer      span;
-        integer      index;
-        begin
-            generated     = a & b;
-            propagated    = a ^ b;
-            generated[0]  = generated[0] | (propagated[0] & carry_in);
-            for (span = 1; span < 48; span = span * 2) begin
-                next_generated  = generated;
-                next_propagated = propagated;
-                for (index = span; index < 48; index = index + 1) begin
-                    next_generated[index]  = generated[index] | (propagated[index] & generated[index - span]);
-                    next_propagated[index] = propagated[index] & propagated[index - span];
-                end
-                generated  = next_generated;
-                propagated = next_propagated;
-            end
-            fast_sum = a ^ b ^ {generated[46:0], carry_in};
-        end
-    endfunction
-
-    // Nine rows to two in four full-adder levels; returns {carry, sum}
-    function automatic [95:0] compress;
-        input [431:0] rows;
-        reg   [95:0]  level_a;
-        reg   [95:0]  level_b;
-        reg   [95:0]  level_c;
-        reg   [95:0]  level_d;
-        reg   [95:0]  level_e;
-        reg   [95:0]  level_f;
-        begin
-            level_a  = add3(rows[47:0], rows[95:48], rows[143:96]);
-            level_b  = add3(rows[191:144], rows[239:192], rows[287:240]);
-            level_c  = add3(rows[335:288], rows[383:336], rows[431:384]);
-            level_d  = add3(level_a[47:0], level_a[95:48], level_b[47:0]);
-            level_e  = add3(level_b[95:48], level_c[47:0], level_c[95:48]);
-            level_f  = add3(level_d[47:0], level_d[95:48], level_e[47:0]);
-            compress = add3(level_f[47:0], level_f[95:48], level_e[95:48]);
-        end
-    endfunction
-
-    function automatic [95:0] add3;
-        input [47:0] a;
-        input [47:0] b;
-        input [47:0] c;
-        begin
-            add3 = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
-        end
-    endfunction
-
     // Booth select of digit i from the bits x[2i+1], x[2i], x[2i-1]
     function automatic [2:0] booth;
         input [2:0] bits;
@@ -150,9 +91,24 @@ module tullow_sine_lane #(
         first_rows[48 * 8 +: 48] = first_constant;
     end
 
-    wire [95:0] first_compressed = compress(first_rows);
-    wire [47:0] first_low        = fast_sum({{(48 - W){1'b0}}, first_compressed[W-1:0]},
-                                            {{(48 - W){1'b0}}, first_compressed[48 +: W]}, 1'b0);
+    wire [47:0] first_compressed_sum;
+    wire [47:0] first_compressed_carry;
+    wire [W:0]  first_low;
+
+    tullow_row_compress u_first_compress (
+        .rows  (first_rows),
+        .sum   (first_compressed_sum),
+        .carry (first_compressed_carry)
+    );
+
+    tullow_prefix_add #(
+        .WIDTH (W + 1)
+    ) u_first_low_add (
+        .a        ({1'b0, first_compressed_sum[W-1:0]}),
+        .b        ({1'b0, first_compressed_carry[W-1:0]}),
+        .carry_in (1'b0),
+        .sum      (first_low)
+    );
 
     reg [17:0]  first_sum;
     reg [17:0]  first_carry;
@@ -174,8 +130,8 @@ module tullow_sine_lane #(
             started        <= 1'b0;
             first_valid    <= 1'b0;
         end else begin
-            first_sum      <= first_compressed[FIRST_BITS-1:W];
-            first_carry    <= first_compressed[48 + W +: 18];
+            first_sum      <= first_compressed_sum[FIRST_BITS-1:W];
+            first_carry    <= first_compressed_carry[W +: 18];
             first_carry_in <= first_low[W];
             first_x        <= x;
             first_j        <= j;
@@ -186,7 +142,16 @@ module tullow_sine_lane #(
     end
 
     // Stage 2: slope = B + ((A x) >>> W)
-    wire [47:0] first_total = fast_sum({30'd0, first_sum}, {30'd0, first_carry}, first_carry_in);
+    wire [17:0] first_total;
+
+    tullow_prefix_add #(
+        .WIDTH (18)
+    ) u_first_add (
+        .a        (first_sum),
+        .b        (first_carry),
+        .carry_in (first_carry_in),
+        .sum      (first_total)
+    );
 
     reg signed [17:0] slope;
     reg [W-1:0]       second_x;
@@ -202,7 +167,7 @@ module tullow_sine_lane #(
             second_negative <= 1'b0;
             second_valid    <= 1'b0;
         end else begin
-            slope           <= first_total[17:0];
+            slope           <= first_total;
             second_x        <= first_x;
             second_j        <= first_j;
             second_negative <= first_negative;
@@ -250,10 +215,27 @@ module tullow_sine_lane #(
         second_rows[48 * 8 +: 48] = second_constant;
     end
 
-    wire [95:0] second_compressed = compress(second_rows);
-    wire [33:0] folded_sum        = second_compressed[33:0] ^ {34{second_negative}};
-    wire [33:0] folded_carry      = second_compressed[81:48] ^ {34{second_negative}};
-    wire [47:0] low_total         = fast_sum({32'd0, folded_sum[15:0]}, {32'd0, folded_carry[15:0]}, second_negative);
+    wire [47:0] second_compressed_sum;
+    wire [47:0] second_compressed_carry;
+
+    tullow_row_compress u_second_compress (
+        .rows  (second_rows),
+        .sum   (second_compressed_sum),
+        .carry (second_compressed_carry)
+    );
+
+    wire [33:0] folded_sum   = second_compressed_sum[33:0] ^ {34{second_negative}};
+    wire [33:0] folded_carry = second_compressed_carry[33:0] ^ {34{second_negative}};
+    wire [16:0] low_total;
+
+    tullow_prefix_add #(
+        .WIDTH (17)
+    ) u_low_add (
+        .a        ({1'b0, folded_sum[15:0]}),
+        .b        ({1'b0, folded_carry[15:0]}),
+        .carry_in (second_negative),
+        .sum      (low_total)
+    );
 
     reg [17:0] third_sum;
     reg [17:0] third_carry;
@@ -278,8 +260,18 @@ module tullow_sine_lane #(
     end
 
     // Stage 4: y = Z >>> 16, clamped to the quadrant's half range
-    wire [47:0]        high_total = fast_sum({30'd0, third_sum}, {30'd0, third_carry}, third_carry_in);
-    wire signed [17:0] y          = high_total[17:0];
+    wire [17:0] high_total;
+
+    tullow_prefix_add #(
+        .WIDTH (18)
+    ) u_high_add (
+        .a        (third_sum),
+        .b        (third_carry),
+        .carry_in (third_carry_in),
+        .sum      (high_total)
+    );
+
+    wire signed [17:0] y = high_total;
 
     reg signed [15:0] clamped;
 
@@ -301,11 +293,10 @@ module tullow_sine_lane #(
         end
     end
 
-    // The generic adders and compressors are wider than needed
-    wire unused_bits = ^{first_compressed[95:48 + FIRST_BITS], first_compressed[47:FIRST_BITS],
-                         first_low[47:W + 1], first_low[W-1:0], first_total[47:18],
-                         second_compressed[95:82], second_compressed[47:34],
-                         low_total[47:17], low_total[15:0], high_total[47:18]};
+    // The compressors are wider than needed, and the low adds give only a carry
+    wire unused_bits = ^{first_compressed_carry[47:FIRST_BITS], first_compressed_sum[47:FIRST_BITS],
+                         first_low[W-1:0], second_compressed_carry[47:34], second_compressed_sum[47:34],
+                         low_total[15:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

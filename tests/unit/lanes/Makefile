@@ -6,9 +6,10 @@ THREADS ?= 2
 PYTHON  ?= python3
 CHANNEL := $(ROOT)/rtl/channel
 
-RTL_phase := $(CHANNEL)/tullow_phase.v
-RTL_sine  := $(CHANNEL)/tullow_sine_lane.v $(CHANNEL)/tullow_sine_coef.v
-RTL_mult  := $(CHANNEL)/tullow_lane_mult.v
+SHARED    := $(CHANNEL)/tullow_prefix_add.v $(CHANNEL)/tullow_carry_save.v $(CHANNEL)/tullow_row_compress.v
+RTL_phase := $(CHANNEL)/tullow_phase.v $(SHARED)
+RTL_sine  := $(CHANNEL)/tullow_sine_lane.v $(CHANNEL)/tullow_sine_coef.v $(SHARED)
+RTL_mult  := $(CHANNEL)/tullow_lane_mult.v $(SHARED)
 
 SEGMENTS := 4 8 16
 
@@ -42,12 +43,12 @@ $(BUILD)/Vtb_lane_mult: tb_lane_mult.sv $(RTL_mult)
 $(BUILD)/Vtb_sine_%: tb_sine_lane.sv $(RTL_sine)
 	$(VERILATOR_SIM) -GSEGMENTS=$* --top-module tb_sine_lane --Mdir $(BUILD)/obj_sine_$* -o $@ tb_sine_lane.sv $(RTL_sine)
 
-$(BUILD)/Vtb_stress_%: tb_sine_lane.sv $(CHANNEL)/tullow_sine_lane.v $(BUILD)/vectors.done
+$(BUILD)/Vtb_stress_%: tb_sine_lane.sv $(CHANNEL)/tullow_sine_lane.v $(SHARED) $(BUILD)/vectors.done
 	$(VERILATOR_SIM) -GSEGMENTS=$* --top-module tb_sine_lane --Mdir $(BUILD)/obj_stress_$* -o $@ tb_sine_lane.sv \
-	    $(CHANNEL)/tullow_sine_lane.v $(BUILD)/vectors/stress/tullow_sine_coef.v
+	    $(CHANNEL)/tullow_sine_lane.v $(SHARED) $(BUILD)/vectors/stress/tullow_sine_coef.v
 
-$(BUILD)/Vtb_chain: tb_chain.sv $(RTL_phase) $(RTL_sine)
-	$(VERILATOR_SIM) --top-module tb_chain --Mdir $(BUILD)/obj_chain -o $@ tb_chain.sv $(RTL_phase) $(RTL_sine)
+$(BUILD)/Vtb_chain: tb_chain.sv $(sort $(RTL_phase) $(RTL_sine))
+	$(VERILATOR_SIM) --top-module tb_chain --Mdir $(BUILD)/obj_chain -o $@ tb_chain.sv $(sort $(RTL_phase) $(RTL_sine))
 
 BENCHES := $(BUILD)/Vtb_phase $(BUILD)/Vtb_lane_mult $(addprefix $(BUILD)/Vtb_sine_,$(SEGMENTS)) \
            $(addprefix $(BUILD)/Vtb_stress_,$(SEGMENTS)) $(BUILD)/Vtb_chain
