@@ -600,6 +600,76 @@ rules:
   the top's 202,981 um2 of placed cells with the guides that hold them. With
   30 um margins for the supply taps the die is 3,116.64 x 1,572.48 um.
 
+The first routed top (commit 41dae5a) widened the spine to 345.6 um, because
+about 760 nets cross its middle and the narrower spine overflowed in global
+route (run record "Top first pass to GDS"). The die is now 3,168.48 x
+1,617.84 um, with the channel at 1,380.96 x 759.78 um. Both lie inside the
+outlines that a 56% channel gives (1,380.96 x 782.46 um and 3,168.48 x
+1,663.20 um), which are the goals on their die areas.
+
+
+Planned size
+~~~~~~~~~~~~
+
+The first plan put a channel at about 18,000 placed cells and the top at
+about 10,000. We now plan from the synthesized units, scaled to placed
+cells by the ratio of the signed-off channel. The channel build that signed
+off at commit d9feba7, and again at e588c10, synthesized to 29,504 cells
+and placed 32,408 in its final layout, so placement, clock tree and repair
+add 9.8%.
+
+At commit 0130843 the channel synthesizes to 29,212 cells and 516,418 um2, the
+three SRAM macros included. The table below gives its units as Yosys counts
+them before the channel is flattened (29,391 cells). Flattening removes
+some logic across the unit boundaries, and then the last buffers and ties
+are added. Each unit includes the coefficient and tone tables that it
+instantiates, and each SRAM wrapper includes its macro.
+
+=====================================  ======  ===========  ==========
+Channel unit                           Copies  Cells each   um2 each
+=====================================  ======  ===========  ==========
+Phase unit                             1       5,212        62,246
+Sine lane                              4       2,924        33,134
+Level multiply                         4       1,252        14,602
+Multiplex                              1       2,883        42,933
+Interpolator                           1       1,364        19,567
+Limiter                                1       1,329        16,978
+RDS encoder                            1       715          11,285
+Ingest                                 1       575          12,421
+Audio buffer                           1       171          2,495
+SRAM wrapper 256x48                    1       50           73,210
+SRAM wrapper 256x32                    1       34           51,065
+SRAM wrapper 256x16                    1       18           28,920
+Channel level, outside the units       1       336          5,835
+Total before flattening                        29,391       517,897
+=====================================  ======  ===========  ==========
+
+The four sine lanes and the four level multiplies hold 57% of the cells.
+At the same commit the top synthesizes to 10,088 cells of its own, besides
+the four channels.
+
+=====================================  ===========  ==========
+Top unit                               Cells        um2
+=====================================  ===========  ==========
+APB register file                      3,834        59,083
+Lane summer, clipper and back-off      2,986        44,057
+Isolation clamps, all eight banks      1,144        10,378
+Shadow registers                       1,115        31,855
+Ingress slice                          361          10,090
+Status capture                         351          11,117
+Supply sequencer                       134          1,867
+Enable and back-off copies             68           3,331
+DAC stage                              65           3,184
+Synchronizers and clock gate           23           452
+Total before the last buffers          10,081       175,415
+=====================================  ===========  ==========
+
+With the ratio of 1.098, one channel is planned at 32,100 placed cells and
+the top at 11,100, so the core comes to 4 x 32,100 + 11,100 = 139,500
+placed cells. The channel stays inside its limit of 36,000. Note that the
+ratio understates the top: its layout at commit e588c10 already held
+12,644 placed cells, with less logic than the top has now.
+
 Power grid and IR drop
 ----------------------
 
