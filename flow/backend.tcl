@@ -109,6 +109,14 @@ proc route_in_detail {stage label} {
     file delete $reports/${stage}_drc.rpt
     detailed_route {*}$route_args
 
+    # The guides go before the repair rounds. The legaliser moves every
+    # cell that is not a member out of a guide, so a diode put beside a
+    # gate inside one landed on the guide's edge, 40 um away, and left the
+    # gate unprotected.
+    foreach region [[ord::get_db_block] getRegions] {
+        odb::dbRegion_destroy $region
+    }
+
     set rounds [expr {[info exists ::antenna_rounds] ? $::antenna_rounds : 2}]
     for {set round 1} {$round <= $rounds} {incr round} {
         set violations [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]

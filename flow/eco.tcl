@@ -47,6 +47,13 @@ foreach net [$block getNets] {
     }
 }
 
+# Ports that the level holds for its repairs, as in its functional mode
+if {[info exists repair_case]} {
+    foreach {port value} $repair_case {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 # Nets that the repair changes are estimated from their placement, the rest
 # keep their extracted parasitics.
 estimate_parasitics -placement
@@ -138,7 +145,7 @@ set eco_sram_load 0.045
 set eco_sram_buffer sg13g2_buf_4
 set sram_edits 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $macros} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
@@ -170,6 +177,55 @@ foreach inst [$block getInsts] {
     }
 }
 puts $summary "SRAM pins: $sram_edits edits"
+
+# Register clock pins and loaded drivers
+# A level may bound the slew at register clock pins and the load on every
+# driver below their limits, because this session reads nominal parasitics
+# and sign-off reads the slow corner at maximum RC. The driving cell of each
+# pin over its bound is upsized.
+proc upsize_driver {pin reason} {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    set master [get_property [get_cells $inst] ref_name]
+    set larger [upsized $master]
+    if {$larger eq ""} {
+        puts "$reason: $inst ($master) has no larger size"
+        return 0
+    }
+    replace_cell $inst $larger
+    puts "$reason: $inst from $master to $larger"
+    lappend ::edit_lines [list replace_cell $inst $larger]
+    return 1
+}
+
+set clock_edits 0
+if {[info exists eco_clock_slew]} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            lappend drivers [get_full_name $driver]
+        }
+    }
+    foreach driver [lsort -unique $drivers] {
+        incr clock_edits [upsize_driver [get_pins $driver] "clock slew"]
+    }
+}
+puts $summary "clock pins: $clock_edits drivers upsized"
+
+set load_edits 0
+if {[info exists eco_load_limit]} {
+    set_max_capacitance $eco_load_limit [current_design]
+    set report $reports/7_2_eco_loads.rpt
+    report_check_types -max_capacitance -violators > $report
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[string match "*VIOLATED*" $line]} {
+            incr load_edits [upsize_driver [get_pins [lindex $line 0]] "load"]
+        }
+    }
+    close $file
+}
+puts $summary "loaded drivers: $load_edits upsized"
 
 # Each upsize is kept only if the endpoint's slack improves, because a
 # larger cell also loads the stage before it.

@@ -154,6 +154,7 @@ proc claim {key insts} {
 set guide_of [dict create]
 set middle_members [private_fan_in middle [claim middle [members [dict get $spine_guides middle]]]]
 set south_members [private_fan_in south [claim south [members [dict get $spine_guides south]]]]
+set dac_members [claim dac [members [list $dac_guide]]]
 set shadow_members {}
 foreach {pattern vertical side} $shadow_guides {
     set clamps [members [list $pattern]]
@@ -338,6 +339,17 @@ foreach {pattern vertical side} $shadow_guides {
     }
     add_guide shadow_${vertical}_$side $box $insts
 }
+
+# DAC register
+# It takes the gap's rows clear of the cut ones, and stops short of the
+# core's east edge, which keeps a strip free for the dac_* port buffers.
+# Its fan-in stays with the summer, so the clipped word, not the sum,
+# crosses the gap.
+set dac_low [expr {$gap_low + $row_height}]
+set dac_high [expr {$gap_high - $row_height}]
+set dac_east [expr {$margin_x + $core_width - $dac_port_clear}]
+set dac_length [expr {[area_of $dac_members] / ($guide_density * ($dac_high - $dac_low))}]
+add_guide dac [list [expr {$dac_east - $dac_length}] $dac_low $dac_east $dac_high] $dac_members
 
 report_design_area
 write_db $out/2_floorplan.odb

@@ -40,6 +40,29 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/7_1_cong
 estimate_parasitics -global_routing
 puts $summary [slack_line "after global routing"]
 
+# Setup repair on the global routes
+# A level may name ports to hold at a constant while setup is repaired
+# here, as its functional mode holds them. The top's flow constraints leave
+# test_mode free, and its paths from that port would otherwise take the
+# repair's effort from the functional ones.
+if {[info exists repair_case]} {
+    foreach {port value} $repair_case {
+        set_case_analysis $value [get_ports $port]
+    }
+    estimate_parasitics -global_routing
+    puts $summary [slack_line "held as in the functional mode"]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin
+    join_guides
+    detailed_placement
+    global_route -end_incremental
+    foreach {port value} $repair_case {
+        unset_case_analysis [get_ports $port]
+    }
+    estimate_parasitics -global_routing
+    puts $summary [slack_line "after setup repair"]
+}
+
 # Hold repair on the global routes
 # Routed clock wires shift the SRAMs' own tree against the register tree,
 # and the SRAMs' data inputs then miss hold, so hold is repaired again. The

@@ -34,19 +34,24 @@ set channel_orientations {R0 MY MX R180}
 # Placement guides: instance name patterns (regular expressions) and
 # their place in the spine. Each shadow guide names a channel's clamps, and
 # takes the shadow registers that drive them and their private fan-in too.
-# The sequencer is left to the common guide, so that its clamp enable
-# register stands beside the gate that fans out to all four clamp banks.
-# From the south end that path missed setup by 0.36 ns.
+# The sequencer is left to the common guide, between the four banks' copies
+# of its input enable.
 set spine_guides {
     middle {^u_summer/}
     south {^u_apb_regs/ ^u_clk_reset_sync/ ^u_pclk_reset_sync/ ^u_power_good_sync/}
 }
+# Each bank keeps its own copies of the input enable and the back-off
+# word, so they join the bank's guide.
 set shadow_guides {
-    {^g_clamp\W*0\W*\.u_(inputs|outputs)/} north west
-    {^g_clamp\W*1\W*\.u_(inputs|outputs)/} north east
-    {^g_clamp\W*2\W*\.u_(inputs|outputs)/} south west
-    {^g_clamp\W*3\W*\.u_(inputs|outputs)/} south east
+    {^g_clamp\W*0\W*\.u_(inputs|outputs|enable_copy|backoff_copy)/} north west
+    {^g_clamp\W*1\W*\.u_(inputs|outputs|enable_copy|backoff_copy)/} north east
+    {^g_clamp\W*2\W*\.u_(inputs|outputs|enable_copy|backoff_copy)/} south west
+    {^g_clamp\W*3\W*\.u_(inputs|outputs|enable_copy|backoff_copy)/} south east
 }
+# The DAC register stands at the east end of the east gap, beside the
+# dac_* pins, and the clipped word crosses the gap ahead of it.
+set dac_guide {^u_dac_stage/}
+set dac_port_clear 40.0
 
 # Power grid
 set power_net VDD
@@ -96,6 +101,11 @@ set keep_rebuffer_chains 1
 
 # Routing
 set route_hold_margin 0.15
+# Global routes gave the back-off loop 0.57 ns less than the placement
+# estimate, from its next value's wire to the four bank copies, so setup is
+# repaired again there. That repair and the ECO hold the test controls off.
+set repair_case {test_mode 0 scan_en 0}
+set route_setup_margin 0.05
 # The spine is pin and bus bound more than cell bound, and its middle runs
 # short of vertical tracks at the channel's Metal2 0.65 and Metal3 0.50.
 set route_layer_adjustments {Metal2 0.50 Metal3 0.35 Metal4 0.10 Metal5 0.15 TopMetal1 0.15}
@@ -107,17 +117,19 @@ set antenna_iterations 5
 # round about halving them, so the top allows five.
 set antenna_ratio_margin 30
 set antenna_rounds 5
-# First pass: the top's router may leave markers, which sign-off's routing
-# and DRC checks then list, so that the level still reaches its GDS
-set route_markers_allowed 1
 
 # Timing ECO on the routed database
-# The top's setup misses under the flow's constraints run from the free
-# test_mode port, which sign-off's modes hold by case analysis, so the top
-# takes no ECO in this pass.
-set eco_skip "the top's remaining misses run from the free test_mode port"
-set eco_setup_margin 0.05
+# Extracted wires across the east gap came to about twice the global
+# route's estimate, and the clipped word missed setup by 0.53 ns after
+# routing while the estimate gave it +0.63 ns. The ECO reads nominal RC,
+# sign-off the slow corner at 1.12 times that, so its margins are wider
+# than the channel's.
+set eco_setup_margin 0.30
 set eco_hold_margin 0.05
+# Typical corner limit of 150 ps, held at the slow corner here
+set eco_clock_slew 0.150
+# 300 fF less the extraction's 12%
+set eco_load_limit 0.265
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
