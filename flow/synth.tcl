@@ -11,11 +11,11 @@ set threads $::env(THREADS)
 # Every public net name must be letters, digits and '_', with at most a bus
 # index at the end. Other characters do not survive the SPEF of the routed
 # layout, and the flat timing then misses the parasitics of those nets.
-# Instances keep their hierarchical names (u_phase.count[3]), which guides,
-# constraints and the sign-off configuration find them by, but hold no '$',
-# '/', ':' or '\\'.
+# Instances keep the names that guides, scan settings and the sign-off
+# configuration find them by (a register u_phase.count[3]$_DFF_PN0_), and
+# hold no '/', ':' or '\\'.
 set plain_pattern {^[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?$}
-set instance_pattern {^[A-Za-z_][A-Za-z0-9_.\[\]]*$}
+set instance_pattern {^[A-Za-z_][A-Za-z0-9_.$\[\]]*$}
 
 proc listed_names {selection} {
     set file $::out/names.txt
@@ -60,9 +60,9 @@ proc check_names {} {
         foreach name [lrange $bad 0 19] {
             puts "name check: $name"
         }
-        error "name check: [llength $bad] of [expr {[llength $names] / 2}] nets and instances have names that are not allowed: a net takes letters, digits, '_' and a bus index, an instance no '\$', '/', ':' or '\\'"
+        error "name check: [llength $bad] of [expr {[llength $names] / 2}] nets and instances have names that are not allowed: a net takes letters, digits, '_' and a bus index, an instance no '/', ':' or '\\'"
     }
-    puts "name check: [expr {[llength $names] / 2}] nets and instances, all plain"
+    puts "name check: [expr {[llength $names] / 2}] nets and instances, all allowed"
 }
 
 # Name check of a given netlist, for the check's own test
@@ -160,7 +160,7 @@ check -assert -mapped
 # become private and are numbered on writing. Other nets lose '.' and inner
 # indices to '_' (the net u_phase.count[3] becomes u_phase_count[3]). Ports
 # and instances keep their names.
-yosys rename -hide {w:*$*} {c:*$*}
+yosys rename -hide {w:*$*}
 set taken [dict create]
 foreach {module name} [listed_names {w:*}] {
     dict set taken $module $name 1

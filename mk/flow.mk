@@ -155,7 +155,7 @@ synth-names-selftest:
 	     grep -qxF "name check: $$name" $(FLOW)/selftest/synth_names.log || \
 	     { tail -n 30 $(FLOW)/selftest/synth_names.log; echo "synth-names-selftest: $$name not reported"; exit 1; }; \
 	 done < tests/cases/synth_names_bad/expected.txt
-	@if grep -q "name check: .*\(plain_buffer\|sum_low\|u_cell\)$$" $(FLOW)/selftest/synth_names.log; then \
+	@if grep -q "name check: .*\(plain_buffer\|sum_low\|u_cell\|_DFF_PN0_\)$$" $(FLOW)/selftest/synth_names.log; then \
 	     echo "synth-names-selftest: an allowed name was reported"; exit 1; \
 	 fi
 	@echo "synth-names-selftest: the bad names failed as expected"

@@ -1,5 +1,6 @@
 // Stand-in netlist with the names that synthesis once wrote: a function
-// result, a flattened register with its cell type and a generate scope
+// result, a flattened register output, a cell named after a source line,
+// and the allowed names of a register with its cell type and a generate scope
 
 module tullow_channel (
     input  clk,
@@ -16,6 +17,11 @@ module tullow_channel (
         .A(sine[0]),
         .B(sine[1]),
         .X(\u_lane_mult.fast_sum$func$rtl/channel/tullow_lane_mult.v:138$31.$result[14] )
+    );
+
+    sg13g2_buf_1 \u_lane_mult.sum:138/buffer  (
+        .A(sine[1]),
+        .X()
     );
 
     sg13g2_buf_1 plain_buffer (
