@@ -5,6 +5,7 @@
     "rtl/lib/tullow_sram_256x32.v",
     "rtl/lib/tullow_sram_256x48.v",
     "rtl/channel/tullow_audio_buffer.v",
+    "rtl/channel/tullow_carry_save.v",
     "rtl/channel/tullow_channel.v",
     "rtl/channel/tullow_droop_coef.v",
     "rtl/channel/tullow_ingest.v",
@@ -14,7 +15,9 @@
     "rtl/channel/tullow_limiter.v",
     "rtl/channel/tullow_multiplex.v",
     "rtl/channel/tullow_phase.v",
+    "rtl/channel/tullow_prefix_add.v",
     "rtl/channel/tullow_rds.v",
+    "rtl/channel/tullow_row_compress.v",
     "rtl/channel/tullow_sine_coef.v",
     "rtl/channel/tullow_sine_lane.v",
     "rtl/channel/tullow_tone_table.v"
@@ -41,6 +44,8 @@
       "rtl/lib/tullow_sync.v",
       "rtl/top/tullow_apb_regs.v",
       "rtl/top/tullow_backoff.v",
+      "rtl/top/tullow_copy_register.v",
+      "rtl/top/tullow_dac_stage.v",
       "rtl/top/tullow_exc.v",
       "rtl/top/tullow_ingress.v",
       "rtl/top/tullow_sequencer.v",
@@ -67,7 +72,8 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=backoff",
-      "+test=pilot_cycle"
+      "+test=pilot_cycle",
+      "+test=requests"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,24 +93,24 @@ with PSLVERR and changes nothing. Reads of write-only bits return 0.
 
 Station ``k`` (0 to 3) has its registers at ``0x100 * (k + 1)``.
 
-=========  =================  ======  ====================================================  ===========
-Address    Name               Access  Fields                                                Reset
-=========  =================  ======  ====================================================  ===========
-0x000      ID                 RO      0x544C_5801                                           0x544C_5801
-0x004      CTRL               RW      [0] STANDBY, 1 requests standby                       0x0000_0001
+=========  =================  ======  ======================================================  ===========
+Address    Name               Access  Fields                                                  Reset
+=========  =================  ======  ======================================================  ===========
+0x000      ID                 RO      0x544C_5801                                             0x544C_5801
+0x004      CTRL               RW      [0] STANDBY, 1 requests standby                         0x0000_0001
 0x008      SEQ_STATUS         RO      [3:0] sequencer state, [4] power-good (synchronized),
-                                      [5] shadow loaded, [8] power fault (sticky)           0x0000_0000
-0x00C      CLIP_STATUS        RO      [15:0] back-off ``B``, [16] clipped (sticky)          0x0000_0000
-k+0x00     CARRIER            RW      [31:0] carrier word                                   0x0000_0000
-k+0x04     LEVEL              RW      [15:0] carrier level, [31:16] audio gain              0x0000_0000
-k+0x08     SUBCARRIER         RW      [11:0] pilot level, [27:16] RDS level                 0x0000_0000
+                                      [5] shadow loaded, [8] power fault (sticky)             0x0000_0000
+0x00C      CLIP_STATUS        RO      [15:0] back-off ``B``, [16] clipped (sticky)            0x0000_0000
+k+0x00     CARRIER            RW      [31:0] carrier word                                     0x0000_0000
+k+0x04     LEVEL              RW      [15:0] carrier level, [31:16] audio gain                0x0000_0000
+k+0x08     SUBCARRIER         RW      [11:0] pilot level, [27:16] RDS level                   0x0000_0000
 k+0x0C     CONTROL            RW      [0] enable, [1] stereo, [2] RDS enable,
-                                      [3] back-off enable, [15:8] look-ahead minus one      0x0000_FF00
+                                      [3] back-off enable, [15:8] look-ahead minus one        0x0000_FF00
 k+0x10     STATUS             RO      [7:0] audio level, [14:8] RDS level,
                                       [24:16] limiter gain, [25] limiting, [26] audio
                                       underrun, [27] RDS overflow, [28] RDS underrun,
-                                      [29] composite clip                                   0x0000_0000
-=========  =================  ======  ====================================================  ===========
+                                      [29] composite clip                                     0x0000_0000
+=========  =================  ======  ======================================================  ===========
 
 Sticky bits (SEQ_STATUS bit 8, CLIP_STATUS bit 16, STATUS bits 25 to 29)
 clear when the register is read, except for events captured in the same
@@ -135,25 +135,84 @@ ten ``clk`` cycles of the transfer starting. Reads never wait.
 Where requests meet
 -------------------
 
-=====================================  =============================================================
-Case                                   Outcome
-=====================================  =============================================================
-Audio SRAM: interpolator read and      read first; the frame waits in staging, the beat stalls only
-ingest write in one cycle              if staging is still full
-RDS SRAM: encoder read and group       read first; the group write resumes next cycle
-write
-Delay SRAM: write and read of one      done in two cycles of one period, order free
-sample
-APB write to a shadowed register       PREADY low until the acknowledge; the write is then taken
-with a transfer in flight
-Shadow copy after a reset and an APB   the write waits for the copy to end, so it is never
-write                                  overwritten by the copy
-Standby request and power-good         STANDBY wins: a rising power-good in OFF or WAIT_GOOD is
-                                       ignored while STANDBY is 1
-Standby request cleared during the     the power-down completes, then OFF waits for power-good low
-power-down                             and the off time
-Status read and event capture in one   the captured event stays set for the next read
-``pclk`` cycle
-presetn during a transfer              the holding registers keep their value, so the shadow gets
-                                       the old or the new value, never a mixture
-=====================================  =============================================================
+The tables give the outcome wherever two requests meet on one register,
+port, state or memory. A case not listed here has no ordering rule beyond
+the sections above.
+
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+A copy after a reset is 19 transfers (START, CTRL, the 16 station registers
+and DONE) and takes about 380 ``clk`` cycles at the nominal clocks.
+
+==========================================  ============================================================
+Case                                        Outcome
+==========================================  ============================================================
+APB write to a shadowed register while a    PREADY stays low until that transfer's acknowledge has come
+transfer is in flight, to the same          back to ``pclk``, then the write is taken. The shadow takes
+register or another                         the words in the order of the writes, so the last one stands.
+APB write to a shadowed register in the     The copy goes first. The write waits until the copy ends and
+cycle a copy transfer starts, or during     is never overwritten by it.
+the copy
+APB read in the cycle a transfer starts,    The read does not wait and returns the APB file, which
+or during a copy                            already holds the newest write.
+Status read in the ``pclk`` cycle in which  The read returns the word from before the capture. An event
+a status capture is taken                   captured in that cycle stays set for the next read.
+APB access whose setup phase is in the      PREADY is low for up to three ``pclk`` cycles while the
+first ``pclk`` cycle after ``presetn``      synchronizer releases. A read then returns the reset value. A
+alone                                       shadowed write also waits for the copy of the reset values,
+                                            then is taken, and the copy does not undo it.
+APB access in the first ``pclk`` cycle      The APB file is not reset. A read does not wait and returns
+after ``rst_n`` alone                       the file. A shadowed write may wait for the copy, and either
+                                            way the shadow ends with the written value.
+``presetn`` during a transfer               The holding registers keep their value, so the shadow gets
+                                            the old or the new value, never a mixture.
+==========================================  ============================================================
+
+Ingress
+~~~~~~~
+
+The stream keeps its order, so a beat that waits holds back every beat
+behind it, whatever their station.
+
+==========================================  ============================================================
+Beat for a station that is                  Outcome
+==========================================  ============================================================
+in reset (``rst_n`` or channel reset)       ``s_axis_tready`` is low and the beat waits at the port.
+isolated, as in standby or a power-up       ``s_axis_tready`` is low. A beat that the ingress slice took
+                                            before the isolation is written exactly once after the next
+                                            power-up.
+disabled (CONTROL bit 0 low)                Accepted at the slice's pace and dropped, so the buffers stay
+                                            empty.
+holding 64 RDS groups, offering a group     Accepted and dropped, with the RDS overflow event.
+holding 240 frames, offering a frame        The beat waits until a consumption frees a place.
+==========================================  ============================================================
+
+Supply sequencer
+~~~~~~~~~~~~~~~~
+
+==========================================  ============================================================
+Case                                        Outcome
+==========================================  ============================================================
+Standby request in WAIT_GOOD, SETTLE,       The power-up stops and the three power-down steps run. No
+CLOCK or RELEASE                            power fault is flagged and ``dac_valid`` never rises.
+Standby request and a rising power-good     STANDBY wins: a rising power-good in OFF or WAIT_GOOD is
+                                            ignored while STANDBY is 1.
+Power-up request (STANDBY cleared) during   The power-down completes, then OFF waits for power-good low
+a power-down                                and the off time.
+==========================================  ============================================================
+
+A write that clears STANDBY waits for the acknowledge of the request before
+it, so it reaches the shadow only after the three power-down steps.
+
+Memories
+~~~~~~~~
+
+==========================================  ============================================================
+Case                                        Outcome
+==========================================  ============================================================
+Audio SRAM: interpolator read and ingest    Read first. The frame waits in staging, and the beat stalls
+write in one cycle                          only if staging is still full.
+RDS SRAM: encoder read and group write      Read first. The group write resumes in the next cycle.
+Delay SRAM: write and read of one sample    Done in two cycles of one period, in either order.
+==========================================  ============================================================

@@ -6,7 +6,7 @@ SIM_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
 SIM_SRAMS := $(foreach size,48 16 32,$(SIM_SRAM_MODELS)/RM_IHPSG13_1P_256x$(size)_c2_bm_bist.v) \
              $(SIM_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_RTL := $(sort $(wildcard rtl/top/*.v rtl/channel/*.v rtl/lib/*.v))
-IVERILOG := iverilog -g2012 -DFUNCTIONAL
+IVERILOG := iverilog -g2012 -DFUNCTIONAL -I tb
 SIM_TIMEOUT ?= 7200
 
 # Netlists

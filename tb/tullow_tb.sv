@@ -40,62 +40,7 @@ module tullow_tb;
   // after an event can still return the word from before it
   localparam int STATUS_SETTLE = 64;
 
-  // Ports
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic pclk = 1'b0;
-  logic presetn = 1'b0;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = 12'h0;
-  logic [31:0] apb_pwdata = 32'h0;
-  logic [3:0] apb_pstrb = 4'h0;
-  wire [31:0] apb_prdata;
-  wire apb_pready;
-  wire apb_pslverr;
-  logic s_axis_tvalid = 1'b0;
-  wire s_axis_tready;
-  logic [63:0] s_axis_tdata = 64'h0;
-  logic [1:0] s_axis_tdest = 2'h0;
-  logic s_axis_tuser = 1'b0;
-  wire [63:0] dac_data;
-  wire dac_valid;
-  wire vdd_ch_en;
-  logic vdd_ch_good = 1'b0;
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [18:0] scan_in = 19'h0;
-  wire [18:0] scan_out;
-
-  tullow_exc dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_pstrb(apb_pstrb),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tdest(s_axis_tdest),
-    .s_axis_tuser(s_axis_tuser),
-    .dac_data(dac_data),
-    .dac_valid(dac_valid),
-    .vdd_ch_en(vdd_ch_en),
-    .vdd_ch_good(vdd_ch_good),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "tullow_exc_hookup.svh"
 
   // Clocks
   real period_ns = 7.2338;
@@ -180,6 +125,119 @@ module tullow_tb;
     presetn_prev <= presetn;
     if (presetn && !presetn_prev)
       presetn_release_pclk <= pclk_count;
+  end
+
+  // Outputs are judged once rst_n has been low at two clk edges, which
+  // clears the synchronizer and every register behind it from any start
+  bit reset_seen = 1'b0;
+  int reset_edges = 0;
+
+  // Disabled-station rule, checked in every run
+  // The bench follows the enables of the APB file from its own writes and
+  // presetn. A write's transfer starts at the pclk edge after PREADY is
+  // seen, reaches the shadow within about ten clk cycles and the DAC bus
+  // seven cycles later, so the watch arms 24 cycles after the write that
+  // clears the last enable, five cycles of margin.
+  localparam int ENABLE_TO_BUS = 7;
+  localparam int QUIET_ARM = 24;
+
+  // After presetn the copy sets the enables low. A copy is 19 transfers of
+  // about 20 clk cycles each, and the first shadowed write after presetn
+  // waits for its end, so the watch arms at whichever comes first: that
+  // write's completion or 1,000 cycles after the release.
+  localparam int COPY_MAX = 1000;
+
+  // rst_n clears the shadow's enables. A copy can set one again no sooner
+  // than the cycle after the synchronized release, two cycles after the
+  // port's (none in test mode).
+  localparam int SYNC_STAGES = 2;
+
+  bit [3:0] file_enable = 4'h0;
+  bit quiet = 1'b0;
+  longint quiet_from = 0;
+  bit copy_running = 1'b0;
+  int since_release = 0;
+
+  function automatic int control_station(input logic [11:0] address);
+    if (address[7:0] != REG_CONTROL[7:0] || address[11:8] < 4'd1 || address[11:8] > 4'd4)
+      return -1;
+    return int'(address[11:8]) - 1;
+  endfunction
+
+  function automatic void arm_quiet(input longint from);
+    if (!quiet || from < quiet_from)
+      quiet_from = from;
+    quiet = 1'b1;
+  endfunction
+
+  // A write that may switch a station on ends the watch as it starts
+  function automatic void note_write_start(input logic [11:0] address, input logic [31:0] data,
+                                           input logic [3:0] strobe);
+    if (control_station(address) >= 0 && strobe[0] && data[0])
+      quiet = 1'b0;
+  endfunction
+
+  function automatic void note_write_done(input logic [11:0] address, input logic [31:0] data,
+                                          input logic [3:0] strobe);
+    int station;
+
+    station = control_station(address);
+    if (station >= 0 && strobe[0])
+      file_enable[station] = data[0];
+    if (copy_running && presetn) begin
+      copy_running = 1'b0;
+      if (file_enable == 4'h0)
+        arm_quiet(cycle + QUIET_ARM);
+    end
+    if (station >= 0 && file_enable == 4'h0 && !quiet)
+      arm_quiet(cycle + QUIET_ARM);
+  endfunction
+
+  always @(negedge presetn) begin
+    file_enable = 4'h0;
+    copy_running = 1'b1;
+  end
+
+  always @(posedge presetn)
+    if (!quiet)
+      arm_quiet(cycle + COPY_MAX);
+
+  always @(negedge rst_n)
+    if (file_enable == 4'h0)
+      arm_quiet(cycle);
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      reset_edges <= reset_edges < 2 ? reset_edges + 1 : reset_edges;
+      if (reset_edges >= 2) begin
+        reset_seen <= 1'b1;
+        if (file_enable == 4'h0)
+          arm_quiet(cycle);
+      end
+    end
+
+  longint reset_checked = 0;
+  longint quiet_checked = 0;
+  longint quiet_test_mode = 0;
+
+  always @(posedge clk) begin
+    int window;
+
+    since_release <= !rst_n ? 0 : since_release < 1000 ? since_release + 1 : since_release;
+    window = ENABLE_TO_BUS + (test_mode ? 0 : SYNC_STAGES);
+    if (reset_seen && (!rst_n || since_release < window)) begin
+      reset_checked <= reset_checked + 1;
+      if (dac_data !== 64'h0)
+        fail($sformatf("dac_data is %016h %0d cycles after rst_n", dac_data, since_release));
+    end
+    if (reset_seen && quiet && cycle >= quiet_from) begin
+      quiet_checked <= quiet_checked + 1;
+      if (test_mode)
+        quiet_test_mode <= quiet_test_mode + 1;
+      if (dac_data !== 64'h0)
+        fail($sformatf("dac_data is %016h with every station disabled since cycle %0d (test_mode %0d)",
+                       dac_data, quiet_from, test_mode));
+    end
   end
 
   // Board model of the VDD_CH switch. Delays are in clk cycles, and
@@ -284,7 +342,6 @@ module tullow_tb;
   bit compare_on = 1'b0;
   bit compare_hold = 1'b0;
   bit capture_on = 1'b0;
-  bit bus_checks = 1'b0;
   bit down_expected = 1'b0;
   bit valid_prev = 1'b0;
   int stream_index = 0;
@@ -318,7 +375,7 @@ module tullow_tb;
       stream_index <= index + 1;
       valid_cycles <= valid_cycles + 1;
     end else begin
-      if (bus_checks && armed && !test_mode && dac_data !== 64'h0)
+      if (reset_seen && !test_mode && dac_data !== 64'h0)
         fail($sformatf("dac_data is %016h while dac_valid is low", dac_data));
       if (armed && valid_prev && !down_expected)
         fail("dac_valid fell without a power-down");
@@ -425,13 +482,6 @@ module tullow_tb;
     end
   endtask
 
-  // Bus watch while every station is off
-  bit zero_bus = 1'b0;
-
-  always @(posedge clk)
-    if (zero_bus && dac_data !== 64'h0)
-      fail($sformatf("dac_data is %016h with every station off", dac_data));
-
   // Ingress driver: offers the queue in order as fast as s_axis_tready allows
   logic [67:0] feed [$];
   bit feed_on = 1'b0;
@@ -497,6 +547,8 @@ module tullow_tb;
       @(negedge pclk);
     apb_busy = 1'b1;
     apb_aborted = 1'b0;
+    if (write)
+      note_write_start(address, wdata, strobe);
 
     @(negedge pclk);
     apb_psel = 1'b1;
@@ -521,6 +573,8 @@ module tullow_tb;
       if (apb_pready) begin
         rdata = apb_prdata;
         slverr = apb_pslverr;
+        if (write && !slverr)
+          note_write_done(address, wdata, strobe);
         break;
       end
       waits = waits + 1;
@@ -828,7 +882,6 @@ module tullow_tb;
     #2.9;
     rst_n = 1'b1;
     wait_cycles(4);
-    bus_checks = 1'b1;
   endtask
 
   // Standby request and the power-down that follows
@@ -1180,12 +1233,11 @@ module tullow_tb;
     // channel reset taken with the clock running.
     for (int k = 0; k < 4; k++)
       apb_write(station_reg(k, REG_CONTROL), 32'h0000_FF00);
-    wait_cycles(16);
+    wait_cycles(QUIET_ARM);
     down_expected = 1'b1;
-    bus_checks = 1'b0;
+    check(quiet && cycle >= quiet_from, "test mode: the quiet watch is not armed with every station off");
     @(negedge clk);
     test_mode = 1'b1;
-    zero_bus = 1'b1;
     wait_cycles(4);
     check(vdd_ch_en, "test mode: vdd_ch_en is not high with STANDBY set");
     wait_level(SIGNAL_READY, 1'b1, 16, "test mode: s_axis_tready with rst_n high");
@@ -1215,7 +1267,6 @@ module tullow_tb;
     apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "test mode: CTRL after presetn");
     check(vdd_ch_en, "test mode: vdd_ch_en fell after presetn");
     wait_cycles(200);
-    zero_bus = 1'b0;
 
     // STANDBY is still set and the sequencer is off, but test mode clocks
     // the channels, so a station switched on now must put out its carrier.
@@ -1705,6 +1756,18 @@ module tullow_tb;
     check(accepted == beat_total, "S2 power-up: not every beat was accepted");
   endtask
 
+  // Station 0 alone with an unmodulated carrier
+  localparam int CARRIER_LEVEL = 40000;
+
+  task automatic carrier_alone(input logic [31:0] carrier);
+    apb_write(station_reg(0, REG_CARRIER), carrier);
+    apb_write(station_reg(0, REG_LEVEL), {16'h8000, 16'(CARRIER_LEVEL)});
+    apb_write(station_reg(0, REG_SUBCARRIER), 32'h0);
+    apb_write(station_reg(0, REG_CONTROL), 32'h0000_0001);
+    for (int k = 1; k < 4; k++)
+      apb_write(station_reg(k, REG_CONTROL), 32'h0);
+  endtask
+
   // presetn at swept points across a carrier write for an on-air station 0.
   // Both words are multiples of 2^22, so any mixture of their bits is at
   // least 0.54 MHz from either, about six crossings in a period. Station 0
@@ -1721,12 +1784,7 @@ module tullow_tb;
     compare_on = 1'b0;
     pg_rise_delay = 64;
     for (int point = 0; point < 8; point++) begin
-      apb_write(station_reg(0, REG_CARRIER), SWEEP_OLD);
-      apb_write(station_reg(0, REG_LEVEL), {16'h8000, 16'd40000});
-      apb_write(station_reg(0, REG_SUBCARRIER), 32'h0);
-      apb_write(station_reg(0, REG_CONTROL), 32'h0000_0001);
-      for (int k = 1; k < 4; k++)
-        apb_write(station_reg(k, REG_CONTROL), 32'h0);
+      carrier_alone(SWEEP_OLD);
       apb_write(ADDR_CTRL, 32'h0);
       previous = streams;
       freq_windows.delete();
@@ -1822,6 +1880,204 @@ module tullow_tb;
     standby("before the sweep");
 
     carrier_sweep();
+  endtask
+
+  // Requests that meet on one register, port or state, one case of the
+  // interface's table after another. Station 0 carries an unmodulated
+  // carrier, so a period of its crossings shows which word its shadow holds.
+  localparam int SETTLE_CYCLES = 64;
+  localparam int CLOCK_CYCLES = 8;
+  localparam int RELEASE_CYCLES = 16;
+  localparam int COPY_READS = 60;
+
+  // Crossings of one period, two periods after a carrier change, since the
+  // channel takes its carrier at a tick
+  task automatic expect_carrier(input int expected, input string what);
+    int count;
+
+    wait_cycles(2 * PERIOD);
+    check(dac_valid, {what, ": dac_valid is low"});
+    count_sign_changes(PERIOD, count);
+    check(carrier_class(count) == expected,
+          $sformatf("%s: %0d sign changes in a period, expected the %s carrier", what, count,
+                    expected == 0 ? "old" : "new"));
+  endtask
+
+  // Largest lane sample over one period
+  task automatic peak_sample(output int peak);
+    logic signed [15:0] sample;
+
+    peak = 0;
+    repeat (PERIOD) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 4; lane++) begin
+        sample = dac_data[16 * lane +: 16];
+        if (sample > peak)
+          peak = sample;
+      end
+    end
+  endtask
+
+  task automatic write_waits(input logic [11:0] address, input logic [31:0] data, output int waits);
+    logic [31:0] rdata;
+    bit slverr;
+
+    apb_transfer(1'b1, address, data, 4'hF, rdata, slverr, waits);
+    check(!apb_aborted && !slverr, $sformatf("APB write of 0x%03h failed", address));
+  endtask
+
+  task automatic power_up(input string what);
+    int previous;
+
+    previous = streams;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_stream_start(previous, 6000, what);
+    down_expected = 1'b0;
+  endtask
+
+  // A reset port pulsed low and released just before a falling pclk edge,
+  // where the access that follows puts up its setup phase, so that the first
+  // rising edge after the release samples it
+  task automatic pulse_reset(input bit apb_side);
+    @(negedge pclk);
+    if (apb_side)
+      presetn = 1'b0;
+    else
+      rst_n = 1'b0;
+    wait_cycles(4);
+    @(posedge pclk);
+    #9.5;
+    if (apb_side)
+      presetn = 1'b1;
+    else
+      rst_n = 1'b1;
+  endtask
+
+  // A standby request that the shadow takes a given number of cycles after
+  // power-good rises must stop the power-up with nothing on the bus. The
+  // shadow takes the write about 11 cycles after the call, and the bench
+  // aims at the middle of each state. CLOCK lasts eight cycles, so a write
+  // that lands a cycle or two off falls in SETTLE or RELEASE, which have
+  // the same outcome.
+  localparam int AIM_LEAD = 11;
+
+  task automatic stop_power_up(input int landing, input string what);
+    longint rise;
+    int previous;
+    int state;
+    bit good;
+    bit loaded;
+    bit fault;
+
+    previous = streams;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_level(SIGNAL_EN, 1'b1, 6000, {what, ": vdd_ch_en"});
+    wait_level(SIGNAL_GOOD, 1'b1, 200, {what, ": power-good"});
+    rise = cycle;
+    while (cycle < rise + landing - AIM_LEAD)
+      @(posedge clk);
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_level(SIGNAL_EN, 1'b0, 40, {what, ": vdd_ch_en after the request"});
+    check(streams == previous && !dac_valid, {what, ": the channels ran"});
+    wait_cycles(STATUS_SETTLE);
+    read_seq(state, good, loaded, fault);
+    check(state == STATE_OFF && !fault, $sformatf("%s: state %0d fault %0d", what, state, fault));
+  endtask
+
+  task automatic test_requests;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    int peak;
+    int most;
+    int previous;
+
+    watchdog_cycles = 40000;
+    pg_rise_delay = 64;
+    compare_on = 1'b0;
+    carrier_alone(SWEEP_OLD);
+    power_up("first power-up");
+    expect_carrier(0, "first power-up");
+
+    // Second write to a register whose transfer is pending: it waits for the
+    // acknowledge, and the shadow ends with the later word
+    apb_write(station_reg(0, REG_CARRIER), SWEEP_NEW);
+    write_waits(station_reg(0, REG_CARRIER), SWEEP_OLD, waits);
+    check(waits > 0, "pending carrier: the second write did not wait");
+    expect_carrier(0, "pending carrier, new then old");
+    apb_write(station_reg(0, REG_CARRIER), SWEEP_OLD ^ 32'h0040_0000);
+    write_waits(station_reg(0, REG_CARRIER), SWEEP_NEW, waits);
+    check(waits > 0, "pending carrier: the second write did not wait");
+    expect_carrier(1, "pending carrier, other then new");
+
+    // Another register of the station written while its carrier is pending:
+    // both arrive
+    apb_write(station_reg(0, REG_CARRIER), SWEEP_OLD);
+    write_waits(station_reg(0, REG_LEVEL), {16'h8000, 16'(CARRIER_LEVEL / 2)}, waits);
+    check(waits > 0, "pending carrier: the level write did not wait");
+    expect_carrier(0, "level behind the carrier");
+    peak_sample(peak);
+    most = (32767 * CARRIER_LEVEL / 2) / 65536;
+    check(peak >= most - 2 && peak <= most + 1,
+          $sformatf("level behind the carrier: peak %0d, expected %0d", peak, most));
+    apb_write(station_reg(0, REG_LEVEL), {16'h8000, 16'(CARRIER_LEVEL)});
+
+    // Standby set and cleared back to back: the clearing write waits for the
+    // request's acknowledge, the power-down runs to the end, and OFF keeps
+    // the off time
+    down_expected = 1'b1;
+    apb_write(ADDR_CTRL, 32'h1);
+    write_waits(ADDR_CTRL, 32'h0, waits);
+    check(waits > 0, "standby cleared at once: the second write did not wait");
+    wait_level(SIGNAL_EN, 1'b0, 40, "standby cleared at once: vdd_ch_en");
+    previous = streams;
+    wait_level(SIGNAL_EN, 1'b1, 6000, "standby cleared at once: vdd_ch_en after the off time");
+    @(posedge clk);
+    check_enable_prompt(en_fall_cycle + OFF_TIME, "standby cleared at once");
+    wait_stream_start(previous, 1000, "standby cleared at once");
+    down_expected = 1'b0;
+
+    // rst_n alone. An access in the first pclk cycle after it does not wait
+    // for the copy if it is a read, and reads during the copy never wait and
+    // return the file. A write in the first cycle reaches the shadow, and
+    // the copy does not undo it.
+    down_expected = 1'b1;
+    pulse_reset(1'b0);
+    apb_expect(station_reg(0, REG_CARRIER), 32'hFFFF_FFFF, SWEEP_OLD, "first read after rst_n");
+    pulse_reset(1'b0);
+    apb_write(station_reg(0, REG_CARRIER), SWEEP_NEW);
+    for (int i = 0; i < COPY_READS; i++)
+      apb_expect(station_reg(0, REG_CARRIER), 32'hFFFF_FFFF, SWEEP_NEW, "read during the copy");
+    previous = streams;
+    wait_stream_start(previous, 6000, "power-up after rst_n");
+    down_expected = 1'b0;
+    expect_carrier(1, "write in the first cycle after rst_n");
+
+    // Standby requests in SETTLE, CLOCK and RELEASE. The sequencer sees
+    // power-good two cycles after it rises.
+    down_expected = 1'b1;
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_level(SIGNAL_EN, 1'b0, 40, "standby before the stopped power-ups");
+    stop_power_up(2 + SETTLE_CYCLES / 2, "standby in SETTLE");
+    stop_power_up(2 + SETTLE_CYCLES + CLOCK_CYCLES / 2, "standby in CLOCK");
+    stop_power_up(2 + SETTLE_CYCLES + CLOCK_CYCLES + RELEASE_CYCLES / 2, "standby in RELEASE");
+
+    // presetn alone. A read in the first pclk cycle after it waits for the
+    // synchronizer and returns the reset value. A write of CTRL in the first
+    // cycle waits for the copy of the reset values and is not undone by it,
+    // so the channels power up.
+    pulse_reset(1'b1);
+    apb_transfer(1'b0, ADDR_CTRL, 32'h0, 4'h0, rdata, slverr, waits);
+    check(rdata == 32'h1 && !slverr && waits <= 3,
+          $sformatf("first read after presetn: CTRL %08h after %0d waits", rdata, waits));
+    pulse_reset(1'b1);
+    write_waits(ADDR_CTRL, 32'h0, waits);
+    check(waits > 3, $sformatf("first write after presetn: %0d waits, the copy was not awaited", waits));
+    previous = streams;
+    wait_stream_start(previous, 6000, "power-up after a write in the first cycle after presetn");
+    down_expected = 1'b0;
+    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after the power-up");
   endtask
 
   // Back-off loop latency of every channel. All four stations are loud
@@ -1972,10 +2228,13 @@ module tullow_tb;
       "reset_apb": test_reset_apb();
       "backoff": test_backoff();
       "pilot_cycle": test_pilot_cycle();
+      "requests": test_requests();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     check(mismatches == 0, $sformatf("%0d DAC samples differed from the model", mismatches));
     $display("%0d DAC samples compared in %0d streams", compared, streams);
+    $display("bus held at zero: %0d cycles around rst_n, %0d with every station disabled (%0d in test mode)",
+             reset_checked, quiet_checked, quiet_test_mode);
     finish_run();
   end
 

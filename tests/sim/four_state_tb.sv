@@ -7,43 +7,7 @@ module four_state_tb;
   localparam integer LIMIT = 4000;
   localparam integer PG_RISE = 300;
 
-  reg clk = 1'b0;
-  reg rst_n = 1'b0;
-  reg pclk = 1'b0;
-  reg presetn = 1'b0;
-  reg apb_psel = 1'b0;
-  reg apb_penable = 1'b0;
-  reg apb_pwrite = 1'b0;
-  reg [11:0] apb_paddr = 12'h0;
-  reg [31:0] apb_pwdata = 32'h0;
-  reg [3:0] apb_pstrb = 4'h0;
-  wire [31:0] apb_prdata;
-  wire apb_pready;
-  wire apb_pslverr;
-  reg s_axis_tvalid = 1'b0;
-  wire s_axis_tready;
-  reg [63:0] s_axis_tdata = 64'h0;
-  reg [1:0] s_axis_tdest = 2'h0;
-  reg s_axis_tuser = 1'b0;
-  wire [63:0] dac_data;
-  wire dac_valid;
-  wire vdd_ch_en;
-  reg vdd_ch_good = 1'b0;
-  reg scan_en = 1'b0;
-  reg test_mode = 1'b0;
-  reg [18:0] scan_in = 19'h0;
-  wire [18:0] scan_out;
-
-  tullow_exc dut (
-    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
-    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata), .apb_pstrb(apb_pstrb), .apb_prdata(apb_prdata), .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .s_axis_tvalid(s_axis_tvalid), .s_axis_tready(s_axis_tready), .s_axis_tdata(s_axis_tdata),
-    .s_axis_tdest(s_axis_tdest), .s_axis_tuser(s_axis_tuser),
-    .dac_data(dac_data), .dac_valid(dac_valid), .vdd_ch_en(vdd_ch_en), .vdd_ch_good(vdd_ch_good),
-    .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
-  );
+  `include "tullow_exc_hookup.svh"
 
   always #3.6169 clk = ~clk;
 
