@@ -58,7 +58,24 @@ if {[info exists repair_case]} {
 # keep their extracted parasitics.
 estimate_parasitics -placement
 foreach scene {slow fast} {
-    read_spef -corner $scene $out/7_2_eco_start.spef
+    set spef $out/7_2_eco_start.spef
+    # The extraction rules are nominal, and sign-off reads 1.12 times their
+    # capacitance at the slow corner and 0.88 times at the fast one. A level
+    # that sets eco_capacitance_scale reads each corner at its own scale.
+    if {[info exists eco_capacitance_scale]} {
+        set spef $out/7_2_eco_start_$scene.spef
+        set source [open $out/7_2_eco_start.spef]
+        set target [open $spef w]
+        while {[gets $source line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                set line "*C_UNIT [dict get $eco_capacitance_scale $scene] PF"
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+    }
+    read_spef -corner $scene $spef
 }
 puts $summary [slack_line "routed, extracted"]
 
@@ -228,12 +245,16 @@ if {[info exists eco_load_limit]} {
 puts $summary "loaded drivers: $load_edits upsized"
 
 # Each upsize is kept only if the endpoint's slack improves, because a
-# larger cell also loads the stage before it.
+# larger cell also loads the stage before it. A stage whose cell has no
+# larger size (o21ai_1, for one) and drives more than one load gets a
+# buffer for its loads instead, kept on the same terms.
 proc endpoint_slack {pin} {
     return [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
 }
 
+set rebuffer_setup [info exists eco_setup_buffer]
 set resized 0
+set setup_buffers 0
 set tried {}
 for {set step 0} {$step < 200} {incr step} {
     set paths [failing_paths max slow $eco_setup_margin]
@@ -249,27 +270,50 @@ for {set step 0} {$step < 200} {incr step} {
         if {$previous ne "" && [get_property $pin direction] eq "output"} {
             set inst [get_full_name [get_cells -of_objects $pin]]
             set master [get_property [get_cells $inst] ref_name]
-            if {[upsized $master] ne "" && $inst ni $tried} {
-                lappend stages [list [expr {$arrival - $previous}] $inst]
+            set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+            if {$inst ni $tried && ([upsized $master] ne "" || ($rebuffer_setup && $loads > 1))} {
+                lappend stages [list [expr {$arrival - $previous}] $inst [get_full_name $pin]]
             }
         }
         set previous $arrival
     }
     if {![llength $stages]} break
-    set inst [lindex [lsort -real -decreasing -index 0 $stages] 0 1]
+    lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay inst driver
     lappend tried $inst
     set master [get_property [get_cells $inst] ref_name]
-    replace_cell $inst [upsized $master]
+    if {[upsized $master] ne ""} {
+        replace_cell $inst [upsized $master]
+        set after_slack [endpoint_slack $endpoint]
+        if {$after_slack > $before_slack} {
+            puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $inst to [upsized $master]"
+            lappend edit_lines [list replace_cell $inst [upsized $master]]
+            incr resized
+        } else {
+            replace_cell $inst $master
+        }
+        continue
+    }
+    set name eco_setup_$setup_buffers
+    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_buffer -buffer_cell $eco_setup_buffer -net [get_nets -of_objects [get_pins $driver]] \
+        -location $location -buffer_name $name
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"]]
+    if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
+        error "setup: the buffer after $driver is not found"
+    }
     set after_slack [endpoint_slack $endpoint]
     if {$after_slack > $before_slack} {
-        puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $inst to [upsized $master]"
-        lappend edit_lines [list replace_cell $inst [upsized $master]]
-        incr resized
+        puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $eco_setup_buffer after $driver"
+        lappend edit_lines "insert_buffer -buffer_cell $eco_setup_buffer -net \[get_nets -of_objects \[get_pins [list $driver]\]\]\
+            -location [list $location] -buffer_name $name"
+        incr setup_buffers
     } else {
-        replace_cell $inst $master
+        # remove_buffers strips every buffer when given no name
+        remove_buffers [get_full_name $buffer]
     }
 }
-puts $summary "setup: $resized cells upsized"
+puts $summary "setup: $resized cells upsized, $setup_buffers buffers"
 puts $summary [slack_line "after the edits (estimated on changed nets)"]
 
 # Edits for the routing session

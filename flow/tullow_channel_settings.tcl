@@ -60,8 +60,12 @@ set antenna_iterations 5
 set antenna_ratio_margin 10
 
 # Timing ECO on the routed database
-set eco_setup_margin 0.05
+# Each corner is read at sign-off's capacitance scale. A failing stage whose
+# cell has no larger size gets a buffer for its loads.
+set eco_setup_margin 0.10
 set eco_hold_margin 0.05
+set eco_capacitance_scale {slow 1.12 fast 0.88}
+set eco_setup_buffer sg13g2_buf_4
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
