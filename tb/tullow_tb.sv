@@ -335,6 +335,9 @@ module tullow_tb;
       fail("s_axis_tready was high while the channels were isolated");
   end
 
+  // Lanes after a channel reset release, in cycles
+  localparam int LANE_QUIET = 8;
+
   // DAC bus monitor and comparison
   logic [64:0] dac_expected [0:DAC_MAX-1];
   logic [63:0] capture [0:CAPTURE_MAX-1];
@@ -1294,6 +1297,35 @@ module tullow_tb;
     apb_expect(ADDR_SEQ_STATUS, 32'hFFFF_FFFF, 32'h20, "SEQ_STATUS after leaving test mode");
     wait_cycles(8);
     check(!dac_valid, "dac_valid high after leaving test mode");
+
+    // Test mode entry from OFF releases the channel reset at once, with the
+    // isolation open. The sine lanes read zero for five cycles after the
+    // release and the multiply adds three, so every lane is zero for eight
+    // cycles. The bus lags the lanes by three stages, which leaves margin.
+    for (int k = 0; k < 4; k++) begin
+      apb_write(station_reg(k, REG_CARRIER), SWEEP_OLD);
+      apb_write(station_reg(k, REG_LEVEL), {16'h8000, 16'd12000});
+      apb_write(station_reg(k, REG_CONTROL), 32'h0000_0001);
+    end
+    wait_cycles(QUIET_ARM);
+    @(negedge clk);
+    test_mode = 1'b1;
+    for (int edge_count = 1; edge_count <= LANE_QUIET; edge_count++) begin
+      @(negedge clk);
+      check(dac_data === 64'h0,
+            $sformatf("test mode entry: dac_data is %016h %0d cycles after the channel reset release",
+                      dac_data, edge_count));
+    end
+    wait_cycles(2 * PERIOD);
+    check(dac_data !== 64'h0, "test mode entry: every station is on, but dac_data stayed at zero");
+
+    @(negedge clk);
+    test_mode = 1'b0;
+    reset_both();
+    wait_level(SIGNAL_EN, 1'b0, 16, "vdd_ch_en after the second test mode");
+    wait_loaded(2000);
+    wait_cycles(8);
+    check(!dac_valid, "dac_valid high after the second test mode");
     down_expected = 1'b0;
   endtask
 
