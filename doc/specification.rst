@@ -752,9 +752,28 @@ synchronizer's first stage. Scan shift runs both clocks at 25 MHz.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 48ad3cd, the last change under ``rtl/``. Scan
-stitching, routing, the timing ECO after routing and the project's own
-simulations and checks have called for no further RTL change, since the
-remaining work lies in the top's layout. A later change to the RTL needs a
-reason from a report, a review or a failing test, and that reason is
-recorded with it.
+The RTL was frozen at commit 48ad3cd. Scan stitching, routing, the timing
+ECO after routing and the project's own simulations and checks called for
+no change until the first whole sign-off (e588c10). The changes since then
+each answer a failing check or a review finding, named with it:
+
+=========  ==============================================  ==============================================
+Commit     Change                                          Reason
+=========  ==============================================  ==============================================
+ae9430e    the summer drops a disabled station's lanes      gate-level ``test=apb`` from random starts put
+                                                            7fff7fffa5a108d5 on the DAC bus with every
+                                                            station disabled
+ae9430e    one input-enable register per clamp bank         top setup -0.362 ns (flat -0.781 ns) from one
+                                                            register into about 400 clamps
+ae9430e    one back-off copy per clamp bank                 ``u_summer`` back-off outputs at 382.5 fF
+                                                            against 300 fF
+ae9430e    DAC register in its own module, placed at the    gap buses needed a register at the port end
+           east port end
+ae9430e    ingress selects ``tuser`` in the last stage      setup -0.016 ns from ``s_axis_tdest[1]``
+0130843    shared prefix adder, carry-save adder and row    code review: the same functions copied in
+           compressor                                       three units
+=========  ==============================================  ==============================================
+
+Synthesis also gives every net a plain name since 0130843, because flat
+timing read 2,016 drivers per channel without parasitics on nets named
+after function-call sites.

@@ -11,17 +11,17 @@ bar of -0.36 ns::
     tullow_channel_func: WNS 0.056 ns, TNS 0.000 ns, setup violations 0
     tullow_exc_func: WNS 0.339 ns, TNS 0.000 ns, setup violations 0
 
-==================  ===========================  ===========================
-Figure              first (ef2445e)              second (ab81900)
-==================  ===========================  ===========================
-channel WNS / TNS   -1.573 / -26.6 ns            +0.056 / 0.0 ns
-channel cells       30,812, 405,948 um2          30,825, 416,537 um2
-channel die         1380.96 x 737.10 um          1380.96 x 759.78 um
-channel utilisation 56.0%                        55.3%
-top WNS / TNS       -1.371 / -78.8 ns            +0.339 / 0.0 ns
-top cells           11,293, 202,981 um2          10,481, 206,872 um2
-top die             3116.64 x 1572.48 um         3107.04 x 1617.84 um
-==================  ===========================  ===========================
+===================  ===========================  ===========================
+Figure               first (ef2445e)              second (ab81900)
+===================  ===========================  ===========================
+channel WNS / TNS    -1.573 / -26.6 ns            +0.056 / 0.0 ns
+channel cells        30,812, 405,948 um2          30,825, 416,537 um2
+channel die          1380.96 x 737.10 um          1380.96 x 759.78 um
+channel utilisation  56.0%                        55.3%
+top WNS / TNS        -1.371 / -78.8 ns            +0.339 / 0.0 ns
+top cells            11,293, 202,981 um2          10,481, 206,872 um2
+top die              3116.64 x 1572.48 um         3107.04 x 1617.84 um
+===================  ===========================  ===========================
 
 What changed in the RTL, path by path:
 
