@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary and the corners, the clock and
 power plans, and the design's own hazards. A second reading of the plan
-added the cases S1 to S4. Every finding below has a failing case, a fix in
+added the cases S1 to S4, and the changes made to close the layout (from
+commit ae9430e) were read against the same cases and added C1 to C3. Every
+finding below has a failing case, a fix in
 the specification, and a bench run, assertion or named run that covers it.
 
 .. list-table::
@@ -139,3 +141,30 @@ the specification, and a bench run, assertion or named run that covers it.
        acknowledge is active.
      - bench ``test=reset_apb`` (presetn swept across a transfer); unit
        test of the top
+   * - C1
+     - Test mode entered with ``rst_n`` high releases the channels at the
+       instant their clock starts. A channel whose reset never acted still
+       holds its start values, and the summer put three such samples on the
+       DAC bus with every station disabled (7fff7fffa5a108d5).
+     - high
+     - The summer clears a station's inputs while its shadow enable,
+       delayed as the channel delays it, is low, so the DAC bus never
+       depends on a disabled channel's state.
+     - bench DAC-bus monitors in every run; ``make bench-random``;
+       signoff gatesim from random starts and all ones
+   * - C2
+     - One input-enable register drives about 400 input clamps in all four
+       banks across the spine, 0.36 ns over the clock at the slow corner.
+     - medium
+     - Each clamp bank has its own copy of the register beside it, loaded
+       from the same next value, so the sequence is unchanged.
+     - top sign-off setup; ``make flat-timing``
+   * - C3
+     - The channel's timing view took its checks at ideal slews, without
+       the 5% derates and from nominal capacitance, so the top read the
+       boundary paths up to 0.42 ns better than flat timing.
+     - medium
+     - The view's checks are tables over data and clock slew from the
+       derated worst slack at each port, at each corner's capacitance.
+     - ``make flat-timing`` against the top's sign-off; ``make
+       clock-report``
