@@ -279,6 +279,11 @@ module tullow_exc_tb;
     integer      station;
     integer      total;
     reg  [63:0]  expected_dac;
+    // Shadow station enables of the last five samples. The summer takes a
+    // station's lanes only while its enable, delayed by four registers, is
+    // set, which at this sampling point is the oldest sample.
+    reg  [19:0]  r_enable_history;
+    reg  [3:0]   r_live;
 
     initial begin
         for (k = 0; k < 4; k = k + 1) begin
@@ -297,6 +302,7 @@ module tullow_exc_tb;
             r_in      = 256'd0;
             r_backoff = 0;
             r_valid   = 3'd0;
+            r_enable_history = 20'd0;
             for (k = 0; k < 4; k = k + 1) begin
                 r_sum[k]    = 0;
                 r_dac[k]    = 0;
@@ -323,7 +329,9 @@ module tullow_exc_tb;
                     total = total + signed16(r_in[64*station + 16*lane +: 16]);
                 r_sum[lane] = total;
             end
-            r_in    = sample_iso ? 256'd0 : sample_lanes;
+            r_live = r_enable_history[19:16];
+            r_enable_history = {r_enable_history[15:0], dut.u_shadow.cfg_enable};
+            r_in    = sample_iso ? 256'd0 : sample_lanes & {{64{r_live[3]}}, {64{r_live[2]}}, {64{r_live[1]}}, {64{r_live[0]}}};
             r_valid = {r_valid[1:0], ~sample_iso};
 
             for (lane = 0; lane < 4; lane = lane + 1)
@@ -1032,7 +1040,7 @@ module tullow_exc_tb;
         #1;
         test_mode = 1'b1;
         #1;
-        `CHECK(vdd_ch_en && !dut.isolate && dut.input_enable, ("test mode did not open the channels"))
+        `CHECK(vdd_ch_en && !dut.isolate && dut.g_clamp[0].input_enable && dut.g_clamp[1].input_enable && dut.g_clamp[2].input_enable && dut.g_clamp[3].input_enable, ("test mode did not open the channels"))
         `CHECK(dut.u_ch0.rst_n == 1'b1 && dut.u_ch0.test_mode, ("test mode: channel reset or test_mode pin wrong"))
         pulses_before = clock_pulses;
         scan_in = 19'h5A5A5;
