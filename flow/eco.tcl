@@ -256,10 +256,17 @@ set rebuffer_setup [info exists eco_setup_buffer]
 set resized 0
 set setup_buffers 0
 set tried {}
-for {set step 0} {$step < 200} {incr step} {
-    set paths [failing_paths max slow $eco_setup_margin]
-    if {![llength $paths]} break
-    set path [lindex $paths 0]
+set exhausted {}
+for {set step 0} {$step < 400} {incr step} {
+    # The worst failing path whose stages are not all tried yet
+    set path ""
+    foreach candidate [failing_paths max slow $eco_setup_margin] {
+        if {[get_full_name [get_property $candidate endpoint]] ni $exhausted} {
+            set path $candidate
+            break
+        }
+    }
+    if {$path eq ""} break
     set endpoint [get_property $path endpoint]
     set before_slack [get_property $path slack]
     set stages {}
@@ -277,22 +284,28 @@ for {set step 0} {$step < 200} {incr step} {
         }
         set previous $arrival
     }
-    if {![llength $stages]} break
+    if {![llength $stages]} {
+        lappend exhausted [get_full_name $endpoint]
+        continue
+    }
     lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay inst driver
-    lappend tried $inst
     set master [get_property [get_cells $inst] ref_name]
+    # A kept upsize leaves the cell open to the next size
     if {[upsized $master] ne ""} {
-        replace_cell $inst [upsized $master]
+        set larger [upsized $master]
+        replace_cell $inst $larger
         set after_slack [endpoint_slack $endpoint]
         if {$after_slack > $before_slack} {
-            puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $inst to [upsized $master]"
-            lappend edit_lines [list replace_cell $inst [upsized $master]]
+            puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $inst to $larger"
+            lappend edit_lines [list replace_cell $inst $larger]
             incr resized
         } else {
             replace_cell $inst $master
+            lappend tried $inst
         }
         continue
     }
+    lappend tried $inst
     set name eco_setup_$setup_buffers
     lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
     set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]

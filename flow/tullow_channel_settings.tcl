@@ -57,7 +57,7 @@ set route_hold_margin 0.15
 set route_layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
-set antenna_ratio_margin 10
+set antenna_ratio_margin 20
 
 # Timing ECO on the routed database
 # Each corner is read at sign-off's capacitance scale. A failing stage whose
