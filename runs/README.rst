@@ -130,3 +130,73 @@ clock tree; their hold figure is the fast corner's.
      - 0
      - 0
      - 227,934
+   * - `Top power grid <top_power_grid.rst>`_
+     - 3ba7672
+     - top
+     - power and IR only
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - `Closing sign-off runs <closing_signoff.rst>`_, trial
+     - c9592fb
+     - channel
+     - sign-off timing
+     - -0.283
+     - -0.59
+     - --
+     - 0
+     - --
+     - --
+   * - `Closing sign-off runs <closing_signoff.rst>`_, first
+     - 31307c0
+     - channel
+     - sign-off
+     - -0.023
+     - -0.02
+     - +0.056
+     - 0
+     - 0
+     - 439,723
+   * - `Closing sign-off runs <closing_signoff.rst>`_, first
+     - 31307c0
+     - top
+     - sign-off
+     - +0.143
+     - 0.0
+     - +0.142
+     - 0
+     - 0
+     - 253,045
+   * - `Closing sign-off runs <closing_signoff.rst>`_, second (closing)
+     - 17bf237
+     - channel
+     - sign-off
+     - -0.029
+     - -0.03
+     - +0.043
+     - 0
+     - 0
+     - 439,860
+   * - `Closing sign-off runs <closing_signoff.rst>`_, second (closing)
+     - 17bf237
+     - top
+     - sign-off
+     - -0.119
+     - -0.12
+     - +0.130
+     - 0
+     - 0
+     - 252,467
+   * - `A disabled core on the DAC bus <disabled_core.rst>`_
+     - ae9430e
+     - top
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
