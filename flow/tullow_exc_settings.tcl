@@ -121,15 +121,24 @@ set antenna_rounds 5
 # Timing ECO on the routed database
 # Extracted wires across the east gap came to about twice the global
 # route's estimate, and the clipped word missed setup by 0.53 ns after
-# routing while the estimate gave it +0.63 ns. The ECO reads nominal RC,
-# sign-off the slow corner at 1.12 times that, so its margins are wider
-# than the channel's.
-set eco_setup_margin 0.30
+# routing while the estimate gave it +0.63 ns. As in the channel, each
+# corner is read at sign-off's capacitance scale (1.12 times nominal at the
+# slow corner), and a failing stage whose cell has no larger size gets a
+# buffer: at 17bf237 an o21ai_1 drove 156 fF of gap wire at 2.33 ns of slew
+# into the DAC register, -0.119 ns at sign-off, where the ECO could only
+# upsize. The margin stays wider than the channel's for the new detailed
+# route across the gaps.
+set eco_setup_margin 0.20
 set eco_hold_margin 0.05
-# Typical corner limit of 150 ps, held at the slow corner here
+set eco_capacitance_scale {slow 1.12 fast 0.88}
+set eco_setup_buffer sg13g2_buf_4
+# Typical corner limit of 150 ps, held at the slow corner here. At 17bf237
+# the DAC register's clock leaf read 158.31 ps at the typical corner, so a
+# pin that an upsized driver leaves over the bound gets a buffer beside it.
 set eco_clock_slew 0.150
-# 300 fF less the extraction's 12%
-set eco_load_limit 0.265
+set eco_clock_buffer sg13g2_buf_4
+# 300 fF less 5% for the new route, on loads read at the slow corner's scale
+set eco_load_limit 0.285
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -63,8 +63,8 @@ reason = "the chains are stitched after placement, and scan_out is tied low in t
 # (north) ends of its TopMetal1 straps, so the drop along those straps counts.
 [power]
 mode = "func"
-sources.VDD_CH = [["TopMetal1", 56.2, 759.0], ["TopMetal1", 131.8, 759.0], ["TopMetal1", 207.4, 759.0], ["TopMetal1", 283.0, 759.0], ["TopMetal1", 358.6, 759.0], ["TopMetal1", 434.2, 759.0], ["TopMetal1", 509.8, 759.0], ["TopMetal1", 585.4, 759.0], ["TopMetal1", 661.0, 759.0], ["TopMetal1", 736.6, 759.0], ["TopMetal1", 812.2, 759.0], ["TopMetal1", 887.8, 759.0], ["TopMetal1", 963.4, 759.0], ["TopMetal1", 1039.0, 759.0], ["TopMetal1", 1114.6, 759.0], ["TopMetal1", 1190.2, 759.0], ["TopMetal1", 1265.8, 759.0], ["TopMetal1", 1341.4, 759.0]]
-sources.VSS = [["TopMetal1", 18.4, 759.0], ["TopMetal1", 94.0, 759.0], ["TopMetal1", 169.6, 759.0], ["TopMetal1", 245.2, 759.0], ["TopMetal1", 320.8, 759.0], ["TopMetal1", 396.4, 759.0], ["TopMetal1", 472.0, 759.0], ["TopMetal1", 547.6, 759.0], ["TopMetal1", 623.2, 759.0], ["TopMetal1", 698.8, 759.0], ["TopMetal1", 774.4, 759.0], ["TopMetal1", 850.0, 759.0], ["TopMetal1", 925.6, 759.0], ["TopMetal1", 1001.2, 759.0], ["TopMetal1", 1076.8, 759.0], ["TopMetal1", 1152.4, 759.0], ["TopMetal1", 1228.0, 759.0], ["TopMetal1", 1303.6, 759.0]]
+sources.VDD_CH = [["TopMetal1", 56.2, 762.78], ["TopMetal1", 131.8, 762.78], ["TopMetal1", 207.4, 762.78], ["TopMetal1", 283.0, 762.78], ["TopMetal1", 358.6, 762.78], ["TopMetal1", 434.2, 762.78], ["TopMetal1", 509.8, 762.78], ["TopMetal1", 585.4, 762.78], ["TopMetal1", 661.0, 762.78], ["TopMetal1", 736.6, 762.78], ["TopMetal1", 812.2, 762.78], ["TopMetal1", 887.8, 762.78], ["TopMetal1", 963.4, 762.78], ["TopMetal1", 1039.0, 762.78], ["TopMetal1", 1114.6, 762.78], ["TopMetal1", 1190.2, 762.78], ["TopMetal1", 1265.8, 762.78], ["TopMetal1", 1341.4, 762.78]]
+sources.VSS = [["TopMetal1", 18.4, 762.78], ["TopMetal1", 94.0, 762.78], ["TopMetal1", 169.6, 762.78], ["TopMetal1", 245.2, 762.78], ["TopMetal1", 320.8, 762.78], ["TopMetal1", 396.4, 762.78], ["TopMetal1", 472.0, 762.78], ["TopMetal1", 547.6, 762.78], ["TopMetal1", 623.2, 762.78], ["TopMetal1", 698.8, 762.78], ["TopMetal1", 774.4, 762.78], ["TopMetal1", 850.0, 762.78], ["TopMetal1", 925.6, 762.78], ["TopMetal1", 1001.2, 762.78], ["TopMetal1", 1076.8, 762.78], ["TopMetal1", 1152.4, 762.78], ["TopMetal1", 1228.0, 762.78], ["TopMetal1", 1303.6, 762.78]]
 
 # Coverage points that no input reaches
 [[coverage.exclude]]

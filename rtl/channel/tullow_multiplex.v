@@ -394,11 +394,24 @@ module tullow_multiplex (
                               ({34{add_pilot}} & {{12{pilot_part[18]}}, pilot_part, 3'b000}) |
                               ({34{add_mono}} & {{16{audio_ring[15]}}, audio_ring[15:0], 2'b00});
 
+    // The sum goes through the shared prefix adder: a plain "+" was mapped
+    // as a ripple of 27 nand3_1 cells that missed setup at the slow corner.
+    wire [33:0] acc_sum;
+
+    tullow_prefix_add #(
+        .WIDTH(34)
+    ) u_acc_add (
+        .a        (base),
+        .b        ({{15{addend[18]}}, addend}),
+        .carry_in (1'b0),
+        .sum      (acc_sum)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             acc <= 34'sd0;
         else if (add_valid)
-            acc <= base + {{15{addend[18]}}, addend};
+            acc <= acc_sum;
     end
 
     // Rounding and saturation
