@@ -772,6 +772,9 @@ ae9430e    DAC register in its own module, placed at the    gap buses needed a r
 ae9430e    ingress selects ``tuser`` in the last stage      setup -0.016 ns from ``s_axis_tdest[1]``
 0130843    shared prefix adder, carry-save adder and row    code review: the same functions copied in
            compressor                                       three units
+007e8a5    the multiplex accumulator adds through the       channel setup -0.029 ns at the slow corner in
+           shared prefix adder                              the closing run at 17bf237, on a ripple of 27
+                                                            ``nand3_1`` cells that no ECO could size
 =========  ==============================================  ==============================================
 
 Synthesis also gives every net a plain name since 0130843, because flat

@@ -9,107 +9,133 @@ lane, clips the sum to 16 bits and feeds the excess back as a level back-off,
 and holds the APB4 registers, the supply sequencer for the switched VDD_CH
 rail and the isolation clamps.
 
-![Routed top level: four channels around the spine](runs/pictures/tullow_exc_routed_e588c10.png)
+![Final top level: four channels around the spine, the DAC register at the east end of the east gap](runs/pictures/tullow_exc_final_17bf237.png)
 
-The channel partition signs off: `signoff run signoff/tullow_channel.toml`
-gave SIGNOFF PASS on a build from an empty folder at commit d9feba7, and
-again in the `make signoff` run at e588c10. The top level is routed to a
-GDS with DRC and LVS clean, but it is not signed off: its first whole
-sign-off run, in that `make signoff` run, failed eight checks. Two were
-faults of the configuration and are mended, and a second run on the same
-layout gave SIGNOFF OPEN, with each of the six remaining misses in
-`signoff/pending` with its figure. The figures below come
-from the commits named in the last column.
-
-The RTL is frozen at commit 48ad3cd.
+The block is not signed off. The closing `make signoff` run from an empty
+build folder at commit 17bf237 gave SIGNOFF FAIL at both levels: the
+channel misses setup by 0.029 ns at one endpoint, and the top misses setup
+by 0.119 ns at one endpoint and the clock slew bound by 8 ps at one pin.
+Everything else passed at both levels, DRC, LVS, antennas, IR, hold and
+gate-level simulation from random starts among them, and every item that
+still fails stands in `signoff/pending` with its figure and cause. The
+figures below come from that run unless the last column says otherwise (run
+record "Closing sign-off runs"). The release note is doc/release_1_0.rst.
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, channel | 138.24 MHz (7.2338 ns), slow corner with 5% OCV | setup +0.141 ns, hold +0.035 ns (fast), extracted | channel sign-off, d9feba7 |
-| Core clock, top | as above | setup -0.362 ns (open), hold +0.155 ns (fast), extracted | top sign-off, e588c10 |
-| DAC throughput | 4 samples a clock | 4.000 in the workload run | bench, d9feba7 |
-| Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff` |
-| Die | rectangle, channels in a 2x2 array | 3168.48 x 1617.84 um, channel 1380.96 x 759.78 um | sign-off, e588c10 |
-| Power on the workload | reported | 170.5 mW at the top with four channels, 37.85 mW a channel | sign-off, e588c10 |
-| Standby recovery | within 40,000 cycles of power-good | 94 cycles to the first valid sample, then bit-exact | bench `test=standby` (RTL) and `make sim-standby` (netlists) |
-| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off | nothing unknown with 2,550 flops, 3 SRAMs and 7 outputs of each channel unknown while off; two power-ups, all four stations bit-exact after each | `make sim-standby`, final netlists, e588c10 |
-| Channel utilisation | 56% | 57.7% | channel sign-off, d9feba7 |
-| Plain channels between partitions | at most 40 um | 37.8 um, both gaps | `make check-layout`, e588c10 |
-| Cells per channel | about 18,000 placed | 32,408 placed (open, see below) | channel sign-off, d9feba7 |
-| Cells in the top | about 10,000 | 12,644 placed, 8,788 logic cells | top sign-off, e588c10 |
-| Static IR drop, channel share | 0.6% at full load | 0.430% (5.16 mV, VSS) | channel sign-off, d9feba7 |
-| Static IR drop, top share | 1.0% at full load | VDD 1.273% (open), VDD_CH 0.867%, VSS 0.811% | top sign-off, e588c10 |
-| Channel power on the workload | reported | 37.85 mW | channel sign-off, d9feba7 |
-| Line and branch coverage | 90% each | channel 98.6% / 98.0%, top 98.9% / 98.4% | CI, 2b232f6 |
-| Mutants caught | 26 of 30, 14 of 20 | channel 26/30, 17/20; top 28/30, 18/20 | CI, 2b232f6 |
+| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup -0.029 ns (open, one endpoint), hold +0.043 ns | closing run |
+| Core clock, top | as above, in func, standby and shift | setup -0.119 ns (open, one endpoint across the east gap), hold +0.130 ns | closing run |
+| Flat timing over both levels | no negative slack in any mode | setup -0.290 ns (open, the same two paths with the kit's Liberty), hold +0.024 ns; every path through a channel port at least +0.666 ns; every loaded driver annotated | `make flat-timing`, closing run |
+| Slew, capacitance, fanout | within the kit's limits | channel clean; top clean except one clock pin at 158.31 ps against 150 (typical corner, open) | closing run |
+| DAC throughput | 4 samples a clock | 4.000 in the workload run | closing run |
+| Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, closing run |
+| Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,049,226 um2 (1,380.96 x 759.78 um), top 5,126,094 um2 (3,168.48 x 1,617.84 um) | closing run |
+| Channel utilisation | 56 +- 2% | 57.6% | `make check-layout`, closing run |
+| Plain channels between partitions | at most 40 um | 37.80 um, both gaps | `make check-layout`, closing run |
+| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,236 a channel, 14,038 in the top (4,764 timed endpoints of its own) | closing run |
+| Static IR drop, channel share | 0.6% at full load | VDD_CH 0.374%, VSS 0.450% | closing run |
+| Static IR drop, top share | 1.0% at full load | VDD 0.637%, VDD_CH 0.510%, VSS 0.805% | closing run |
+| Static IR drop, whole path | 2% (24 mV) at 1.25 times full load | VSS 18.84 mV (1.57%), VDD_CH 13.26 mV (1.11%), VDD 9.55 mV (0.80%) | `make handoff` IR reports, closing run |
+| Power on the workload | reported | 171.4 mW with four channels, 37.6 mW a channel | closing run |
+| Standby recovery | within 40,000 cycles of power-good | 94 cycles to the first valid sample, then bit-exact | bench `test=standby`; `make sim-standby` |
+| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off | none in 13,965 cycles, with 2,550 flops, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off; all four stations bit-exact after both power-ups | `make sim-standby`, closing run |
+| DAC bus with stations disabled | zero from 7 cycles after the last enable falls, for any start state | held in every bench run, from zeros, all ones and random starts, and at gate level | bench, `make bench-random`, signoff gatesim, closing run |
+| Line and branch coverage | 90% each | channel 98.5% / 98.0%, top 98.8% / 98.4% | closing run |
+| Mutants caught | 26 of 30, 14 of 20 | channel 26/30, 17/20; top 27/30, 18/20 | closing run |
+| Scan shift | every chain exactly its reported length | 19 of 19 chains (top 686, 687, 634; channels 637 to 638) | `make sim-scan`, closing run |
+| Outputs from reset, four-state | none unknown | none unknown from reset into RUN | `make sim-four-state`, closing run |
+| UPF against the netlist | every name found | 16 strategies, 1,148 clamp cells, 1,152 channel pins, 22 supply connections, 0 failures | `make check-upf`, closing run |
+| DRC, LVS, antennas | clean | clean at both levels | closing run |
 | Sine accuracy, S = 8 | reported | 2.0 LSB max, 0.73 LSB RMS | `make model`, d4c2b9d |
 | Stereo separation after the ramp | reported | 73.8 dB | `make model`, d4c2b9d |
 | Pilot after the ramp | 9% nominal | 9.01% | `make model`, d4c2b9d |
-| Outputs from reset, four-state | none unknown | none unknown from reset into RUN | `make sim-four-state`, RTL |
-| Scan shift | every chain exactly its reported length | channel 4 of 4 chains exact (637 to 638 flops), top with four channels 19 of 19 | `make sim-scan`, final netlists, e588c10 |
-| Flat timing, top with four channels | no negative slack in any mode | func setup -0.781 ns (open), hold +0.014 ns (fast); 2,016 drivers a channel unannotated | `make flat-timing`, e588c10 layouts |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the bit-exact
-reference model; the RTL of both levels, bit-exact with the model and
-frozen; the self-checking top-level bench (ten runs, about 19 s at RTL)
-with both levels above their coverage and mutant bars; constraints for
-every mode; the channel partition from RTL to a signed-off GDS with its
-routed views; the project's own scripts for flat timing, layout, IR drop
-and the three simulations, each with a bad input that it is seen to fail
-on; CI.
+reference model; the RTL of both levels; the self-checking top-level bench
+(eleven runs, from zeros and, in `make bench-random`, from all ones and
+random starts) with both levels above their coverage and mutant bars;
+constraints for every mode; both levels from RTL to GDS with DRC and LVS
+clean; the hand-off views (`make handoff`); the UPF and its check against
+the netlist; the project's own scripts, each seen to fail on a bad input;
+CI.
 
 Open:
-- The top's sign-off misses, from the run at e588c10: setup -0.362 ns on
-  the clamp enable into the channels' inputs; 86 slew and 96 load misses on
-  the ingress and DAC nets across the gaps, which have no repeaters; 6
-  antenna nets after two repair rounds; 4 shorts where the top's Metal1
-  rails touch the channels' obstructions; VDD drop 1.273% at the DAC
-  buffers against 1.0%; and gate-level `test=apb` from random starts,
-  whose cause is not yet found.
-- The top's flow at 3ba7672 routes the top with no router marker and no
-  antenna violation and clears the shorts and the gap buses' slew and load
-  misses, but has had only a partial sign-off (setup -0.016 ns on one
-  ingress path, back-off register outputs at 382.5 fF against 300). The
-  figures above and `signoff/pending` are those of e588c10.
-- Flat timing across the levels misses setup by 0.781 ns on the same clamp
-  enable, and reads 2,016 drivers in each channel without parasitics,
-  whose net names hold the characters `/` and `:`.
-- The channel has 32,408 placed cells against the estimate of 18,000. It
-  is inside the specification's limit of 36,000, and the segment trial
-  found no setting of S that comes near the estimate.
-- The UPF is written for standard tools and is not read by the flow.
-- The prefix-adder and carry-save functions are repeated in the phase unit,
-  the sine lane and the level multiply. They would be one shared module,
-  but the RTL is frozen.
-- The four-state and standby benches repeat the top's port hookup of the
-  top-level bench.
+- Channel setup -0.029 ns at one endpoint, the multiplex accumulator's
+  carry: a ripple of `nand3_1` cells that have no larger size, whose capture
+  register is clocked 0.22 ns early. The ECO's upsizing and buffering get it
+  to +0.026 ns in their own estimate, and the route after the ECO takes that
+  back. The next step, untried, is to add through the shared prefix adder.
+- Top setup -0.119 ns at one endpoint, the clipped word across the east gap
+  into the DAC register, where an `o21ai_1` drives 156 fF of gap wire. The
+  first closing run (31307c0) met it with +0.143 ns. The top's ECO only
+  upsizes; the channel's buffering and capacitance scale are the untried fix.
+- One clock pin of the top, the DAC register's leaf at the east end of the
+  east gap, at 158.31 ps against 150 at the typical corner; the ECO bounds
+  clock slew at the slow corner only.
+- Flat timing fails on the same two paths, as it reads the kit's newer cell
+  Liberty (revision 0.1.4) while `signoff` reads the copy of the flow
+  scripts' platform (0.1.3), which is 0.17 to 0.26 ns faster on them.
+- The top's `levels` check fails because the channel does not sign off.
+- Channel mutants left alive: an interpolator slot select and an RDS read
+  register whose changes no output shows (not proved), and an RDS check-word
+  case that needs about 8 million cycles; top: a clamp bank's enable and
+  test-mode pins stuck at 1, seen only while the channels are off, a shadow
+  register that the copy always rewrites, and two RDS cases.
 - The standby simulation compares each station over about 5.6 composite
-  periods after power-up, and replays only the first part of the bench's
-  standby run, because the bench does not elaborate in Icarus.
+  periods after power-up, replays only the first part of the bench's standby
+  run, and reports the time to the first valid sample once for the summed
+  output, not for each station.
+- The channel abstract carries antenna areas from its layout, but the top
+  still places a diode at every channel pin (1,152); a check without them
+  read 50 to 70 nets over the rule.
+- No UPF-aware tool has read the UPF; `make check-upf` holds its names
+  against the netlist and layout only.
 
-Every miss of the top stands in `signoff/pending` with its figure.
+The RTL was frozen at commit 48ad3cd. Seven changes followed, each for a
+failing check or a review finding: a disabled station adds zero in the
+summer (gate-level `test=apb` put a full-scale carrier on the DAC bus from
+random starts), one input-enable and one back-off register per clamp bank
+(setup -0.362 ns, 382.5 fF), the DAC register at the east port end, a later
+`tuser` select in the ingress (all ae9430e), and one shared prefix adder,
+carry-save adder and row compressor (0130843), and the multiplex
+accumulator's add through that prefix adder (007e8a5: channel setup -0.029 ns
+at 17bf237 on a ripple that no ECO could size). The specification's "RTL
+freeze" section lists them with their reasons.
+
+The planned size, from the synthesis of 0130843 and the placed-to-synthesized
+ratio of the signed-off channel: 32,100 placed cells a channel and 11,100 in
+the top, 139,500 in the core (specification, "Planned size"). The first
+plan's 18,000 a channel did not hold, because the phase unit, the four sine
+lanes and the four level multiplies alone come to about 21,000 synthesized
+cells.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it uses and runs
-`make ci` (about 14 minutes on four threads): the model's checks, the
-vector check, `signoff run --only lock,design,bench,mutants` and `--only
-coverage` on both levels, the channel through global placement with its
-checks, `signoff run --early` on both levels, the floorplan checks, the
-four-state simulation, the self-tests of the project's own checks and the
-unit benches.
+`make ci` (about 18 minutes on four threads): the model's checks, the
+vector check, the bench from random starts, `signoff run --only
+lock,design,bench,mutants` and `--only coverage` on both levels, the channel
+through global placement with its checks, `signoff run --early` on both
+levels, the floorplan checks, the four-state simulation, the self-tests of
+the project's own checks and the unit benches.
 
-`make signoff` rebuilds both levels to GDS, runs the `signoff` command on
-each and then the project's own scripts: `make flat-timing`, `make
-check-layout`, `make check-ir`, `make sim-four-state`, `make sim-scan` and
-`make sim-standby`. It takes hours and runs outside CI. `make backend`
-takes the channel to its GDS and routed views, `make backend-top` the top,
-`make flow` both levels through placement, and `make model` prints the
-model's figures. `make help` lists the rest.
+`make signoff` rebuilds both levels to GDS, ECOs included, runs the
+`signoff` command on each and then the project's own scripts: `make
+flat-timing`, `make check-layout`, `make check-ir`, `make check-upf`, `make
+clock-report`, `make sim-four-state`, `make sim-scan`, `make sim-standby`
+and `make handoff`. It takes about 90 minutes on eight threads and runs
+outside CI; `RECORD=--record` renews `runs/signoff.csv`. `make handoff`
+alone collects the hand-off views of a finished run into `build/handoff/`
+(GDS, netlists with and without supplies, LEFs, Liberty and SPEF at three
+corners, the SDC of each mode, the UPF, per-rail IR reports and the standby
+summary, with a manifest). `make backend` takes the channel to its GDS and
+routed views, `make backend-top` the top, `make flow` both levels through
+placement, and `make model` prints the model's figures. `make help` lists
+the rest.
 
 The project needs, on the PATH: the `signoff` command (the project's
 sign-off tool; only its SIGNOFF PASS signs a level off), Yosys with its
