@@ -159,9 +159,9 @@ sim-standby: $(STANDBY_DIR)/run/standby_tb.vvp $(STANDBY_TRACE)
 	@$(MAKE) --no-print-directory sim-standby-summary
 
 # Summary of a passed run, from its log and probes
-# The bench prints the power-up figure once, for the summed DAC samples,
-# and no figure for each station. The cycle count comes from the end time
-# and the clock period of 7.2338 ns.
+# The bench prints the power-up figure for the summed DAC samples, and for
+# each station after each of its two power-ups. The cycle count comes from
+# the end time and the clock period of 7.2338 ns.
 STANDBY_LOG ?= $(STANDBY_DIR)/run/standby.log
 STANDBY_PROBES ?= $(STANDBY_DIR)/run/power_probes.vh
 STANDBY_SUMMARY ?= $(STANDBY_DIR)/run/standby_summary.txt
@@ -182,7 +182,10 @@ sim-standby-summary:
 	       echo "cycles with $$port unknown: $${count:-0}"; \
 	   done; \
 	   sed -n 's/^standby: \([0-9]*\) power-ups from unknown state.*/power-ups: \1/p' $$log; \
-	   sed -n 's/^standby: power-good to the first valid sample in \([0-9]*\) cycles.*/power-good to the first valid DAC sample: \1 cycles, one figure for the summed output/p' $$log; \
+	   sed -n 's/^standby: power-good to the first valid sample in \([0-9]*\) cycles.*/power-good to the first valid DAC sample: \1 cycles, after the standby/p' $$log; \
+	   stations=$$(grep -c '^standby: station [0-9]* first valid sample [0-9]* and [0-9]* cycles after power-good' $$log || true); \
+	   test "$$stations" = 4 || { echo "sim-standby-summary: $$stations of 4 stations' power-up figures in $$log" >&2; exit 1; }; \
+	   sed -n 's/^standby: station \([0-9]*\) first valid sample \([0-9]*\) and \([0-9]*\) cycles after power-good/station \1: first valid sample \2 cycles after power-good at the first power-up, \3 after the standby/p' $$log; \
 	   sed -n 's/^standby: station \([0-9]*\) bit-exact in both streams/station \1: bit-exact after each power-up/p' $$log; \
 	   echo "verdict: STANDBY PASS"; } > $(STANDBY_SUMMARY)
 	@cat $(STANDBY_SUMMARY)

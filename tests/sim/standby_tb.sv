@@ -335,8 +335,33 @@ module standby_tb;
       check_lanes(1, now, dut.u_ch1.lane_data);
       check_lanes(2, now, dut.u_ch2.lane_data);
       check_lanes(3, now, dut.u_ch3.lane_data);
+      note_live(0, now, dut.u_ch0.lane_data);
+      note_live(1, now, dut.u_ch1.lane_data);
+      note_live(2, now, dut.u_ch2.lane_data);
+      note_live(3, now, dut.u_ch3.lane_data);
     end
   end
+
+  // First valid sample of each station after each power-up: the first
+  // cycle after power-good at which its four lanes carry a sample other
+  // than zero that equals the model's. Slot 2 k is station k's first
+  // power-up, 2 k + 1 its power-up after the standby.
+  integer live_first [0:7];
+  integer live_index;
+
+  initial
+    for (live_index = 0; live_index < 8; live_index = live_index + 1)
+      live_first[live_index] = -1;
+
+  task note_live(input integer channel, input integer t, input [63:0] lanes);
+    integer slot;
+    begin
+      slot = 2 * channel + power_ups - 1;
+      if (power_ups >= 1 && power_ups <= 2 && live_first[slot] < 0
+          && lanes_expected[t][64*channel +: 64] != 64'd0 && lanes === lanes_expected[t][64*channel +: 64])
+        live_first[slot] = cycle - pg_rise_cycle;
+    end
+  endtask
 
   task check_lanes(input integer channel, input integer t, input [63:0] lanes);
     if (lanes !== lanes_expected[t][64*channel +: 64]) begin
@@ -406,6 +431,14 @@ module standby_tb;
       if (unknown_count[port] > 0)
         fail($sformatf("unknown on %0s %0d times, first at cycle %0d", port_name(port), unknown_count[port],
                        unknown_first[port]));
+    for (station = 0; station < 4; station = station + 1) begin
+      $display("standby: station %0d first valid sample %0d and %0d cycles after power-good", station,
+               live_first[2 * station], live_first[2 * station + 1]);
+      if (live_first[2 * station] < 0 || live_first[2 * station + 1] < 0)
+        fail($sformatf("station %0d has no valid sample after a power-up", station));
+      else if (live_first[2 * station] > RECOVERY_LIMIT || live_first[2 * station + 1] > RECOVERY_LIMIT)
+        fail($sformatf("station %0d took more than %0d cycles to its first valid sample", station, RECOVERY_LIMIT));
+    end
     for (station = 0; station < 4; station = station + 1)
       if (lane_mismatches[station] == 0)
         $display("standby: station %0d bit-exact in both streams", station);
