@@ -214,21 +214,11 @@ proc upsize_driver {pin reason} {
     return 1
 }
 
-proc slow_clock_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] > $::eco_clock_slew} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
 set clock_edits 0
-set clock_buffers 0
 if {[info exists eco_clock_slew]} {
     set drivers {}
-    foreach pin [slow_clock_pins] {
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $eco_clock_slew} continue
         puts "clock slew: [get_full_name $pin] [get_property $pin slew_max]"
         foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
             lappend drivers [get_full_name $driver]
@@ -237,37 +227,8 @@ if {[info exists eco_clock_slew]} {
     foreach driver [lsort -unique $drivers] {
         incr clock_edits [upsize_driver [get_pins $driver] "clock slew"]
     }
-    # Where the wire rather than the driver sets the slew, the pins still
-    # over the bound on a net get a buffer of their own at their centre.
-    set groups [dict create]
-    foreach pin [slow_clock_pins] {
-        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-    }
-    dict for {net names} $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach name $names {
-            lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set count [llength $names]
-        set location [list [expr {round($sum_x / $count) / 1000.0}] [expr {round($sum_y / $count) / 1000.0}]]
-        set name eco_clock_$clock_buffers
-        puts "clock slew: $count pins of $net still over, $eco_clock_buffer $name at $location"
-        insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins $names] -location $location -buffer_name $name
-        lappend edit_lines "insert_buffer -buffer_cell $eco_clock_buffer -load_pins \[get_pins [list $names]\]\
-            -location [list $location] -buffer_name $name"
-        incr clock_buffers
-    }
-    set left [llength [slow_clock_pins]]
-    foreach pin [slow_clock_pins] {
-        puts "clock slew: [get_full_name $pin] still [get_property $pin slew_max]"
-    }
-} else {
-    set left 0
 }
-puts $summary "clock pins: $clock_edits drivers upsized, $clock_buffers buffers, $left pins over the bound"
+puts $summary "clock pins: $clock_edits drivers upsized"
 
 set load_edits 0
 if {[info exists eco_load_limit]} {

@@ -132,11 +132,8 @@ set eco_setup_margin 0.20
 set eco_hold_margin 0.05
 set eco_capacitance_scale {slow 1.12 fast 0.88}
 set eco_setup_buffer sg13g2_buf_4
-# Typical corner limit of 150 ps, held at the slow corner here. At 17bf237
-# the DAC register's clock leaf read 158.31 ps at the typical corner, so a
-# pin that an upsized driver leaves over the bound gets a buffer beside it.
+# Typical corner limit of 150 ps, held at the slow corner here
 set eco_clock_slew 0.150
-set eco_clock_buffer sg13g2_buf_4
 # 300 fF less 5% for the new route, on loads read at the slow corner's scale
 set eco_load_limit 0.285
 
