@@ -79,6 +79,34 @@ foreach scene {slow fast} {
 }
 puts $summary [slack_line "routed, extracted"]
 
+# In a session whose parasitics are estimated and then read from SPEF,
+# OpenROAD stops every insert_buffer after the first resize with EST-0104
+# (inconsistent parasitics state), unless a buffer was inserted before
+# that resize: at the top the clock pins are resized first, and the first
+# setup buffer stopped the ECO. A level that resizes clock-pin drivers or
+# loaded drivers, which comes before its first buffer, therefore has one
+# buffer inserted and removed here, before any edit. The net it passed
+# through may be estimated rather than extracted from then on.
+if {[info exists eco_clock_slew] || [info exists eco_load_limit]} {
+    # remove_buffers strips every buffer when its name matches nothing, so
+    # the buffer is found from the pin, and the cell count must come back.
+    set cells_before [llength [$block getInsts]]
+    set prime_pin [lindex [get_pins -of_objects [lindex [all_registers -cells] 0] -filter "direction==output"] 0]
+    lassign [[sta::sta_to_db_pin $prime_pin] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $min_buffer 0] -net [get_nets -of_objects $prime_pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_prime
+    set prime [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $prime_pin] -filter "direction==input"]]
+    if {[llength $prime] != 1 || [get_property $prime ref_name] ne [lindex $min_buffer 0]} {
+        error "the buffer after [get_full_name $prime_pin] is not found"
+    }
+    set prime_name [get_full_name $prime]
+    remove_buffers $prime_name
+    if {[llength [$block getInsts]] != $cells_before} {
+        error "removing $prime_name left [llength [$block getInsts]] cells, against $cells_before before it"
+    }
+    puts $summary "primed with $prime_name on [get_full_name [get_nets -of_objects $prime_pin]]"
+}
+
 # Cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
