@@ -273,6 +273,64 @@ if {[info exists eco_load_limit]} {
 }
 puts $summary "loaded drivers: $load_edits upsized"
 
+# Weak gates on long wires
+# A level may give every gate of drive 1 that has no larger size and drives
+# more than eco_weak_load a buffer beside it, whatever its slack. At the top
+# such gates (the clip select's o21ai_1 cells) drive the gap wires, whose
+# load the new route after the ECO changes most: one of them went from 63 fF
+# in the ECO to 107 fF at sign-off, and its path from +0.120 to -0.184 ns.
+# A buffer is kept unless the worst setup slack through the gate gets worse.
+proc through_slack {pin} {
+    set paths [find_timing_paths -through $pin -path_delay max -corner slow]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set weak_buffers 0
+if {[info exists eco_weak_load]} {
+    set weak_drivers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_\w+_1$} $master] || [upsized $master] ne "" || $master in $delay_cells} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            # The clock network (the channels' clock gate) is left to the tree
+            if {[llength [get_property $pin clocks]]} continue
+            set sta_net [get_nets -of_objects $pin]
+            if {[$sta_net capacitance [sta::cmd_scene] max] > $eco_weak_load * 1e-12} {
+                lappend weak_drivers [get_full_name $pin]
+            }
+        }
+    }
+    foreach driver $weak_drivers {
+        set before_slack [through_slack [get_pins $driver]]
+        set name eco_weak_$weak_buffers
+        lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        insert_buffer -buffer_cell $eco_setup_buffer -net [get_nets -of_objects [get_pins $driver]] \
+            -location $location -buffer_name $name
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"]]
+        if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
+            error "weak gate: the buffer after $driver is not found"
+        }
+        set after_slack [through_slack [get_pins $driver]]
+        if {$before_slack eq "" || ($after_slack ne "" && $after_slack >= $before_slack)} {
+            puts "weak gate: $eco_setup_buffer after $driver, slack through it from $before_slack to $after_slack"
+            lappend edit_lines "insert_buffer -buffer_cell $eco_setup_buffer -net \[get_nets -of_objects \[get_pins [list $driver]\]\]\
+                -location [list $location] -buffer_name $name"
+            incr weak_buffers
+        } else {
+            puts "weak gate: no buffer after $driver, slack through it from $before_slack to $after_slack"
+            remove_buffers [get_full_name $buffer]
+        }
+    }
+    puts $summary "weak gates: [llength $weak_drivers] over [expr {$eco_weak_load * 1000}] fF, $weak_buffers buffered"
+}
+
 # Each upsize is kept only if the endpoint's slack improves, because a
 # larger cell also loads the stage before it. A stage whose cell has no
 # larger size (o21ai_1, for one) gets a buffer for its loads instead, kept

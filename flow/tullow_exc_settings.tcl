@@ -132,6 +132,11 @@ set eco_setup_margin 0.20
 set eco_hold_margin 0.05
 set eco_capacitance_scale {slow 1.12 fast 0.88}
 set eco_setup_buffer sg13g2_buf_4
+# A drive-1 gate with no larger size that drives more than 40 fF gets a
+# buffer beside it: at 2b34c01 the ECO met the gap paths into the DAC
+# register in its estimate (+0.255 ns), and the new route after it took one
+# o21ai_1's wire from 63 to 107 fF and its path to -0.184 ns at sign-off.
+set eco_weak_load 0.040
 # Typical corner limit of 150 ps, held at the slow corner here
 set eco_clock_slew 0.150
 # 300 fF less 5% for the new route, on loads read at the slow corner's scale
