@@ -200,3 +200,43 @@ clock tree; their hold figure is the fast corner's.
      - --
      - --
      - --
+   * - `Closing sign-off runs <closing_signoff.rst>`_, third
+     - 07df126
+     - channel
+     - sign-off
+     - +0.039
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     - 441,801
+   * - `Closing sign-off runs <closing_signoff.rst>`_, top rebuilt in place
+     - eb2470e
+     - top
+     - sign-off
+     - -0.184
+     - -0.18
+     - +0.110
+     - 0
+     - 0
+     - 252,209
+   * - `Closing sign-off runs <closing_signoff.rst>`_, closing, SIGNOFF PASS
+     - 182ab14
+     - channel
+     - sign-off
+     - +0.039
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     - 441,801
+   * - `Closing sign-off runs <closing_signoff.rst>`_, closing, SIGNOFF PASS
+     - 182ab14
+     - top
+     - sign-off
+     - +0.331
+     - 0.0
+     - +0.132
+     - 0
+     - 0
+     - 253,379
