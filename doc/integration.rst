@@ -6,8 +6,9 @@ placed copies of the channel partition ``tullow_channel``. The block runs on
 two supplies of its own, the always-on VDD and the switched VDD_CH of the
 channels, with VSS shared, and the board switches VDD_CH under the control
 of the block's sequencer. These notes give what the chip around the block
-has to provide and what it can rely on. Values marked @FIGURE@ are still to
-be taken from the closing run.
+has to provide and what it can rely on. Measured figures come from the
+closing ``make signoff`` run at commit 182ab14 (run record "Closing sign-off
+runs") unless another commit is named with them.
 
 Pins and budgets
 ----------------
@@ -57,25 +58,28 @@ Inside the block, ``clk`` feeds the top's registers and, through one clock
 gate (``u_channel_clock_gate``), the four channels' clock pins. Each channel
 has its own tree behind its pin.
 
-===============================================  ==========  ==========  ==========
-Insertion delay                                  slow        typical     fast
-===============================================  ==========  ==========  ==========
-channel ``clk`` pin to the channel's registers   @FIGURE@    @FIGURE@    @FIGURE@
-``clk`` port to the four channel ``clk`` pins    @FIGURE@    @FIGURE@    @FIGURE@
-``clk`` port to the ingress slice                @FIGURE@    @FIGURE@    @FIGURE@
-``clk`` port to the DAC register                 @FIGURE@    @FIGURE@    @FIGURE@
-``pclk`` port to the APB registers               @FIGURE@    @FIGURE@    @FIGURE@
-===============================================  ==========  ==========  ==========
+===============================================  ============  ============  ============
+Insertion delay (ns, earliest to latest)         slow          typical       fast
+===============================================  ============  ============  ============
+channel ``clk`` pin to the channel's registers   1.261-1.458   0.810-0.935   0.561-0.646
+``clk`` port to the four channel ``clk`` pins    1.422-1.641   0.892-1.030   0.589-0.685
+``clk`` port to the ingress slice                2.582-3.046   1.600-1.899   1.066-1.272
+``clk`` port to the DAC register                 2.672-3.031   1.681-1.915   1.137-1.305
+``pclk`` port to the APB registers               0.795-0.937   0.491-0.581   0.317-0.378
+===============================================  ============  ============  ============
 
-The channel's own insertion delay depends on the slew at its pin. In the
-e588c10 views it was 1.21 to 1.42 ns at the slow corner, 0.79 to 0.93 ns at
-the typical one and 0.55 to 0.65 ns at the fast one.
+The first row is read from the channel's timing views with 0.02 ns of
+slew at its pin, and the other rows from the top's routed database with the
+channels as those views (``make clock-report``). The channel's insertion
+delay grows with the slew at its pin.
 
 Each port budget is counted from the clock edge at the block register
 whose arrival is nearest the mean insertion delay of the block's registers.
 The chip's tree must therefore reach the block's ``clk`` pin earlier than
 its own registers on the AXI4-Stream and DAC interfaces by that mean
-insertion delay (@FIGURE@), or take the difference out of the budgets
+insertion delay (for ``clk`` 2.782 ns at the slow corner, 1.731 ns at
+the typical one and 1.158 ns at the fast one, as the sign-off run measured
+it), or take the difference out of the budgets
 above. The same holds for ``pclk`` and the APB master. Setup is timed at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns of uncertainty, hold
 at the fast corner too with 50 ps.
@@ -115,20 +119,20 @@ TopMetal2.
 =========  =====  ==========  =========  ==========
 Tap        Edge   x (um)      Layer      Width (um)
 =========  =====  ==========  =========  ==========
-VDD        north  @FIGURE@    TopMetal2  5.0
-VDD        north  @FIGURE@    TopMetal2  5.0
-VDD        south  @FIGURE@    TopMetal2  5.0
-VDD        south  @FIGURE@    TopMetal2  5.0
-VDD_CH     north  @FIGURE@    TopMetal2  4.8
-VDD_CH     north  @FIGURE@    TopMetal2  4.8
-VDD_CH     south  @FIGURE@    TopMetal2  4.8
-VDD_CH     south  @FIGURE@    TopMetal2  4.8
-VSS        north  @FIGURE@    TopMetal2  5.0
-VSS        north  @FIGURE@    TopMetal2  5.0
-VSS        north  @FIGURE@    TopMetal2  5.0
-VSS        south  @FIGURE@    TopMetal2  5.0
-VSS        south  @FIGURE@    TopMetal2  5.0
-VSS        south  @FIGURE@    TopMetal2  5.0
+VDD        north  1,497.7     TopMetal2  5.0
+VDD        north  1,670.8     TopMetal2  5.0
+VDD        south  1,497.7     TopMetal2  5.0
+VDD        south  1,670.8     TopMetal2  5.0
+VDD_CH     north  720.7       TopMetal2  4.8
+VDD_CH     north  2,447.8     TopMetal2  4.8
+VDD_CH     south  720.7       TopMetal2  4.8
+VDD_CH     south  2,447.8     TopMetal2  4.8
+VSS        north  720.7       TopMetal2  5.0
+VSS        north  1,584.2     TopMetal2  5.0
+VSS        north  2,447.8     TopMetal2  5.0
+VSS        south  720.7       TopMetal2  5.0
+VSS        south  1,584.2     TopMetal2  5.0
+VSS        south  2,447.8     TopMetal2  5.0
 =========  =====  ==========  =========  ==========
 
 The static drop limit is 2% (24 mV) at 1.25 times full-load power, counted
@@ -140,16 +144,18 @@ to budget.
 ==========  ======================  ======================
 Rail        Channel (limit 0.6%)    Top (limit 1.0%)
 ==========  ======================  ======================
-VDD         none                    @FIGURE@
-VDD_CH      @FIGURE@                @FIGURE@
-VSS         @FIGURE@                @FIGURE@
+VDD         none                    0.650%
+VDD_CH      0.372%                  0.520%
+VSS         0.426%                  0.824%
 ==========  ======================  ======================
 
-The channel's last sign-off (commit d9feba7) gave 0.430% on its worst rail,
-VSS. On the workload the block drew 170.5 mW at the typical corner in the
-e588c10 build, of which 151.4 mW (37.85 mW a channel) on VDD_CH. At 1.2 V
-that is about 126 mA on VDD_CH and 16 mA on VDD, which the board's load
-switch and the chip's grid must carry with margin.
+Summed along the whole path from the taps, at 1.25 times full load against
+the 2% (24 mV), the drops were 18.75 mV (1.562%) on VSS, 13.38 mV (1.115%) on VDD_CH and
+9.75 mV (0.813%) on VDD (hand-off IR reports, closing run).
+On the workload the block drew 172.8 mW at the typical corner, of which
+151.8 mW on VDD_CH (37.9 mW a channel). At 1.2 V that is about 126 mA on
+VDD_CH and 18 mA on VDD, which the board's load switch and the chip's grid
+must carry with margin.
 
 Power-down and power-up
 -----------------------
@@ -186,9 +192,11 @@ first valid sample  93            ``dac_valid`` rises (0.67 us after power-good)
 The specification allows 40,000 cycles (289 us) from power-good to the first
 valid sample. The stations restart from empty buffers, so the audio and RDS
 sources should send within about 700 cycles of ``s_axis_tready`` rising, or
-a station starts with silence. The bench's standby test measured 94 cycles
-to the first valid sample on the RTL before commit ae9430e, and it has not
-been run since.
+a station starts with silence. ``make sim-standby`` on the final netlists of
+the closing run measured 94 cycles from power-good to the first valid
+sample of the summed output (``dac_valid``) after the standby, and 803
+cycles to each station's first non-zero sample equal to the model's, at
+both power-ups; every station was bit-exact after each.
 
 Power-down starts when software writes STANDBY. The sequencer closes the
 output clamps, asserts the channel reset and holds the channel inputs and
@@ -230,10 +238,9 @@ connections only. It holds every instance, pin, net and supply port that the
 UPF names against the top's netlist (flat or hierarchical), its DEF and the
 channel's LEF, traces each clamp to its channel pin and its enable, and
 fails on any clamp, channel pin or tap that the UPF leaves out. It passed on
-the synthesized netlist of commit ae9430e and on the flat netlist of its
-placement. On the final netlist of e588c10 it fails on exactly the four
-per-bank input enables, which that RTL did not have yet. No UPF-aware
-simulation or static power-intent check has been run.
+the final netlist of the closing run (16 strategies, 1,148 clamp cells, 1,152 channel pins and 22 supply
+connections). No UPF-aware simulation or
+static power-intent check has been run.
 
 Scan and test
 -------------
@@ -244,15 +251,13 @@ Every flop is a scan flop. The block has 19 chains on ``scan_in[18:0]`` and
 ======================  ==========  ===================================  =================
 Chains                  Clock       Where                                Length (flops)
 ======================  ==========  ===================================  =================
-0, 1                    ``clk``     top                                  @FIGURE@
-2                       ``pclk``    top (APB file)                       @FIGURE@
+0, 1                    ``clk``     top                                  686, 687
+2                       ``pclk``    top (APB file)                       634
 ``3 + 4 k`` to          ``clk``     channel ``k``, through its input     637 or 638
 ``6 + 4 k``                         and output clamps
 ======================  ==========  ===================================  =================
 
-The top's chains are stitched after placement by location, and at e588c10
-they held 644, 645 and 634 flops. The copy registers of ae9430e add to the
-``clk`` chains. No chain crosses a clock domain or the VDD_CH boundary, and
+The top's chains are stitched after placement by location. No chain crosses a clock domain or the VDD_CH boundary, and
 none ends on a synchronizer's first stage.
 
 ``test_mode`` opens the output clamps, passes the input clamps, opens the
@@ -260,24 +265,27 @@ channel clock gate, keeps ``vdd_ch_en`` high and takes every synchronized
 reset and the channel reset straight from the ``rst_n`` and ``presetn``
 ports, so shifting never resets a chain or cuts the channels' supply. The
 tester must hold both resets high while it shifts. ``make sim-scan``
-shifted every chain of the e588c10 netlists with exactly its reported
-length, and has not been run on a later netlist.
+shifted every chain of the closing run's final netlists with exactly its
+reported length.
 
 Antenna at the block edge
 -------------------------
 
 An abstract as OpenROAD writes it carries no antenna areas on its pins, so
-at e588c10 the top's router could not tell how much gate hung on a channel
-input, and the sign-off tool noted that it could not check the channel
-inputs. The top's flow therefore places an ``sg13g2_antennanp`` diode just
-outside the channel's edge beside every input pin, and one at every top gate
-that a channel output drives, before global routing (1,152 diodes at
-e588c10). The flow now also adds to each abstract the gate and diffusion
-areas of the cells behind each pin, and writes the top's hand-off LEF the
-same way, so the chip's router can check the nets it routes to the block.
-That hand-off LEF has not been read back here. Where a LEF of the block
-without those areas is used, the chip should put a diode on each net that it
-routes to a block input.
+at first (e588c10) the top's router could not tell how much gate hung on a
+channel input. The top's flow therefore places an ``sg13g2_antennanp``
+diode just outside the channel's edge beside every input pin, and one at
+every top gate that a channel output drives, before global routing (1,152
+diodes in the closing run, and 19 more from the antenna repair). The flow
+now also adds to each abstract the gate and diffusion areas of the cells
+behind each pin, and writes the top's hand-off LEF the same way, so the
+chip's router can check the nets it routes to the block. A trial on global
+routes without the 1,152 diodes, repairing from those areas only, needed 55
+diodes (14 of them on channel nets) and left no net over the rule (run
+record "Closing sign-off runs"); the flow keeps the diodes, and the detailed
+route without them has not been run. The top's hand-off LEF has not been
+read back here. Where a LEF of the block without those areas is used, the
+chip should put a diode on each net that it routes to a block input.
 
 Estimated figures
 -----------------
@@ -291,8 +299,12 @@ Some figures above come from models, not from a full analysis:
   each channel as a load on its pins, and the channel's own run gives its
   share.
 * The top is timed through the channels' Liberty views, which leave out
-  the paths inside them. Flat timing over both levels exists but leaves
-  2,016 drivers a channel without parasitics.
+  the paths inside them. Flat timing over both levels (``make flat-timing``)
+  annotates every loaded driver. It reads the kit's cell Liberty
+  (revision 0.1.4), and with it each channel misses setup by 0.204 ns in
+  its limiter; with the copy that the sign-off tool reads (revision 0.1.3)
+  the same run meets setup by 0.039 ns. A chip that times the block with
+  the kit's current Liberty sees that miss.
 * The kit's extraction rules are nominal only, so the maximum and minimum
   RC corners are its capacitance times 1.12 and 0.88.
 
@@ -308,4 +320,5 @@ Known limitations
   sample leaves the delay, and the final clamp bounds the deviation instead
   (7 composite clip events in 6,000 samples of full-scale noise in the
   model).
-* The channel has 32,408 placed cells against the estimate of 18,000.
+* The channel has about 32,000 placed cells against the first plan's
+  18,000; the specification's "Planned size" states the corrected figure.

@@ -602,8 +602,9 @@ rules:
 
 The first routed top (commit 41dae5a) widened the spine to 345.6 um, because
 about 760 nets cross its middle and the narrower spine overflowed in global
-route (run record "Top first pass to GDS"). The die is now 3,168.48 x
-1,617.84 um, with the channel at 1,380.96 x 759.78 um. Both lie inside the
+route (run record "Top first pass to GDS"), and the accumulator's prefix
+adder (007e8a5) added one row to the channel. The die is now 3,168.48 x
+1,625.40 um, with the channel at 1,380.96 x 763.56 um. Both lie inside the
 outlines that a 56% channel gives (1,380.96 x 782.46 um and 3,168.48 x
 1,663.20 um), which are the goals on their die areas.
 
@@ -618,35 +619,41 @@ off at commit d9feba7, and again at e588c10, synthesized to 29,504 cells
 and placed 32,408 in its final layout, so placement, clock tree and repair
 add 9.8%.
 
-At commit 0130843 the channel synthesizes to 29,212 cells and 516,418 um2, the
-three SRAM macros included. The table below gives its units as Yosys counts
-them before the channel is flattened (29,391 cells). Flattening removes
-some logic across the unit boundaries, and then the last buffers and ties
-are added. Each unit includes the coefficient and tone tables that it
-instantiates, and each SRAM wrapper includes its macro.
+At commit 182ab14, the RTL of 007e8a5, the channel synthesizes to 29,777
+cells and 519,495 um2, the three SRAM macros included. The table below gives
+its units as Yosys counts them before the channel is flattened (29,956
+cells, flow/synth.tcl's units report). Flattening removes some logic across
+the unit boundaries, and then the last buffers and ties are added. Each
+unit includes the coefficient and tone tables that it instantiates, and
+each SRAM wrapper includes its macro. The areas are the report's cell
+counts times the slow corner Liberty's cell areas.
 
 =====================================  ======  ===========  ==========
 Channel unit                           Copies  Cells each   um2 each
 =====================================  ======  ===========  ==========
-Phase unit                             1       5,212        62,246
-Sine lane                              4       2,924        33,134
-Level multiply                         4       1,252        14,602
-Multiplex                              1       2,883        42,933
-Interpolator                           1       1,364        19,567
-Limiter                                1       1,329        16,978
-RDS encoder                            1       715          11,285
+Phase unit                             1       5,216        61,807
+Sine lane                              4       3,036        33,907
+Level multiply                         4       1,256        14,589
+Multiplex                              1       2,944        43,172
+Interpolator                           1       1,364        19,545
+Limiter                                1       1,357        17,194
+RDS encoder                            1       717          11,294
 Ingest                                 1       575          12,421
-Audio buffer                           1       171          2,495
+Audio buffer                           1       174          2,513
 SRAM wrapper 256x48                    1       50           73,210
 SRAM wrapper 256x32                    1       34           51,065
 SRAM wrapper 256x16                    1       18           28,920
-Channel level, outside the units       1       336          5,835
-Total before flattening                        29,391       517,897
+Channel level, outside the units       1       339          5,849
+Total before flattening                        29,956       520,974
 =====================================  ======  ===========  ==========
 
+The multiplex grew by about 60 cells at 007e8a5, when its accumulator took
+the shared prefix adder.
+
 The four sine lanes and the four level multiplies hold 57% of the cells.
-At the same commit the top synthesizes to 10,088 cells of its own, besides
-the four channels.
+At commit 0130843 the top synthesized to 10,088 cells of its own, besides
+the four channels, in the units below; its RTL has not changed since, and at
+182ab14 it synthesizes to 10,059.
 
 =====================================  ===========  ==========
 Top unit                               Cells        um2
@@ -773,7 +780,7 @@ ae9430e    ingress selects ``tuser`` in the last stage      setup -0.016 ns from
 0130843    shared prefix adder, carry-save adder and row    code review: the same functions copied in
            compressor                                       three units
 007e8a5    the multiplex accumulator adds through the       channel setup -0.029 ns at the slow corner in
-           shared prefix adder                              the closing run at 17bf237, on a ripple of 27
+           shared prefix adder                              the sign-off run at 17bf237, on a ripple of 27
                                                             ``nand3_1`` cells that no ECO could size
 =========  ==============================================  ==============================================
 

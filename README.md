@@ -9,41 +9,41 @@ lane, clips the sum to 16 bits and feeds the excess back as a level back-off,
 and holds the APB4 registers, the supply sequencer for the switched VDD_CH
 rail and the isolation clamps.
 
-![Final top level: four channels around the spine, the DAC register at the east end of the east gap](runs/pictures/tullow_exc_final_17bf237.png)
+![Final top level: four channels around the spine, the DAC register at the east end of the east gap](runs/pictures/tullow_exc_final_182ab14.png)
 
-The block is not signed off. The closing `make signoff` run from an empty
-build folder at commit 17bf237 gave SIGNOFF FAIL at both levels: the
-channel misses setup by 0.029 ns at one endpoint, and the top misses setup
-by 0.119 ns at one endpoint and the clock slew bound by 8 ps at one pin.
-Everything else passed at both levels, DRC, LVS, antennas, IR, hold and
-gate-level simulation from random starts among them, and every item that
-still fails stands in `signoff/pending` with its figure and cause. The
-figures below come from that run unless the last column says otherwise (run
-record "Closing sign-off runs"). The release note is doc/release_1_0.rst.
+Both levels are signed off. The closing `make signoff` run from an empty
+build folder in a clean checkout at commit 182ab14 gave SIGNOFF PASS for
+`tullow_channel` (28 checks passed) and for `tullow_exc` (29 passed), and
+`signoff run --release` then gave SIGNOFF PASS on both (release 1.0, see
+doc/release_1_0.rst). Of the project's own scripts, all passed but flat
+timing, which misses setup by 0.204 ns inside each channel when it reads the
+kit's newer cell Liberty (open, below and in `signoff/pending`). The figures
+below come from that run (run record "Closing sign-off runs") unless the last
+column says otherwise.
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup -0.029 ns (open, one endpoint), hold +0.043 ns | closing run |
-| Core clock, top | as above, in func, standby and shift | setup -0.119 ns (open, one endpoint across the east gap), hold +0.130 ns | closing run |
-| Flat timing over both levels | no negative slack in any mode | setup -0.290 ns (open, the same two paths with the kit's Liberty), hold +0.024 ns; every path through a channel port at least +0.666 ns; every loaded driver annotated | `make flat-timing`, closing run |
-| Slew, capacitance, fanout | within the kit's limits | channel clean; top clean except one clock pin at 158.31 ps against 150 (typical corner, open) | closing run |
+| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.039 ns, hold +0.050 ns, in func and shift | closing run |
+| Core clock, top | as above, in func, standby and shift | setup +0.331 ns, hold +0.132 ns | closing run |
+| Flat timing over both levels | no negative slack in any mode | setup -0.204 ns (open: each channel's limiter, read with the kit's cell Liberty 0.1.4), hold +0.031 ns; every path through a channel port at least +0.805 ns; every loaded driver annotated | `make flat-timing`, closing run |
+| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 63.3 ps (top) and 54.0 ps (channel) against 150 at the typical corner | closing run |
 | DAC throughput | 4 samples a clock | 4.000 in the workload run | closing run |
 | Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, closing run |
-| Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,049,226 um2 (1,380.96 x 759.78 um), top 5,126,094 um2 (3,168.48 x 1,617.84 um) | closing run |
-| Channel utilisation | 56 +- 2% | 57.6% | `make check-layout`, closing run |
+| Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um) | closing run |
+| Channel utilisation | 56 +- 2% | 57.5% | `make check-layout`, closing run |
 | Plain channels between partitions | at most 40 um | 37.80 um, both gaps | `make check-layout`, closing run |
-| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,236 a channel, 14,038 in the top (4,764 timed endpoints of its own) | closing run |
-| Static IR drop, channel share | 0.6% at full load | VDD_CH 0.374%, VSS 0.450% | closing run |
-| Static IR drop, top share | 1.0% at full load | VDD 0.637%, VDD_CH 0.510%, VSS 0.805% | closing run |
-| Static IR drop, whole path | 2% (24 mV) at 1.25 times full load | VSS 18.84 mV (1.57%), VDD_CH 13.26 mV (1.11%), VDD 9.55 mV (0.80%) | `make handoff` IR reports, closing run |
-| Power on the workload | reported | 171.4 mW with four channels, 37.6 mW a channel | closing run |
-| Standby recovery | within 40,000 cycles of power-good | 94 cycles to the first valid sample, then bit-exact | bench `test=standby`; `make sim-standby` |
-| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off | none in 13,965 cycles, with 2,550 flops, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off; all four stations bit-exact after both power-ups | `make sim-standby`, closing run |
+| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,599 a channel, 14,138 in the top | closing run |
+| Static IR drop, channel share | 0.6% at full load | VDD_CH 0.372%, VSS 0.426% | closing run |
+| Static IR drop, top share | 1.0% at full load | VDD 0.650%, VDD_CH 0.520%, VSS 0.824% | closing run |
+| Static IR drop, whole path | 1.6% at full load (2%, 24 mV, at 1.25 times) | VSS 1.250%, VDD_CH 0.891%, VDD 0.650% | `make check-ir`, closing run |
+| Power on the workload | reported | 172.8 mW with four channels, 37.9 mW a channel (typical corner) | closing run |
+| Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles after power-good; each station's first non-zero sample 803 cycles after it, at both power-ups; bit-exact after each | `make sim-standby`, closing run |
+| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off | none in 13,965 cycles, with 2,550 flops, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off | `make sim-standby`, closing run |
 | DAC bus with stations disabled | zero from 7 cycles after the last enable falls, for any start state | held in every bench run, from zeros, all ones and random starts, and at gate level | bench, `make bench-random`, signoff gatesim, closing run |
 | Line and branch coverage | 90% each | channel 98.5% / 98.0%, top 98.8% / 98.4% | closing run |
-| Mutants caught | 26 of 30, 14 of 20 | channel 26/30, 17/20; top 27/30, 18/20 | closing run |
+| Mutants caught | 85% of all, 70% of control | channel 26/30, 17/20; top 27/30, 18/20 | closing run |
 | Scan shift | every chain exactly its reported length | 19 of 19 chains (top 686, 687, 634; channels 637 to 638) | `make sim-scan`, closing run |
 | Outputs from reset, four-state | none unknown | none unknown from reset into RUN | `make sim-four-state`, closing run |
 | UPF against the netlist | every name found | 16 strategies, 1,148 clamp cells, 1,152 channel pins, 22 supply connections, 0 failures | `make check-upf`, closing run |
@@ -58,40 +58,32 @@ Closed: the specification, interface and review table; the bit-exact
 reference model; the RTL of both levels; the self-checking top-level bench
 (eleven runs, from zeros and, in `make bench-random`, from all ones and
 random starts) with both levels above their coverage and mutant bars;
-constraints for every mode; both levels from RTL to GDS with DRC and LVS
-clean; the hand-off views (`make handoff`); the UPF and its check against
-the netlist; the project's own scripts, each seen to fail on a bad input;
-CI.
+constraints for every mode; both levels from RTL to GDS, signed off by the
+`signoff` command in the closing run and at its release bars; the hand-off
+views (`make handoff`); the UPF and its check against the netlist; the
+project's own scripts, each seen to fail on a bad input; CI.
 
 Open:
-- Channel setup -0.029 ns at one endpoint, the multiplex accumulator's
-  carry: a ripple of `nand3_1` cells that have no larger size, whose capture
-  register is clocked 0.22 ns early. The ECO's upsizing and buffering get it
-  to +0.026 ns in their own estimate, and the route after the ECO takes that
-  back. The next step, untried, is to add through the shared prefix adder.
-- Top setup -0.119 ns at one endpoint, the clipped word across the east gap
-  into the DAC register, where an `o21ai_1` drives 156 fF of gap wire. The
-  first closing run (31307c0) met it with +0.143 ns. The top's ECO only
-  upsizes; the channel's buffering and capacitance scale are the untried fix.
-- One clock pin of the top, the DAC register's leaf at the east end of the
-  east gap, at 158.31 ps against 150 at the typical corner; the ECO bounds
-  clock slew at the slow corner only.
-- Flat timing fails on the same two paths, as it reads the kit's newer cell
-  Liberty (revision 0.1.4) while `signoff` reads the copy of the flow
-  scripts' platform (0.1.3), which is 0.17 to 0.26 ns faster on them.
-- The top's `levels` check fails because the channel does not sign off.
+- Flat timing fails setup by 0.204 ns in each channel, from
+  `u_limiter.delayed_valid` to `u_limiter.remainder[0]`, in func and
+  standby at the slow corner. Sign-off times the same path in the channel at
+  +0.039 ns. Flat timing reads the kit's cell Liberty (revision 0.1.4), and
+  `signoff` reads the copy in the flow scripts' platform (revision 0.1.3);
+  how much of the 0.243 ns comes from the Liberty and how much from the two
+  extractions has not been measured. Every path through a channel port has
+  at least +0.805 ns, and hold passes (+0.031 ns).
 - Channel mutants left alive: an interpolator slot select and an RDS read
   register whose changes no output shows (not proved), and an RDS check-word
   case that needs about 8 million cycles; top: a clamp bank's enable and
   test-mode pins stuck at 1, seen only while the channels are off, a shadow
   register that the copy always rewrites, and two RDS cases.
 - The standby simulation compares each station over about 5.6 composite
-  periods after power-up, replays only the first part of the bench's standby
-  run, and reports the time to the first valid sample once for the summed
-  output, not for each station.
-- The channel abstract carries antenna areas from its layout, but the top
-  still places a diode at every channel pin (1,152); a check without them
-  read 50 to 70 nets over the rule.
+  periods after power-up and replays only the first part of the bench's
+  standby run.
+- The top still places a diode at every channel pin (1,152). A trial on
+  global routes without them, with the antenna areas of the channel's
+  abstract, needed 55 diodes (14 on channel pin nets) and left no net over
+  the rule; the detailed route without them was not run.
 - No UPF-aware tool has read the UPF; `make check-upf` holds its names
   against the netlist and layout only.
 
@@ -127,7 +119,7 @@ the project's own checks and the unit benches.
 `signoff` command on each and then the project's own scripts: `make
 flat-timing`, `make check-layout`, `make check-ir`, `make check-upf`, `make
 clock-report`, `make sim-four-state`, `make sim-scan`, `make sim-standby`
-and `make handoff`. It takes about 90 minutes on eight threads and runs
+and `make handoff`. It took 77 minutes on eight threads in the closing run, and runs
 outside CI; `RECORD=--record` renews `runs/signoff.csv`. `make handoff`
 alone collects the hand-off views of a finished run into `build/handoff/`
 (GDS, netlists with and without supplies, LEFs, Liberty and SPEF at three
