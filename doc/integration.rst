@@ -304,7 +304,10 @@ Some figures above come from models, not from a full analysis:
   (revision 0.1.4), and with it each channel misses setup by 0.204 ns in
   its limiter; with the copy that the sign-off tool reads (revision 0.1.3)
   the same run meets setup by 0.039 ns. A chip that times the block with
-  the kit's current Liberty sees that miss.
+  the kit's current Liberty sees that miss. On the paths through the
+  channel ports, the top's timing with the channel views and flat timing
+  agreed within 5 ps in the closing run (setup +0.803 against +0.805 ns,
+  hold +0.194 against +0.189 ns).
 * The kit's extraction rules are nominal only, so the maximum and minimum
   RC corners are its capacitance times 1.12 and 0.88.
 

@@ -304,5 +304,14 @@ verdicts                      FAIL, FAIL                  PASS, PASS
 own scripts                   10 of 13 steps pass         12 of 13 steps pass
 ============================  ==========================  ==========================
 
+The two levels agree on the paths through the channel ports. An OpenSTA
+session on the closing run's top netlist with the channels as their timing
+views, sign-off's top SPEF, the kit's Liberty and the func SDC gave the
+worst setup through a channel port as +0.803 ns (into ``u_ch2/cfg_level[2]``)
+and the worst hold as +0.194 ns (``u_ch3/cfg_level[7]``); flat timing gave
++0.805 ns on the same register into ``u_ch2`` and +0.189 ns, and for
+``u_ch1`` +0.822 against +0.827 ns: within 5 ps. That session was run by
+hand and is not one of the project's scripts.
+
 Final top layout and the drop maps of this run: runs/pictures/ (files named
 ``*_182ab14.png``).
