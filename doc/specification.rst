@@ -526,6 +526,30 @@ clock runs, every synchronized reset and the channel reset come straight
 from the ``rst_n`` and ``presetn`` ports, and ``vdd_ch_en`` is held high, so
 that shifting never resets a chain or cuts the channels' supply.
 
+Standby simulation on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-standby`` runs the restart case on the final netlists of both
+levels in Icarus, with the kit's cell models and no delays, and its summary
+goes into the hand-off. It covers: a power-up from reset, a requested
+standby whose request is withdrawn 100 ns after ``vdd_ch_en`` falls, while
+power-good is still high, and the second power-up that follows. From the fall of ``vdd_ch_en`` to the rise of
+power-good, every flop, every SRAM word and every output of each channel
+is driven unknown. On every edge and every change it checks that none of
+``dac_data``, ``dac_valid``, ``apb_prdata``, ``apb_pready``,
+``apb_pslverr``, ``s_axis_tready``, ``vdd_ch_en`` and ``scan_out`` is
+unknown; it compares the DAC bus with the model for 4,000 samples after
+each power-up and each station's lanes cycle by cycle; and it measures the
+cycles from power-good to ``dac_valid`` and to each station's first
+non-zero sample equal to the model's, each held to the 40,000 allowed.
+
+It leaves out: an unrequested fall of power-good; the top's own flops,
+which stay powered; the part of the bench's standby run after the second
+power-up; any comparison past about 5.6 composite periods after each
+power-up; timing, supply current and the rail's own behaviour; and any
+power-intent tool, since the bench drives the unknowns itself rather than
+reading the UPF.
+
 Clocks and timing budgets
 -------------------------
 
