@@ -530,7 +530,8 @@ Standby simulation on the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make sim-standby`` runs the restart case on the final netlists of both
-levels in Icarus, with the kit's cell models and no delays, and its summary
+levels in Icarus, with the kit's cell models and 100 ps on every flop and
+latch output but no other delay, and its summary
 goes into the hand-off. It covers: a power-up from reset, a requested
 standby whose request is withdrawn 100 ns after ``vdd_ch_en`` falls, while
 power-good is still high, and the second power-up that follows. From the fall of ``vdd_ch_en`` to the rise of
