@@ -696,9 +696,11 @@ Synchronizers and clock gate           23           452
 Total before the last buffers          10,081       175,415
 =====================================  ===========  ==========
 
-With the ratio of 1.098, one channel is planned at 32,100 placed cells and
-the top at 11,100, so the core comes to 4 x 32,100 + 11,100 = 139,500
-placed cells. The channel stays inside its limit of 36,000. Note that the
+With the ratio of 1.098, the synthesis of 0130843 planned one channel at
+32,100 placed cells and the top at 11,100, so the core came to 4 x 32,100 +
+11,100 = 139,500 placed cells. The final synthesis (182ab14) gives 32,700 a
+channel and 11,000 in the top by the same ratio, and 141,800 in the core; the closing run placed
+32,599 cells a channel and 14,138 in the top. The channel stays inside its limit of 36,000. Note that the
 ratio understates the top: its layout at commit e588c10 already held
 12,644 placed cells, with less logic than the top has now.
 

@@ -98,9 +98,11 @@ accumulator's add through that prefix adder (007e8a5: channel setup -0.029 ns
 at 17bf237 on a ripple that no ECO could size). The specification's "RTL
 freeze" section lists them with their reasons.
 
-The planned size, from the synthesis of 0130843 and the placed-to-synthesized
-ratio of the signed-off channel: 32,100 placed cells a channel and 11,100 in
-the top, 139,500 in the core (specification, "Planned size"). The first
+The planned size, from the placed-to-synthesized ratio of the signed-off
+channel: 32,100 placed cells a channel and 11,100 in the top, 139,500 in the
+core, from the synthesis of 0130843, and 32,700 a channel, 11,000 in the top
+and 141,800 in the core from the final synthesis of 182ab14 (specification, "Planned size");
+the closing run placed 32,599 a channel and 14,138 in the top. The first
 plan's 18,000 a channel did not hold, because the phase unit, the four sine
 lanes and the four level multiplies alone come to about 21,000 synthesized
 cells.
