@@ -191,7 +191,16 @@ module tullow_limiter (
         end
     end
 
-    wire signed [17:0] sum = operand_a + (subtract ? ~operand_b : operand_b) + {17'd0, subtract};
+    wire signed [17:0] sum;
+
+    tullow_prefix_add #(
+        .WIDTH(18)
+    ) u_add (
+        .a        (operand_a),
+        .b        (subtract ? ~operand_b : operand_b),
+        .carry_in (subtract),
+        .sum      (sum)
+    );
 
     // Need, target, hold and gain
     // The remainder holds need - T in the update step.

@@ -15,7 +15,7 @@ MODELS := $(SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
 RTL_rds       := $(CHANNEL)/tullow_rds.v $(ROOT)/rtl/lib/tullow_sram_256x16.v
 RTL_multiplex := $(CHANNEL)/tullow_multiplex.v $(CHANNEL)/tullow_tone_table.v $(CHANNEL)/tullow_droop_coef.v \
                  $(CHANNEL)/tullow_prefix_add.v
-RTL_limiter   := $(CHANNEL)/tullow_limiter.v $(ROOT)/rtl/lib/tullow_sram_256x32.v
+RTL_limiter   := $(CHANNEL)/tullow_limiter.v $(CHANNEL)/tullow_prefix_add.v $(ROOT)/rtl/lib/tullow_sram_256x32.v
 
 UNITS := rds multiplex limiter
 RDS_RUNS := preload stream disabled
