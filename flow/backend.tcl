@@ -147,7 +147,7 @@ proc route_in_detail {stage label} {
         write_db $::out/${stage}_markers.odb
         error "the router left $markers markers, see $reports/${stage}_drc.rpt and ${stage}_markers.odb"
     }
-    write_db $::out/$stage.odb
+    save_stage $stage
 }
 
 # Antenna diodes at hardened blocks
@@ -195,4 +195,48 @@ proc place_block_diodes {master_name} {
         incr count
     }
     return $count
+}
+
+# Closing timing of a routed stage
+# The wires are extracted and each corner is read at sign-off's capacitance
+# scale, as the sign-off run and the flat timing read them. The ECO's own
+# figure comes from placement estimates on the nets that it changed, which
+# read up to 0.3 ns better than this on the channel's limiter path.
+proc closing_timing {stage} {
+    set reports $::out/reports
+    set ::clock_tree_built 1
+    read_sdc constraints/$::top.sdc
+    set rcx_rules $::kit_dir/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    require_files $rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $::out/${stage}.spef
+    foreach {scene scale} {slow 1.12 fast 0.88} {
+        set source [open $::out/${stage}.spef]
+        set target [open $::out/${stage}_$scene.spef w]
+        while {[gets $source line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                set line "*C_UNIT $scale PF"
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        read_spef -corner $scene $::out/${stage}_$scene.spef
+    }
+    set summary [open $reports/${stage}_summary.txt a]
+    puts $summary [slack_line "extracted at sign-off's scale"]
+    close $summary
+    set report [open $reports/${stage}_closing.rpt w]
+    foreach {delay scene} {max slow min fast} {
+        puts $report "Ten worst [expr {$delay eq "max" ? "setup" : "hold"}] endpoints, $scene corner"
+        set rows {}
+        foreach path [find_timing_paths -path_delay $delay -corner $scene -group_path_count 10 -endpoint_path_count 1] {
+            lappend rows [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+                [get_full_name [get_property $path startpoint]]]
+        }
+        foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+            puts $report [format "  %8.3f  %s  from  %s" {*}$row]
+        }
+    }
+    close $report
 }

@@ -19,6 +19,24 @@ set summary [open $reports/6_cts_summary.txt w]
 fconfigure $summary -buffering line
 puts $summary [slack_line "before the tree (ideal clocks)"]
 
+# Root buffers at the clock pins
+# A clock port of a partition drives one large buffer beside it, and the
+# tree starts at that buffer's output. Left to the tree builder, the port
+# drove the whole trunk (136 fF at 0.44 ns of slew), which added to every
+# insertion delay and so to the share that OCV takes of each path.
+if {[info exists cts_pin_buffers]} {
+    foreach {port cell} $cts_pin_buffers {
+        set box [[[ord::get_db_block] findBTerm $port] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        insert_buffer -buffer_cell $cell -net [get_nets $port] -location $location \
+            -buffer_name ${port}_root -net_name ${port}_root
+        puts $summary "root buffer $cell at the $port pin, ($location)"
+    }
+    join_guides
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Clock tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -78,4 +96,4 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -cor
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
 report_cell_usage -file $reports/6_cts_cells.rpt
 
-write_db $out/6_cts.odb
+save_stage 6_cts

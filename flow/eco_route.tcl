@@ -1,7 +1,11 @@
 # Timing ECO edits replayed on the globally routed database, then routed
 
-source flow/load.tcl
+source flow/kit.tcl
+source flow/$::env(LEVEL)_settings.tcl
 source flow/backend.tcl
+set out $::env(OUT)
+set_thread_count $::env(THREADS)
+read_corner_views
 
 # Without edits the routed database stands as it is
 require_files $out/7_2_eco.tcl
@@ -11,7 +15,8 @@ close $edit_file
 if {$edit_count == 0} {
     read_db $out/7_route.odb
     file copy -force $out/reports/7_route_summary.txt $out/reports/7_3_eco_summary.txt
-    write_db $out/7_3_eco.odb
+    closing_timing 7_3_eco
+    save_stage 7_3_eco
     exit
 }
 
@@ -56,3 +61,4 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_3_eco_congestion.rpt
 route_in_detail 7_3_eco "routed after the ECO"
+closing_timing 7_3_eco

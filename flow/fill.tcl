@@ -19,6 +19,6 @@ set summary [open $reports/8_final_summary.txt w]
 puts $summary "final: [expr {$cells - $fill}] cells and $fill fill cells"
 close $summary
 
-write_db $out/8_final.odb
+save_stage 8_final
 write_def $out/8_final.def
 write_verilog -remove_cells $fill_cells $out/8_final.v

@@ -127,4 +127,4 @@ place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 2 -
     -exclude top:* -exclude bottom:* -exclude left:*
 
 report_design_area
-write_db $out/2_floorplan.odb
+save_stage 2_floorplan

@@ -169,7 +169,11 @@ foreach {pattern vertical side} $shadow_guides {
             }
         }
     }
-    dict set shadow_members $vertical,$side [claim $vertical,$side [lsort -unique [concat $clamps $registers]]]
+    # Sorted by name: a plain lsort orders the handles by their addresses,
+    # which change from run to run, and the legaliser then placed the guide
+    # differently in each build.
+    set insts [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat $clamps $registers]]
+    dict set shadow_members $vertical,$side [claim $vertical,$side $insts]
 }
 dict for {key insts} $shadow_members {
     dict set shadow_members $key [private_fan_in $key $insts]
@@ -352,4 +356,4 @@ set dac_length [expr {[area_of $dac_members] / ($guide_density * ($dac_high - $d
 add_guide dac [list [expr {$dac_east - $dac_length}] $dac_low $dac_east $dac_high] $dac_members
 
 report_design_area
-write_db $out/2_floorplan.odb
+save_stage 2_floorplan

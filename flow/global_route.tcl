@@ -19,7 +19,9 @@ set summary [open $reports/7_1_global_route_summary.txt w]
 fconfigure $summary -buffering line
 
 # Diodes at the blocks' pins, before the first route
-if {[llength $blocks]} {
+# A level that sets block_pin_diodes to 0 leaves them out, and the antenna
+# repair then works from the antenna areas in the blocks' abstracts.
+if {[llength $blocks] && (![info exists block_pin_diodes] || $block_pin_diodes)} {
     set block_diodes [place_block_diodes $antenna_diode]
     global_connect
     join_guides
@@ -92,4 +94,4 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner fast > $reports/7_1_global_route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_1_global_route_electrical.rpt
 
-write_db $out/7_1_global_route.odb
+save_stage 7_1_global_route

@@ -63,3 +63,39 @@ proc set_kit_rc {} {
     set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
     set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
+
+# Stage database and its fingerprint
+# Two builds at one thread count must give the same sums at every stage.
+# The layout sum covers the whole DEF: rows, guides, placement and wires.
+proc text_digest {text} {
+    return [string range [exec sha256sum << $text] 0 15]
+}
+
+proc save_stage {stage} {
+    set block [ord::get_db_block]
+    set placement {}
+    set netlist {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        lappend placement "$name $x $y [$inst getOrient] [$inst getPlacementStatus]"
+        set pins "$name [[$inst getMaster] getName]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                append pins " [[$iterm getMTerm] getName]=[$net getName]"
+            }
+        }
+        lappend netlist $pins
+    }
+    write_db $::out/$stage.odb
+    set def $::out/reports/${stage}_fingerprint.def
+    write_def $def
+    set layout [string range [exec sha256sum $def] 0 15]
+    file delete $def
+    set line "$stage: netlist [text_digest [join [lsort $netlist] \n]] placement [text_digest [join [lsort $placement] \n]] layout $layout"
+    set file [open $::out/reports/${stage}_fingerprint.txt w]
+    puts $file $line
+    close $file
+    puts "fingerprint $line"
+}

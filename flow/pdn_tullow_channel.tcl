@@ -38,4 +38,4 @@ foreach net $supply_nets {
     check_power_grid -net $net -floorplanning
 }
 
-write_db $out/3_pdn.odb
+save_stage 3_pdn

@@ -126,4 +126,4 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/4_place_h
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
 report_cell_usage -file $reports/4_place_cells.rpt
 
-write_db $out/4_place.odb
+save_stage 4_place

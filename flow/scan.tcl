@@ -383,4 +383,4 @@ puts $summary "stitched: $flop_count scan flops in [dict size $chain_flops] chai
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_scan_electrical.rpt
 
-write_db $out/5_scan.odb
+save_stage 5_scan
