@@ -5,7 +5,24 @@ Release 1.0 of Tullow-EXC is commit 182ab14. The commits after it change
 only documents, run records and recorded figures, so the views that
 ``make handoff`` builds at 182ab14 are the views of this release.
 
-Both levels are signed off. ``make signoff THREADS=8 SIGNOFF_JOBS=3
+A later clean rebuild of this release did not sign off. ``make signoff
+THREADS=8 SIGNOFF_JOBS=3``, run once from an empty build folder in a clean
+checkout of a0b4094, whose flow, RTL and constraints equal 182ab14's, gave
+SIGNOFF PASS for ``tullow_channel`` with every figure equal to the record
+below, and SIGNOFF FAIL for ``tullow_exc`` (28 passed) on two checks:
+
+- ``drc``: one Metal2 spacing marker (rule M2.b, 0.21 um), an edge pair
+  0.205 um apart at x 1670.775 and 1670.98 um, y 726.41 to 726.46 um,
+  where detailed routing and the ECO route had each reported no violation;
+- ``record``: 5,106 excepted endpoints against the 5,094 recorded.
+
+The top came out different from the closing run: 14,126 placed cells
+against 14,138, setup +0.410 against +0.331 ns, hold +0.109 against
++0.132 ns. The cause was in the top's floorplan script, which ordered the
+shadow guides' cells by their memory addresses, so that no two builds of
+the top were alike. Release 1.1 (doc/release_1_1.rst) fixes it.
+
+In the closing run itself both levels signed off. ``make signoff THREADS=8 SIGNOFF_JOBS=3
 RECORD=--record`` ran from an empty build folder in a clean checkout of
 182ab14 (run record "Closing sign-off runs", closing run). It built both
 levels to GDS, ran the ``signoff`` command on each and then the project's

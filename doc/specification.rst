@@ -809,6 +809,11 @@ ae9430e    ingress selects ``tuser`` in the last stage      setup -0.016 ns from
 007e8a5    the multiplex accumulator adds through the       channel setup -0.029 ns at the slow corner in
            shared prefix adder                              the sign-off run at 17bf237, on a ripple of 27
                                                             ``nand3_1`` cells that no ECO could size
+40e2396    the limiter's shared 18-bit adder goes through   flat timing at the kit's cell Liberty 0.1.4
+           the shared prefix adder                          (closing run at 182ab14): setup -0.204 ns in
+                                                            every channel, ``u_limiter.delayed_valid`` to
+                                                            ``remainder[0]``, on a ripple of about 36
+                                                            ``nand2`` stages from 3.4 to 7.3 ns
 =========  ==============================================  ==============================================
 
 Synthesis also gives every net a plain name since 0130843, because flat

@@ -199,13 +199,14 @@ proc place_block_diodes {master_name} {
 
 # Closing timing of a routed stage
 # The wires are extracted and each corner is read at sign-off's capacitance
-# scale, as the sign-off run and the flat timing read them. The ECO's own
-# figure comes from placement estimates on the nets that it changed, which
-# read up to 0.3 ns better than this on the channel's limiter path.
+# scale, in the functional mode, as the sign-off run and the flat timing
+# read them. The ECO's own figure comes from placement estimates on the
+# nets that it changed, which read up to 0.3 ns better than this on the
+# channel's limiter path in release 1.0.
 proc closing_timing {stage} {
     set reports $::out/reports
     set ::clock_tree_built 1
-    read_sdc constraints/$::top.sdc
+    read_sdc constraints/${::top}_func.sdc
     set rcx_rules $::kit_dir/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     require_files $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules

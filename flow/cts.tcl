@@ -71,7 +71,6 @@ puts $summary [slack_line "after hold repair"]
 # Legalisation
 join_guides
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 foreach net $supply_nets {

@@ -76,6 +76,7 @@ foreach scene {slow fast} {
         close $target
     }
     read_spef -corner $scene $spef
+    set start_spef($scene) $spef
 }
 puts $summary [slack_line "routed, extracted"]
 
@@ -145,40 +146,6 @@ proc failing_paths {delay corner margin} {
         -slack_max [expr {$margin - 1e-6}]]
 }
 
-set eco_hold_setup_room 0.6
-set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set hold_buffers 0
-set edit_lines {}
-for {set round 0} {$round < 3} {incr round} {
-    set pins {}
-    foreach corner {fast slow} {
-        foreach path [failing_paths min $corner $eco_hold_margin] {
-            lappend pins [get_full_name [get_property $path endpoint]]
-        }
-    }
-    set pins [lsort -unique $pins]
-    if {![llength $pins]} break
-    foreach name $pins {
-        set pin [get_pins $name]
-        # A delay cell goes only where the endpoint has setup slack to spare
-        set setup [find_timing_paths -to $pin -path_delay max -corner slow]
-        if {[llength $setup] && [get_property [lindex $setup 0] slack] < $eco_hold_setup_room} {
-            puts "hold: $name left alone, setup slack [get_property [lindex $setup 0] slack]"
-            continue
-        }
-        puts "hold: delay cell [lindex $delay_cells $round] before $name"
-        set net [get_nets -of_objects $pin]
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        insert_buffer -buffer_cell [lindex $delay_cells $round] -net $net -load_pins $pin \
-            -location $location -buffer_name eco_hold_$hold_buffers
-        lappend edit_lines "insert_buffer -buffer_cell [lindex $delay_cells $round] -load_pins \[get_pins [list $name]\]\
-            -location [list $location] -buffer_name eco_hold_$hold_buffers"
-        incr hold_buffers
-    }
-}
-puts $summary "hold: $hold_buffers delay cells"
-
 # SRAM pins
 # The macros' Liberty limits (0.595 ns of slew on an input, 64 fF on an
 # output) bind where a wire is long, and sign-off's extraction read them up
@@ -188,6 +155,7 @@ puts $summary "hold: $hold_buffers delay cells"
 set eco_sram_slew 0.35
 set eco_sram_load 0.045
 set eco_sram_buffer sg13g2_buf_4
+set edit_lines {}
 set sram_edits 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macros} continue
@@ -222,6 +190,47 @@ foreach inst [$block getInsts] {
     }
 }
 puts $summary "SRAM pins: $sram_edits edits"
+
+# Hold
+# The SRAM pins' buffers go in first, so that none lands behind a delay
+# cell and takes its delay back. Delay cells are placed again after the
+# setup rounds, whose upsizes take hold from the SRAM data inputs.
+set eco_hold_setup_room 0.6
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_buffers 0
+proc repair_hold {} {
+    for {set round 0} {$round < 3} {incr round} {
+        set pins {}
+        foreach corner {fast slow} {
+            foreach path [failing_paths min $corner $::eco_hold_margin] {
+                lappend pins [get_full_name [get_property $path endpoint]]
+            }
+        }
+        set pins [lsort -unique $pins]
+        if {![llength $pins]} break
+        foreach name $pins {
+            set pin [get_pins $name]
+            # A delay cell goes only where the endpoint has setup slack to spare
+            set setup [find_timing_paths -to $pin -path_delay max -corner slow]
+            if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::eco_hold_setup_room} {
+                puts "hold: $name left alone, setup slack [get_property [lindex $setup 0] slack]"
+                continue
+            }
+            set cell [lindex $::delay_cells $round]
+            set buffer eco_hold_$::hold_buffers
+            puts "hold: delay cell $cell before $name"
+            set net [get_nets -of_objects $pin]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+            insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location $location -buffer_name $buffer
+            lappend ::edit_lines "insert_buffer -buffer_cell $cell -load_pins \[get_pins [list $name]\]\
+                -location [list $location] -buffer_name $buffer"
+            incr ::hold_buffers
+        }
+    }
+}
+repair_hold
+puts $summary "hold: $hold_buffers delay cells"
 
 # Register clock pins and loaded drivers
 # A level may bound the slew at register clock pins and the load on every
@@ -288,6 +297,17 @@ proc through_slack {pin} {
     return [get_property [lindex $paths 0] slack]
 }
 
+# An undone buffer merges its two nets under the name of the load side, so
+# the driver's net is given its own name back, and the extraction that is
+# read again after each round finds it.
+proc undo_buffer {buffer driver name} {
+    remove_buffers $buffer
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $driver]]]
+    if {[$net getName] ne $name} {
+        $net rename $name
+    }
+}
+
 set weak_buffers 0
 if {[info exists eco_weak_load]} {
     set weak_drivers {}
@@ -309,6 +329,7 @@ if {[info exists eco_weak_load]} {
     foreach driver $weak_drivers {
         set before_slack [through_slack [get_pins $driver]]
         set name eco_weak_$weak_buffers
+        set net_name [get_full_name [get_nets -of_objects [get_pins $driver]]]
         lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
         set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
         insert_buffer -buffer_cell $eco_setup_buffer -net [get_nets -of_objects [get_pins $driver]] \
@@ -325,7 +346,7 @@ if {[info exists eco_weak_load]} {
             incr weak_buffers
         } else {
             puts "weak gate: no buffer after $driver, slack through it from $before_slack to $after_slack"
-            remove_buffers [get_full_name $buffer]
+            undo_buffer [get_full_name $buffer] $driver $net_name
         }
     }
     puts $summary "weak gates: [llength $weak_drivers] over [expr {$eco_weak_load * 1000}] fF, $weak_buffers buffered"
@@ -343,84 +364,103 @@ set rebuffer_setup [info exists eco_setup_buffer]
 set resized 0
 set setup_buffers 0
 set tried {}
-set exhausted {}
-for {set step 0} {$step < 400} {incr step} {
-    # The worst failing path whose stages are not all tried yet
-    set path ""
-    foreach candidate [failing_paths max slow $eco_setup_margin] {
-        if {[get_full_name [get_property $candidate endpoint]] ni $exhausted} {
-            set path $candidate
-            break
-        }
-    }
-    if {$path eq ""} break
-    set endpoint [get_property $path endpoint]
-    set before_slack [get_property $path slack]
-    set stages {}
-    set previous ""
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {$previous ne "" && [get_property $pin direction] eq "output"} {
-            set inst [get_full_name [get_cells -of_objects $pin]]
-            set master [get_property [get_cells $inst] ref_name]
-            set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
-            if {$inst ni $tried && ([upsized $master] ne "" || ($rebuffer_setup && $loads > 0))} {
-                lappend stages [list [expr {$arrival - $previous}] $inst [get_full_name $pin]]
+# Rounds
+# A cell that was upsized and put back, or a buffer that was tried and
+# undone, leaves its nets on placement estimates, and those read 0.18 ns
+# too well on the channel's limiter path in the closing run of release 1.0.
+# After each round the extraction is read again, so that only the nets of
+# kept edits stay estimated, and the next round starts from that figure.
+set rounds [expr {[info exists eco_setup_rounds] ? $eco_setup_rounds : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    set exhausted {}
+    set tried {}
+    for {set step 0} {$step < 400} {incr step} {
+        # The worst failing path whose stages are not all tried yet
+        set path ""
+        foreach candidate [failing_paths max slow $eco_setup_margin] {
+            if {[get_full_name [get_property $candidate endpoint]] ni $exhausted} {
+                set path $candidate
+                break
             }
         }
-        set previous $arrival
-    }
-    if {![llength $stages]} {
-        lappend exhausted [get_full_name $endpoint]
-        continue
-    }
-    lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay inst driver
-    set master [get_property [get_cells $inst] ref_name]
-    # A kept upsize leaves the cell open to the next size
-    if {[upsized $master] ne ""} {
-        set larger [upsized $master]
-        replace_cell $inst $larger
+        if {$path eq ""} break
+        set endpoint [get_property $path endpoint]
+        set before_slack [get_property $path slack]
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set inst [get_full_name [get_cells -of_objects $pin]]
+                set master [get_property [get_cells $inst] ref_name]
+                set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+                if {$inst ni $tried && ([upsized $master] ne "" || ($rebuffer_setup && $loads > 0))} {
+                    lappend stages [list [expr {$arrival - $previous}] $inst [get_full_name $pin]]
+                }
+            }
+            set previous $arrival
+        }
+        if {![llength $stages]} {
+            lappend exhausted [get_full_name $endpoint]
+            continue
+        }
+        lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay inst driver
+        set master [get_property [get_cells $inst] ref_name]
+        # A kept upsize leaves the cell open to the next size
+        if {[upsized $master] ne ""} {
+            set larger [upsized $master]
+            replace_cell $inst $larger
+            set after_slack [endpoint_slack $endpoint]
+            if {$after_slack > $before_slack} {
+                puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $inst to $larger"
+                lappend edit_lines [list replace_cell $inst $larger]
+                incr resized
+            } else {
+                replace_cell $inst $master
+                lappend tried $inst
+            }
+            continue
+        }
+        lappend tried $inst
+        set name eco_setup_$setup_buffers
+        set net_name [get_full_name [get_nets -of_objects [get_pins $driver]]]
+        lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        insert_buffer -buffer_cell $eco_setup_buffer -net [get_nets -of_objects [get_pins $driver]] \
+            -location $location -buffer_name $name
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"]]
+        if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
+            error "setup: the buffer after $driver is not found"
+        }
         set after_slack [endpoint_slack $endpoint]
         if {$after_slack > $before_slack} {
-            puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $inst to $larger"
-            lappend edit_lines [list replace_cell $inst $larger]
-            incr resized
+            puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $eco_setup_buffer after $driver"
+            lappend edit_lines "insert_buffer -buffer_cell $eco_setup_buffer -net \[get_nets -of_objects \[get_pins [list $driver]\]\]\
+                -location [list $location] -buffer_name $name"
+            incr setup_buffers
         } else {
-            replace_cell $inst $master
-            lappend tried $inst
+            # remove_buffers strips every buffer when given no name
+            undo_buffer [get_full_name $buffer] $driver $net_name
         }
-        continue
     }
-    lappend tried $inst
-    set name eco_setup_$setup_buffers
-    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
-    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    insert_buffer -buffer_cell $eco_setup_buffer -net [get_nets -of_objects [get_pins $driver]] \
-        -location $location -buffer_name $name
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"]]
-    if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
-        error "setup: the buffer after $driver is not found"
+    foreach scene {slow fast} {
+        read_spef -corner $scene $start_spef($scene)
     }
-    set after_slack [endpoint_slack $endpoint]
-    if {$after_slack > $before_slack} {
-        puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $eco_setup_buffer after $driver"
-        lappend edit_lines "insert_buffer -buffer_cell $eco_setup_buffer -net \[get_nets -of_objects \[get_pins [list $driver]\]\]\
-            -location [list $location] -buffer_name $name"
-        incr setup_buffers
-    } else {
-        # remove_buffers strips every buffer when given no name
-        remove_buffers [get_full_name $buffer]
-    }
+    puts $summary [slack_line "setup round $round, extraction read again"]
+    if {![llength [failing_paths max slow $eco_setup_margin]]} break
 }
 puts $summary "setup: $resized cells upsized, $setup_buffers buffers"
-puts $summary [slack_line "after the edits (estimated on changed nets)"]
+repair_hold
+puts $summary "hold after setup: $hold_buffers delay cells in all"
+puts $summary [slack_line "after the edits (estimated on the edited nets)"]
 
 # Edits for the routing session
 # The router cannot read back the wires that end off the track grid on the
 # SRAM pins and the ports (DRT-1010), and a new global route over the
 # routed database left 180,000 markers to mend, so the edits are replayed
-# on the globally routed database and the detailed route is done again
+# on the globally routed database, whose guides change only for the nets
+# that the edits touch, and the detailed route is done again
 # (flow/eco_route.tcl).
 set edits [open $out/7_2_eco.tcl w]
 puts $edits "# Timing ECO edits, written by flow/eco.tcl from the extracted routed database"

@@ -27,6 +27,17 @@ read_sdc constraints/$top.sdc
 set_kit_rc
 set_dont_use $dont_use
 
+# Incremental global routing
+# The edits are replayed on the global routes of the routing stage, and
+# only the nets that they change get new guides. A new global route of
+# every net moved untouched paths by up to 0.13 ns at the slow corner, more
+# than the ECO's own margin.
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # Edits
 # Every cell that was there before is locked, so that only new and resized
 # cells move when they are legalised.
@@ -53,12 +64,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
 
-# Global and detailed routing as in the routing stages
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $reports/7_3_eco_congestion.rpt
+# Detailed routing as in the routing stage
 route_in_detail 7_3_eco "routed after the ECO"
 closing_timing 7_3_eco

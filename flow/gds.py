@@ -52,7 +52,11 @@ if empty:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
-result.write(gds_file)
+
+# No time stamps, so that two builds of one layout give the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(gds_file, save)
 
 used = [cell.name for cell in result.each_cell()]
 print(f"gds: {gds_file}, {len(used)} cells, top {top}, {top_cell.bbox().width() * layout.dbu:.2f} x "

@@ -81,8 +81,9 @@ foreach region [$block getRegions] {
 }
 
 # Legalisation
+# No optimize_mirroring: it settles a tie between two equal orientations
+# differently from one build to the next.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

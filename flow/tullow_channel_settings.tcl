@@ -64,9 +64,13 @@ set antenna_ratio_margin 20
 
 # Timing ECO on the routed database
 # Each corner is read at sign-off's capacitance scale. A failing stage whose
-# cell has no larger size gets a buffer for its loads.
-set eco_setup_margin 0.10
-set eco_hold_margin 0.05
+# cell has no larger size gets a buffer for its loads. After the ECO route,
+# with new guides for the touched nets only, an untouched lane path read
+# 0.08 ns below the ECO's figure, so the margin is 0.15.
+set eco_setup_margin 0.15
+# The SRAM data inputs kept +0.001 ns of hold at the fast corner after the
+# ECO route at 0.05, so hold is repaired to 0.08.
+set eco_hold_margin 0.08
 set eco_capacitance_scale {slow 1.12 fast 0.88}
 set eco_setup_buffer sg13g2_buf_4
 

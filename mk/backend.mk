@@ -76,6 +76,7 @@ $(BUILD)/flow/$(1)/8_final.gds: $(BUILD)/flow/$(1)/8_final.def $(BUILD)/flow/$(1
 	$$(call run,$(1),8_final_gds,$$(KLAYOUT) -rd def_file=$$< -rd gds_file=$$@ -rd top=$(1) -rd lef_files="$$($(3))" -rd gds_files="$$($(4))")
 	@grep -q "^gds: " $(BUILD)/flow/$(1)/logs/8_final_gds.log || \
 	    { rm -f $$@; echo "flow: $(1) 8_final_gds wrote no GDS"; exit 1; }
+	@echo "8_final_gds: $$$$(sha256sum $$@ | cut -c1-16)" > $(BUILD)/flow/$(1)/reports/8_final_gds_fingerprint.txt
 endef
 
 $(eval $(call backend_level,tullow_channel,CHANNEL_SDC,CHANNEL_LEFS,CHANNEL_GDS,))
