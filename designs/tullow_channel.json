@@ -73,7 +73,8 @@
       "+test=reset_apb",
       "+test=backoff",
       "+test=pilot_cycle",
-      "+test=requests"
+      "+test=requests",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 # Top-level bench under Verilator at RTL
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload traffic apb buffers standby power_fault reset_clk reset_apb backoff pilot_cycle requests
+BENCH_TESTS := workload traffic apb buffers standby power_fault reset_clk reset_apb backoff pilot_cycle requests test_mode
 BENCH_PERIOD := 7.2338
 BENCH_TIMEOUT := 120
 BENCH_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

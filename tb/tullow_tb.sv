@@ -51,10 +51,13 @@ module tullow_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // pclk is asynchronous to clk and starts 3.3 ns in
+  // pclk is asynchronous to clk and starts 3.3 ns in. A test may hold it
+  // low for a while.
+  bit pclk_held = 1'b0;
+
   initial begin
     #3.3;
-    forever #10.0 pclk = ~pclk;
+    forever #10.0 pclk = pclk_held ? 1'b0 : ~pclk;
   end
 
   longint cycle = 0;
@@ -2239,6 +2242,175 @@ module tullow_tb;
     check_levels("pilot cycle");
   endtask
 
+  // Test mode takes every reset straight from its port and keeps the channel
+  // clock running, so a pulse on rst_n between two clock edges resets the
+  // channels without any edge inside the reset. The stations must start
+  // afresh from such a pulse. Case rds_restart starts a group on every
+  // station at t = 720, where the encoder issues its first block read, and
+  // block A and block B of each first group differ in their first bit.
+  longint life_start = 0;
+
+  // rst_n low from a falling clk edge for 30% of the period
+  task automatic short_reset;
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    life_start = cycle;
+  endtask
+
+  function automatic longint life_time();
+    return cycle - life_start;
+  endfunction
+
+  task automatic wait_life_time(input longint t);
+    while (life_time() < t)
+      @(negedge clk);
+  endtask
+
+  // The copy after rst_n takes about 380 cycles, and SEQ_STATUS shows the
+  // loaded flag about 25 cycles late, so the wait for it starts later
+  task automatic wait_copy;
+    wait_cycles(STATUS_SETTLE);
+    wait_loaded(2000);
+  endtask
+
+  // Settings, then beats once the copy has enabled the stations, which
+  // would drop beats before it
+  task automatic feed_life(input string what);
+    wait_copy();
+    reset_accounting();
+    load_feed();
+    wait_life_time(PERIOD - 100);
+    check(feed.size() == 0 && accepted == beat_total,
+          $sformatf("%s: %0d of %0d beats taken by t = %0d", what, accepted, beat_total, PERIOD - 100));
+  endtask
+
+  task automatic test_mode_restart;
+    int compared_here;
+
+    // All but the closing CTRL write, so the sequencer stays off
+    load_case("rds_restart");
+    for (int i = 0; i < apb_total - 1; i++)
+      apb_write(apb_vectors[i][43:32], apb_vectors[i][31:0]);
+
+    // First life, cut in the cycle after the block reads at t = 720
+    short_reset();
+    feed_life("test mode, first life");
+    wait_life_time(PERIOD);
+    rst_n = 1'b0;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    life_start = cycle;
+
+    // Second life against the model from t = 19, as a power-up would give
+    compared_here = 0;
+    fork
+      feed_life("test mode, second life");
+      begin
+        wait_life_time(FIRST_VALID);
+        for (int i = 0; i < dac_total; i++) begin
+          if (dac_data !== dac_expected[i][63:0]) begin
+            mismatches = mismatches + 1;
+            fail($sformatf("test mode restart: DAC sample %0d is %016h, expected %016h", i, dac_data,
+                           dac_expected[i][63:0]));
+          end
+          compared_here = compared_here + 1;
+          @(negedge clk);
+        end
+      end
+    join
+    compared = compared + compared_here;
+    $display("test mode restart: %0d DAC samples compared after a reset between two edges", compared_here);
+  endtask
+
+  // rst_n in the middle of a copy. The copy sends station 3's LEVEL (code
+  // 15) ahead of its SUBCARRIER (16) and CONTROL (17), so a pulse between the
+  // handshakes of 15 and 16 leaves station 3 enabled, with its pilot, and
+  // with the reset values of level and audio gain. pclk is then held low so
+  // that the next copy cannot send LEVEL again. With loud frames and a gain
+  // of zero the limiter must stay at unity, which it would not do with the
+  // gain of before the reset.
+  localparam int SHADOW_HOLD = 28000;
+  localparam logic [23:0] FULL_SCALE = 24'h7FFFFF;
+  localparam int COPY_AIM = 120;
+  localparam int COPY_HOLD = 16;
+
+  longint reset_pclk = 0;
+
+  task automatic test_mode_shadow;
+    logic [31:0] data;
+
+    for (int k = 0; k < 3; k++) begin
+      apb_write(station_reg(k, REG_CARRIER), SWEEP_OLD);
+      apb_write(station_reg(k, REG_LEVEL), {16'h8000, 16'(CARRIER_LEVEL)});
+      apb_write(station_reg(k, REG_SUBCARRIER), 32'h0);
+      apb_write(station_reg(k, REG_CONTROL), 32'h0000_0001);
+    end
+    apb_write(station_reg(3, REG_CARRIER), SWEEP_NEW);
+    apb_write(station_reg(3, REG_LEVEL), {16'hFFFF, 16'(CARRIER_LEVEL)});
+    apb_write(station_reg(3, REG_SUBCARRIER), 32'h0000_0FFF);
+    apb_write(station_reg(3, REG_CONTROL), 32'h0000_FF01);
+
+    // The copy sends a code every seven or eight pclk cycles. Counted from a
+    // reset taken just after a pclk edge, the request of code 15 falls by
+    // pclk cycle 118 and that of code 16 from cycle 123 on, over every phase
+    // of pclk to clk that was tried. A reset while a request is still high
+    // brings that word back, so the second reset aims at cycle 120.
+    wait_cycles(32);
+    @(posedge pclk);
+    short_reset();
+    reset_pclk = pclk_count;
+
+    // Events from before are still held on the pclk side until read
+    wait_cycles(STATUS_SETTLE);
+    read_status(3, data);
+    while (pclk_count - reset_pclk < COPY_AIM)
+      @(posedge pclk);
+    short_reset();
+    while (pclk_count - reset_pclk < COPY_AIM + COPY_HOLD)
+      @(posedge pclk);
+    pclk_held = 1'b1;
+
+    reset_accounting();
+    feed.delete();
+    for (int i = 0; i < 16; i++)
+      feed.push_back(audio_beat(3, FULL_SCALE, FULL_SCALE));
+
+    // Stations 0 to 2 are disabled again and station 3 has level 0. Had
+    // LEVEL come back, station 3 would show its carrier here as soon as its
+    // pilot moved the phase.
+    while (life_time() < SHADOW_HOLD) begin
+      @(negedge clk);
+      check(dac_data === 64'h0, $sformatf("test mode shadow: dac_data is %016h with pclk held", dac_data));
+    end
+    pclk_held = 1'b0;
+    wait_cycles(STATUS_SETTLE);
+    read_status(3, data);
+    $display("test mode shadow: station 3 holds %0d frames, gain %0d, limiting %0d", data[7:0],
+             data[24:16], data[25]);
+    check(data[7:0] > 0, "test mode shadow: station 3 stored no frames, so CONTROL did not follow the reset");
+    check(data[24:16] == 9'd256 && !data[25],
+          $sformatf("test mode shadow: station 3 gain %0d, limiting %0d, with the audio gain reset to 0",
+                    data[24:16], data[25]));
+  endtask
+
+  task automatic test_test_mode;
+    watchdog_cycles = 60000;
+    compare_on = 1'b0;
+    down_expected = 1'b1;
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    test_mode_restart();
+    test_mode_shadow();
+
+    @(negedge clk);
+    test_mode = 1'b0;
+    reset_both();
+    wait_level(SIGNAL_EN, 1'b0, 16, "vdd_ch_en after test mode");
+  endtask
+
   // Scenario selection. Finding R4 (droop compensation) has no run here
   // because it is a property of the arithmetic alone, measured by the model.
   initial begin
@@ -2261,6 +2433,7 @@ module tullow_tb;
       "backoff": test_backoff();
       "pilot_cycle": test_pilot_cycle();
       "requests": test_requests();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     check(mismatches == 0, $sformatf("%0d DAC samples differed from the model", mismatches));
