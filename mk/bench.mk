@@ -80,6 +80,15 @@ bench-random-selftest: $(BENCH_RANDOM_BAD_DIR)/obj/Vtullow_tb
 	 { cat $$log; echo "bench-random-selftest: the bad case did not fail on the disabled-station check"; exit 1; }
 	@echo "bench-random-selftest: the bad case failed as expected"
 
+# Proofs in SymbiYosys that the mutants which sign-off leaves alive change
+# no output. The entries that are real changes must fail.
+FORMAL_DIR := $(BUILD)/formal
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	$(PYTHON) tests/formal/mutant_proofs.py --out $(FORMAL_DIR)
+
 # The sign-off tool's own build and runs of both levels' benches
 bench: bench-rtl
 	signoff run signoff/tullow_exc.toml --only design,bench --out $(BENCH_DIR)/signoff_tullow_exc
