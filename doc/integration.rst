@@ -7,8 +7,8 @@ two supplies of its own, the always-on VDD and the switched VDD_CH of the
 channels, with VSS shared, and the board switches VDD_CH under the control
 of the block's sequencer. These notes give what the chip around the block
 has to provide and what it can rely on. Measured figures come from the
-closing ``make signoff`` run at commit 182ab14 (run record "Closing sign-off
-runs") unless another commit is named with them.
+release 1.1 ``make signoff`` run at commit 166cf11 (run record "Release
+1.1 runs") unless another commit is named with them.
 
 Pins and budgets
 ----------------
@@ -61,11 +61,11 @@ has its own tree behind its pin.
 ===============================================  ============  ============  ============
 Insertion delay (ns, earliest to latest)         slow          typical       fast
 ===============================================  ============  ============  ============
-channel ``clk`` pin to the channel's registers   1.261-1.458   0.810-0.935   0.561-0.646
-``clk`` port to the four channel ``clk`` pins    1.422-1.641   0.892-1.030   0.589-0.685
-``clk`` port to the ingress slice                2.582-3.046   1.600-1.899   1.066-1.272
-``clk`` port to the DAC register                 2.672-3.031   1.681-1.915   1.137-1.305
-``pclk`` port to the APB registers               0.795-0.937   0.491-0.581   0.317-0.378
+channel ``clk`` pin to the channel's registers   1.140-1.356   0.728-0.866   0.497-0.590
+``clk`` port to the four channel ``clk`` pins    1.339-1.513   0.826-0.940   0.535-0.614
+``clk`` port to the ingress slice                2.297-2.729   1.418-1.696   0.939-1.126
+``clk`` port to the DAC register                 2.425-2.851   1.521-1.786   1.022-1.204
+``pclk`` port to the APB registers               0.803-0.954   0.495-0.593   0.319-0.387
 ===============================================  ============  ============  ============
 
 The first row is read from the channel's timing views with 0.02 ns of
@@ -77,8 +77,8 @@ Each port budget is counted from the clock edge at the block register
 whose arrival is nearest the mean insertion delay of the block's registers.
 The chip's tree must therefore reach the block's ``clk`` pin earlier than
 its own registers on the AXI4-Stream and DAC interfaces by that mean
-insertion delay (for ``clk`` 2.782 ns at the slow corner, 1.731 ns at
-the typical one and 1.158 ns at the fast one, as the sign-off run measured
+insertion delay (for ``clk`` 2.488 ns at the slow corner, 1.543 ns at
+the typical one and 1.025 ns at the fast one, as the sign-off run measured
 it), or take the difference out of the budgets
 above. The same holds for ``pclk`` and the APB master. Setup is timed at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns of uncertainty, hold
@@ -144,17 +144,17 @@ to budget.
 ==========  ======================  ======================
 Rail        Channel (limit 0.6%)    Top (limit 1.0%)
 ==========  ======================  ======================
-VDD         none                    0.650%
-VDD_CH      0.372%                  0.520%
-VSS         0.426%                  0.824%
+VDD         none                    0.647%
+VDD_CH      0.376%                  0.516%
+VSS         0.423%                  0.821%
 ==========  ======================  ======================
 
 Summed along the whole path from the taps, at 1.25 times full load against
-the 2% (24 mV), the drops were 18.75 mV (1.562%) on VSS, 13.38 mV (1.115%) on VDD_CH and
-9.75 mV (0.813%) on VDD (hand-off IR reports, closing run).
-On the workload the block drew 172.8 mW at the typical corner, of which
-151.8 mW on VDD_CH (37.9 mW a channel). At 1.2 V that is about 126 mA on
-VDD_CH and 18 mA on VDD, which the board's load switch and the chip's grid
+the 2% (24 mV), the drops were 18.65 mV (1.554%) on VSS, 13.39 mV (1.116%) on VDD_CH and
+9.71 mV (0.809%) on VDD (hand-off IR reports, release run).
+On the workload the block drew 171.7 mW at the typical corner, of which
+150.8 mW on VDD_CH (37.7 mW a channel). At 1.2 V that is about 126 mA on
+VDD_CH and 17 mA on VDD, which the board's load switch and the chip's grid
 must carry with margin.
 
 Power-down and power-up
@@ -193,7 +193,7 @@ The specification allows 40,000 cycles (289 us) from power-good to the first
 valid sample. The stations restart from empty buffers, so the audio and RDS
 sources should send within about 700 cycles of ``s_axis_tready`` rising, or
 a station starts with silence. ``make sim-standby`` on the final netlists of
-the closing run measured 94 cycles from power-good to the first valid
+the release run measured 94 cycles from power-good to the first valid
 sample of the summed output (``dac_valid``) after the standby, and 803
 cycles to each station's first non-zero sample equal to the model's, at
 both power-ups; every station was bit-exact after each.
@@ -238,7 +238,7 @@ connections only. It holds every instance, pin, net and supply port that the
 UPF names against the top's netlist (flat or hierarchical), its DEF and the
 channel's LEF, traces each clamp to its channel pin and its enable, and
 fails on any clamp, channel pin or tap that the UPF leaves out. It passed on
-the final netlist of the closing run (16 strategies, 1,148 clamp cells, 1,152 channel pins and 22 supply
+the final netlist of the release run (16 strategies, 1,148 clamp cells, 1,152 channel pins and 22 supply
 connections). No UPF-aware simulation or
 static power-intent check has been run.
 
@@ -265,7 +265,7 @@ channel clock gate, keeps ``vdd_ch_en`` high and takes every synchronized
 reset and the channel reset straight from the ``rst_n`` and ``presetn``
 ports, so shifting never resets a chain or cuts the channels' supply. The
 tester must hold both resets high while it shifts. ``make sim-scan``
-shifted every chain of the closing run's final netlists with exactly its
+shifted every chain of the release run's final netlists with exactly its
 reported length.
 
 Antenna at the block edge
@@ -276,15 +276,17 @@ at first (e588c10) the top's router could not tell how much gate hung on a
 channel input. The top's flow therefore places an ``sg13g2_antennanp``
 diode just outside the channel's edge beside every input pin, and one at
 every top gate that a channel output drives, before global routing (1,152
-diodes in the closing run, and 19 more from the antenna repair). The flow
-now also adds to each abstract the gate and diffusion areas of the cells
+diodes, and 89 more from the antenna repair in the release run). The
+flow also adds to each abstract the gate and diffusion areas of the cells
 behind each pin, and writes the top's hand-off LEF the same way, so the
-chip's router can check the nets it routes to the block. A trial on global
-routes without the 1,152 diodes, repairing from those areas only, needed 55
-diodes (14 of them on channel nets) and left no net over the rule (run
-record "Closing sign-off runs"); the flow keeps the diodes, and the detailed
-route without them has not been run. The top's hand-off LEF has not been
-read back here. Where a LEF of the block without those areas is used, the
+chip's router can check the nets it routes to the block. A top built to GDS
+without the 1,152 diodes, repairing from those areas only, needed 172
+diodes in all and passed sign-off's antenna check, but the kit's antenna
+deck with diodes left uncounted (so that a driver joined only by a higher
+metal no longer hides a long net) put 58 gates over the ratio of 200, up to
+401, against 3 with the diodes at the pins (run record "Release 1.1 runs").
+The flow keeps the diodes. The top's hand-off LEF has not been read back
+here. Where a LEF of the block without those areas is used, the
 chip should put a diode on each net that it routes to a block input.
 
 Estimated figures
@@ -300,14 +302,13 @@ Some figures above come from models, not from a full analysis:
   share.
 * The top is timed through the channels' Liberty views, which leave out
   the paths inside them. Flat timing over both levels (``make flat-timing``)
-  annotates every loaded driver. It reads the kit's cell Liberty
-  (revision 0.1.4), and with it each channel misses setup by 0.204 ns in
-  its limiter; with the copy that the sign-off tool reads (revision 0.1.3)
-  the same run meets setup by 0.039 ns. A chip that times the block with
-  the kit's current Liberty sees that miss. On the paths through the
-  channel ports, the top's timing with the channel views and flat timing
-  agreed within 5 ps in the closing run (setup +0.803 against +0.805 ns,
-  hold +0.194 against +0.189 ns).
+  annotates every loaded driver and reads the kit's cell Liberty (revision
+  0.1.4), slower than the copy that the sign-off tool reads (revision
+  0.1.3). With it the block meets setup by 0.077 ns and hold by 0.074 ns in
+  every mode, inside a channel on both counts, and every path through a
+  channel port by at least 0.496 ns. The same channel path reads +0.318 ns
+  at 0.1.3, so a chip that times the block with the older Liberty sees
+  about 0.24 ns more margin than it has with the current one.
 * The kit's extraction rules are nominal only, so the maximum and minimum
   RC corners are its capacitance times 1.12 and 0.88.
 

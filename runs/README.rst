@@ -240,3 +240,73 @@ clock tree; their hold figure is the fast corner's.
      - 0
      - 0
      - 253,379
+   * - `Release 1.1 runs <release_1_1.rst>`_, first build, SIGNOFF PASS
+     - 529a2b4
+     - channel
+     - sign-off
+     - +0.220
+     - 0.0
+     - +0.033
+     - 0
+     - 0
+     - 439,575
+   * - `Release 1.1 runs <release_1_1.rst>`_, first build, SIGNOFF PASS
+     - 529a2b4
+     - top
+     - sign-off
+     - +0.140
+     - 0.0
+     - +0.135
+     - 0
+     - 0
+     - 252,310
+   * - `Release 1.1 runs <release_1_1.rst>`_, top without pin diodes
+     - 529a2b4
+     - top
+     - GDS, antenna and DRC
+     - +0.150 (flow, 0.1.4)
+     - 0.0
+     - +0.082
+     - 0
+     - 6,144 (SRAM pin grid, check run alone)
+     - --
+   * - `Release 1.1 runs <release_1_1.rst>`_, second build, SIGNOFF PASS
+     - 97da311
+     - channel
+     - sign-off
+     - +0.316
+     - 0.0
+     - +0.091
+     - 0
+     - 0
+     - 439,575
+   * - `Release 1.1 runs <release_1_1.rst>`_, second build, SIGNOFF PASS
+     - 97da311
+     - top
+     - sign-off
+     - +0.415
+     - 0.0
+     - +0.127
+     - 0
+     - 0
+     - 254,174
+   * - `Release 1.1 runs <release_1_1.rst>`_, release run, SIGNOFF PASS
+     - 166cf11
+     - channel
+     - sign-off
+     - +0.316
+     - 0.0
+     - +0.091
+     - 0
+     - 0
+     - 439,575
+   * - `Release 1.1 runs <release_1_1.rst>`_, release run, SIGNOFF PASS
+     - 166cf11
+     - top
+     - sign-off
+     - +0.415
+     - 0.0
+     - +0.127
+     - 0
+     - 0
+     - 254,174
