@@ -27,16 +27,17 @@ This release fixes both at their causes:
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=3 RECORD=--record`` ran from an empty
 build folder in a clean checkout of 166cf11 and passed all 13 of its
-steps. The release bars were then run on that build, each into a folder of
-its own:
+steps, in 79 minutes. The release bars were then run on that build from a
+clean checkout of 1a7f3a3 (166cf11 with the recorded figures and the empty
+``signoff/pending``), each into a folder of its own:
 
 =====================================================  ==========================================
 Command                                                Verdict
 =====================================================  ==========================================
 ``signoff run signoff/tullow_channel.toml``            SIGNOFF PASS tullow_channel: 28 passed
 ``signoff run signoff/tullow_exc.toml``                SIGNOFF PASS tullow_exc: 29 passed
-``signoff run signoff/tullow_channel.toml --release``  RELCHANNEL
-``signoff run signoff/tullow_exc.toml --release``      RELTOP
+``signoff run signoff/tullow_channel.toml --release``  SIGNOFF PASS tullow_channel: 30 passed
+``signoff run signoff/tullow_exc.toml --release``      SIGNOFF PASS tullow_exc: 31 passed
 =====================================================  ==========================================
 
 ================================  =========================  =========================

@@ -171,7 +171,7 @@ ECO 114, 7, 1 and 0. The final top holds 172 diodes against 1,267 with the
 blanket diodes.
 
 ================================  ===================  ===================
-Figure                            With pin diodes      Without
+Figure (tops of 529a2b4)          With pin diodes      Without
 ================================  ===================  ===================
 diodes in the final top           1,267                172
 nets over the rule, flow check    0                    0
@@ -183,18 +183,18 @@ gates over 220                    1                    38
 ================================  ===================  ===================
 
 Sign-off's ``drc``, run on that top alone with ``--only antenna,drc``,
-failed on 6,144 ``metal1_pin_Offgrid`` markers (edges at x 3114.701 um and
-the like, 1 nm off the 5 nm grid), every one of them inside the kit SRAM's
-cell ``RM_IHPSG13_1P_BLDRV`` in the channels. The full sign-off runs of the
-tops with pin diodes hold the same SRAM cells, identical in the GDS, and
-passed ``drc``, so the markers come from running the check alone; a full
-sign-off of the top without pin diodes was not run.
+failed on 6,144 ``metal1_pin_Offgrid`` markers, 1 nm off the 5 nm grid.
+The ones read (edges at x 3114.701 um and the like) lie inside the kit
+SRAM's cell ``RM_IHPSG13_1P_BLDRV`` in a channel, and the tops with pin
+diodes hold the same SRAM cells and passed ``drc`` in their full sign-off
+runs, which points to the check run alone. This was not looked into
+further, and a full sign-off of the top without pin diodes was not run.
 
 The kit's antenna deck passes a gate whose net has any diode, even one that
 only a higher metal joins, so it was run a second time with the diodes left
-uncounted (the copy of the deck that the integration notes describe). On
-that count the top without the pin diodes is far worse, with most of the
-long nets on Metal3 and Metal4 into the channels' inputs, so the flow keeps
+uncounted (a copy made at run time from the kit's deck, with the diode
+credit taken out). On that count the top without the pin diodes is far
+worse, its worst gates over the ratio from Metal3 and Metal4 up, so the flow keeps
 the 1,152 diodes at the channel pins (``block_pin_diodes`` stays on). The
 release run's own top was not put through that second deck.
 
@@ -230,7 +230,36 @@ sums at every stage of both levels::
 
 The release run::
 
-    RELEASELOG
+    signoff: sim-four-state pass
+    signoff: backend pass
+    signoff: signoff-channel pass
+    signoff: backend-top pass
+    signoff: check-layout pass
+    signoff: check-upf pass
+    signoff: sim-scan pass
+    signoff: signoff-top pass
+    signoff: check-ir pass
+    signoff: clock-report pass
+    signoff: flat-timing pass
+    signoff: sim-standby pass
+    signoff: handoff pass
+    signoff: 13 passed, 0 failed
+    real 78m31.865s
+    SIGNOFF PASS tullow_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tullow_exc: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The release bars on that build, from a clean checkout of 1a7f3a3 (the same
+inputs, with the figures recorded by this run and an empty
+``signoff/pending``)::
+
+    SIGNOFF PASS tullow_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tullow_exc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's first release run failed ``levels``, because it read the
+channel's verdict from a trial of the release bars on the second build,
+made before the figures were recorded, whose ``record`` check had failed
+against release 1.0's figures. It passed once the channel's own release run
+had passed.
 
 The ECO route's closing figure and flat timing, both at the kit's Liberty
 (0.1.4)::

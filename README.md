@@ -19,9 +19,10 @@ all 13 of its steps, the project's own scripts with flat timing among them,
 and `signoff run --release` then gave SIGNOFF PASS on both levels (see
 doc/release_1_1.rst and the run record "Release 1.1 runs"). The figures
 below come from that run, the release run, unless the last column says
-otherwise. They need eight threads (`THREADS=8`): at a fixed thread count
-every stage repeats exactly, and two more builds at eight threads gave the
-same netlist, placement and layout sums at every stage and the same GDS.
+otherwise. They need eight threads (`THREADS=8`): two more builds from
+empty folders at eight threads gave the same netlist, placement and layout
+sums at every stage of both levels and the same GDS, while other thread
+counts were compared only up to the top's clock tree.
 
 ## Targets and results
 
@@ -92,8 +93,8 @@ Open:
   "Release 1.1 runs"). Every top built for this release passed DRC.
 - The top keeps a diode at every channel pin (1,152). A top built without
   them passed sign-off's antenna check with 172 diodes in all, but the
-  kit's antenna deck with diodes not counted, as the integration notes
-  describe, put 58 gates over the ratio of 200 (38 over 220, up to 401),
+  kit's antenna deck with the diode credit taken out (so that a driver
+  joined only by a higher metal no longer hides a long net) put 58 gates over the ratio of 200 (38 over 220, up to 401),
   against 3 (one at 228.6) with the blanket diodes, so the flow keeps them.
   The full sign-off of that top was not run.
 - The standby simulation compares each station over about 5.6 composite
@@ -151,7 +152,7 @@ the project's own checks, the unit benches and the mutant proofs.
 `signoff` command on each and then the project's own scripts: `make
 flat-timing`, `make check-layout`, `make check-ir`, `make check-upf`, `make
 clock-report`, `make sim-four-state`, `make sim-scan`, `make sim-standby`
-and `make handoff`. It took SOMIN minutes on eight threads in the release run, and runs
+and `make handoff`. It took 79 minutes on eight threads in the release run, and runs
 outside CI; `RECORD=--record` renews `runs/signoff.csv`. `make handoff`
 alone collects the hand-off views of a finished run into `build/handoff/`
 (GDS, netlists with and without supplies, LEFs, Liberty and SPEF at three
