@@ -19,6 +19,8 @@ help:
 	@echo "make check-ir   IR drop of both levels against their shares"
 	@echo "make check-upf  every name in the UPF against the top's final netlist and layout"
 	@echo "make clock-report  insertion delays of the channel and arrivals at the top"
+	@echo "make gate-candidates  clock gate candidate groups of both levels at both cell Liberty revisions"
+	@echo "make gate-report  every clock gate of a gated build at both revisions"
 	@echo "make handoff    hand-off views of both levels from a make signoff run"
 	@echo "make signoff    both levels to GDS, the signoff command and the project's own checks"
 	@echo "make ci         what CI runs"
