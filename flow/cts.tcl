@@ -38,7 +38,7 @@ if {[info exists cts_pin_buffers]} {
 }
 
 # Clock tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 join_guides
@@ -68,6 +68,17 @@ repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
 puts $summary [slack_line "after hold repair"]
 
+# Power recovery
+# Cells off the critical paths are sized down while every path keeps the
+# ECO's setup margin, which the routed result needs for reading below this
+# estimate. Hold is repaired again for the slower cells' neighbours.
+repair_timing -recover_power $recover_power_percent -setup_margin $eco_setup_margin
+estimate_parasitics -placement
+puts $summary [slack_line "after power recovery"]
+repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -placement
+puts $summary [slack_line "after the second hold repair"]
+
 # Legalisation
 join_guides
 detailed_placement
@@ -94,5 +105,6 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner fast > $reports/6_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
 report_cell_usage -file $reports/6_cts_cells.rpt
+report_power -corner slow > $reports/6_cts_power.rpt
 
 save_stage 6_cts

@@ -59,6 +59,9 @@ foreach name $macros {
 set core_area [expr {($cell_area * $growth + $sram_area) / $target_utilisation}]
 set core_width [expr {ceil($row_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {[info exists core_rows]} {
+    set core_height [expr {$core_rows * $row_height}]
+}
 puts [format "Netlist: %d cells, %.0f um2 of cells, %.0f um2 of SRAM" $cell_count $cell_area $sram_area]
 
 # The margin is a whole number of sites and rows, so that the core lands on

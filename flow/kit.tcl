@@ -33,6 +33,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set min_buffer {sg13g2_buf_1 A X}
+set clock_gate_cell {sg13g2_slgcp_1 GATE CLK GCLK SCE}
 
 proc require_files {args} {
     foreach file $args {

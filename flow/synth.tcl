@@ -114,6 +114,51 @@ opt -purge
 # placement guides can find them
 yosys rename -wire
 
+# Clock gates
+# clockgate takes whole modules only, so every enable register outside the
+# listed groups first gets its recirculating multiplexer back. The test pin
+# is tied low here, and the scan stage moves it to the scan enable.
+set gate_report [open $out/reports/1_synth_clock_gates.txt w]
+puts $gate_report "# module, clock gate, registers it clocks, their names"
+if {[llength $clock_gate_groups]} {
+    set patterns {}
+    foreach {module stems} $clock_gate_groups {
+        foreach stem $stems {
+            set group [list "$module/c:$stem\[\[\]*" "$module/c:$stem\$*"]
+            if {![llength [listed_names $group]]} {
+                error "clock gate group $module $stem matches no register"
+            }
+            lappend patterns {*}$group
+        }
+    }
+    select -set gated {*}$patterns
+    dffunmap -ce-only t:\$_DFFE_* @gated %d
+    lassign $clock_gate_cell cell enable clock gated test
+    clockgate -pos $cell $enable:$clock:$gated -tie_lo $test -min_net_size $clock_gate_min_group
+    yosys rename -enumerate -pattern clock_gate_% t:$cell
+    set gate_count 0
+    set taken [dict create]
+    foreach {module gate} [listed_names t:$cell] {
+        if {![string match clock_gate_* $gate]} continue
+        yosys cd $module
+        set flops [lmap {unused name} [listed_names [list $gate %co2 t:\$_DFF* %i]] {set name}]
+        set stems [lsort -unique [lmap flop $flops {regsub {(\[[0-9]+\])?\$.*$} $flop {}}]]
+        set name [lindex $stems 0]_clock_gate
+        set count 1
+        while {[dict exists $taken $module $name]} {
+            incr count
+            set name [lindex $stems 0]_clock_gate_$count
+        }
+        dict set taken $module $name 1
+        yosys rename $gate $name
+        yosys cd
+        puts $gate_report [format "%-24s %-30s %4d  %s" [regsub {^.*\\} $module {}] $name [llength $flops] $stems]
+        incr gate_count
+    }
+    puts "clock gates: $gate_count"
+}
+close $gate_report
+
 # Flops
 set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 dfflibmap {*}$dont_use_args -liberty $cell_lib(slow)

@@ -13,9 +13,31 @@ set block_parameters {}
 set clock_period 7.2338
 set flatten 1
 
+# Clock gates, by module: the registers of each listed group share an
+# enable that is low in most cycles of the workload, and their launch and
+# enable paths had at least 0.33 ns at the slow corner with either Liberty
+# revision before gating, more than a gate and its buffer take. Left out
+# for slack: the phase unit, the interpolator's accumulator and product,
+# the limiter's remainder and compare word, the multiplex's audio_c. Left
+# out as loading in most cycles: the ingest's beat and group words and the
+# interpolator's step.
+set clock_gate_min_group 4
+set clock_gate_groups {
+    tullow_channel      {comp_start comp_end}
+    tullow_audio_buffer {read_pointer history}
+    tullow_interp       {left16 right16 read_index slot}
+    tullow_limiter      {quotient gain target hold write_pointer wrapped lookahead memory_address step busy}
+    tullow_multiplex    {audio_ring field_ring audio_gain pilot_level rds_level pilot_phase rds_enable stereo acc term field_c digit}
+    tullow_rds          {staging writing check pilot_phase pilot_count first_half read_address write_address rds_level position check_bits}
+}
+
 # Floorplan
 set target_utilisation 0.56
 set growth 1.07
+# The outline is held at the signed-off one of 198 core rows (748.44 um),
+# which the utilisation gave before the clock gates took out the enable
+# multiplexers
+set core_rows 198
 set sram_halo 40.0
 set die_margin 4.8
 set pin_layers_h {Metal3}
@@ -38,6 +60,7 @@ set place_max_phi 1.05
 # One entry a chain, in chain order: the clock port of its flops
 set scan_chains {clk clk clk clk}
 set scan_first_stages {}
+set scan_gate_exempt {}
 set scan_row_height 15.0
 set scan_port_buffer sg13g2_buf_2
 
@@ -47,6 +70,7 @@ set scan_port_buffer sg13g2_buf_2
 # the clock pin, which cut the insertion delay at the slow corner from 2.15
 # to 1.66 ns in a trial on the signed-off placement.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_leaf_buffer sg13g2_buf_2
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -54,6 +78,7 @@ set cts_buffer_distance 200
 set cts_pin_buffers {clk sg13g2_buf_16}
 set setup_margin 0.0
 set hold_margin 0.05
+set recover_power_percent 100
 
 # Routing
 set route_hold_margin 0.15

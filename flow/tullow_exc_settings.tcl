@@ -9,6 +9,20 @@ set block_parameters {SEGMENTS}
 set clock_period 7.2338
 set flatten 0
 
+# Clock gates, by module, with register names as patterns: the shadow and
+# the APB file load only on a write or a copy, the status words on a read.
+# The ingress beat registers stay on their multiplexers, since their enable
+# (head_free) arrives late on the top's worst path.
+set clock_gate_min_group 4
+set clock_gate_groups {
+    tullow_shadow           {cfg_audio_gain cfg_level cfg_carrier cfg_pilot_level cfg_rds_level cfg_lookahead
+                             cfg_backoff_enable cfg_enable cfg_rds_enable cfg_stereo word_data word_code}
+    *tullow_status_capture  {captured_levels captured_flags}
+    tullow_apb_regs         {g_station*.levels backoff seq_word transfer_data transfer_code read_data access_error
+                             access_shadowed g_station*.carrier g_station*.audio_gain g_station*.level
+                             g_station*.pilot_level g_station*.rds_level g_station*.lookahead g_station*.control}
+}
+
 # Floorplan
 # The spine's middle carries about 760 nets between its north and south
 # halves. At the 300 um that the guides need, its vertical tracks ran out
@@ -81,6 +95,9 @@ set max_wire_length 600
 # to 18 belong to the channels and pass the top through the input clamps.
 set scan_chains {clk clk pclk}
 set scan_first_stages {{_sync/stage\W*0\W*\$}}
+# The channels' own clock gate stays on test_mode, which holds their clock
+# on through shift and capture
+set scan_gate_exempt {u_channel_clock_gate/u_cell}
 # The top's flops lie sparse in the spine and the gaps, so each chain's
 # band is walked in taller sub-rows than in the channel.
 set scan_row_height 90.0
@@ -88,12 +105,14 @@ set scan_port_buffer sg13g2_buf_2
 
 # Clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_leaf_buffer sg13g2_buf_2
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set setup_margin 0.0
 set hold_margin 0.05
+set recover_power_percent 100
 # The clamp enables fan out from one weak gate to four guides, and repair
 # buffers that net in a chain after the tree. Removing the chain left the
 # functional mode at -0.44 ns, and keeping it meets timing.

@@ -46,7 +46,7 @@ define run
 endef
 
 .PHONY: synth place flow flow-abstract flow-pictures flow-timing ci-flow check-floorplan check-floorplan-selftest \
-        synth-names-selftest
+        synth-names-selftest scan-gates-selftest
 FORCE:
 
 synth: $(CHANNEL)/1_synth.v $(TOP)/1_synth.v
@@ -159,6 +159,20 @@ synth-names-selftest:
 	     echo "synth-names-selftest: an allowed name was reported"; exit 1; \
 	 fi
 	@echo "synth-names-selftest: the bad names failed as expected"
+
+# Scan stage on the placed channel with one clock gate left on its tie: the
+# gate trace must stop it
+SCAN_SELFTEST_GATE := comp_start_clock_gate
+scan-gates-selftest: $(CHANNEL)/4_place.odb
+	@rm -rf $(FLOW)/selftest_scan && mkdir -p $(FLOW)/selftest_scan/reports
+	@cp $< $(FLOW)/selftest_scan/4_place.odb
+	@if LEVEL=tullow_channel OUT=$(FLOW)/selftest_scan THREADS=$(THREADS) SCAN_SKIP_GATE=$(SCAN_SELFTEST_GATE) \
+	     timeout 600 $(OPENROAD) flow/scan.tcl > $(FLOW)/selftest_scan/scan.log 2>&1; then \
+	     echo "scan-gates-selftest: the scan stage passed a gate left off the scan enable"; exit 1; \
+	 fi
+	@grep -q "clock gate $(SCAN_SELFTEST_GATE): SCE does not follow scan_en" $(FLOW)/selftest_scan/scan.log || \
+	 { tail -n 20 $(FLOW)/selftest_scan/scan.log; echo "scan-gates-selftest: no finding for $(SCAN_SELFTEST_GATE)"; exit 1; }
+	@echo "scan-gates-selftest: the gate left on its tie failed the scan stage as expected"
 
 # CI: the channel through global placement, held to its constraints in
 # every mode, to legal macro placement and to connected supplies

@@ -59,6 +59,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
 
+# Power on the workload at the typical corner, 10% below the 171.7 mW
+# (37.7 mW a channel) of the release before clock gating: 34.0 mW for a channel
+[[goal]]
+figure = "power_mw"
+max = 34.0
+
 # Full load on the workload run. The top joins the channel at the outer
 # (north) ends of its TopMetal1 straps, so the drop along those straps counts.
 [power]

@@ -38,6 +38,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# Power on the workload at the typical corner, 10% below the 171.7 mW
+# (37.7 mW a channel) of the release before clock gating: 155.0 mW for the block, the four channels included
+[[goal]]
+figure = "power_mw"
+max = 155.0
+
 # Each supply enters only at its taps, the TopMetal2 block pins that the
 # grid script places on the north and south edges. With no sources named,
 # the ir check feeds each net over exactly those pins.

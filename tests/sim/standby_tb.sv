@@ -390,8 +390,8 @@ module standby_tb;
 
   initial begin
     load_vectors;
-    $display("standby: unknown state on %0d flops, %0d SRAMs and %0d outputs of each channel, %0d top flops",
-             PROBED_FLOPS, PROBED_SRAMS, PROBED_OUTPUTS, PROBED_TOP_FLOPS);
+    $display("standby: unknown state on %0d flops, %0d clock gate latches, %0d SRAMs and %0d outputs of each channel, %0d top flops",
+             PROBED_FLOPS, PROBED_GATES, PROBED_SRAMS, PROBED_OUTPUTS, PROBED_TOP_FLOPS);
 
     // Resets, then the case's registers, the last of which clears STANDBY
     repeat (4) @(posedge clk);
