@@ -6,9 +6,11 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary and the corners, the clock and
 power plans, and the design's own hazards. A second reading of the plan
 added the cases S1 to S4, and the changes made to close the layout (from
-commit ae9430e) were read against the same cases and added C1 to C3. Every
-finding below has a failing case, a fix in
-the specification, and a bench run, assertion or named run that covers it.
+commit ae9430e) were read against the same cases and added C1 to C3. The power recovery of release 1.2 (clock gates, a leaner
+tree and downsizing, at the same function, clock and outline) was read
+against the released design and added P1 to P5. Every finding below has a
+failing case, a fix in the specification or the flow, and a bench run,
+assertion or named run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,56 @@ the specification, and a bench run, assertion or named run that covers it.
        derated worst slack at each port, at each corner's capacitance.
      - ``make flat-timing`` against the top's sign-off; ``make
        clock-report``
+   * - P1
+     - The bench's ``test=test_mode`` run holds ``test_mode`` high and
+       ``scan_en`` low and compares every DAC sample. A gate held open by
+       ``test_mode`` reloads its registers every cycle (the shadow's station
+       registers would take ``word_data``), and a gate from synthesis has
+       its test pin tied low, so in shift it stays shut wherever the
+       shifted state decodes its enable to 0.
+     - high
+     - Every gate from synthesis has its test pin on the scan enable (in a
+       channel, its clamped ``scan_en`` pin). The scan stage moves each
+       tied pin there and fails on a gate that does not trace to
+       ``scan_en``. The channels' own gate in the top stays on
+       ``test_mode``.
+     - ``make scan-gates-selftest``; signoff gatesim (bench on both
+       netlists); ``make sim-scan``
+   * - P2
+     - The kit's fanout limit of 8 binds clock nets, so leaves keep at most
+       8 sinks, and ``sg13g2_slgcp_1`` gives about 0.167 ns of slew into a
+       39 fF leaf at the typical corner, over the 150 ps clock pin limit.
+     - high
+     - Clusters stay at 8. The saving comes from ``sg13g2_buf_2`` leaves
+       (about 0.09 ns into 40 fF) and the subtrees below closed gates. The
+       tree builder puts a buffer below each gate.
+     - signoff ``electrical`` and ``clocks``; run record "Release 1.2 runs"
+   * - P3
+     - The channel catches 26 of 30 drawn mutants against a bar of 26.
+       Gates written into the RTL would change the draw, and one new
+       survivor fails the channel under a bench that cannot change.
+     - high
+     - Gates go in at synthesis (Yosys ``clockgate``), so the RTL and its
+       draw stay as released.
+     - signoff ``mutants`` at both levels
+   * - P4
+     - The top's worst path starts at the ingress beat registers on the
+       late ``head_free``, and five of the channel's ten worst endpoints at
+       Liberty 0.1.4 start or end on phase-unit enable registers. A gate
+       adds 0.26 to 0.33 ns at the slow corner, and the enable is checked
+       at the gate's earlier clock.
+     - high
+     - Only named groups are gated, each with launch and enable slack above
+       0.33 ns at both Liberty revisions before gating (``make
+       gate-candidates``). The phase unit, the ingress beat registers and
+       four channel groups short of slack stay on their multiplexers.
+     - ``make gate-report``; signoff timing; ``make flat-timing``
+   * - P5
+     - ``repair_timing`` cannot run on the routed database, and the ECO
+       only upsizes, so downsizing after the ECO has no tool and would use
+       up the margin that the ECO keeps for routed results.
+     - medium
+     - Power recovery runs in the clock tree stage after hold repair, with
+       the ECO's setup margin, and hold is repaired again after it.
+     - signoff timing; the ECO's closing figure against ``make
+       flat-timing``

@@ -72,12 +72,14 @@ puts $summary [slack_line "after hold repair"]
 # Cells off the critical paths are sized down while every path keeps the
 # ECO's setup margin, which the routed result needs for reading below this
 # estimate. Hold is repaired again for the slower cells' neighbours.
-repair_timing -recover_power $recover_power_percent -setup_margin $eco_setup_margin
-estimate_parasitics -placement
-puts $summary [slack_line "after power recovery"]
-repair_timing -hold -hold_margin $hold_margin
-estimate_parasitics -placement
-puts $summary [slack_line "after the second hold repair"]
+if {$recover_power_percent > 0} {
+    repair_timing -recover_power $recover_power_percent -setup_margin $eco_setup_margin
+    estimate_parasitics -placement
+    puts $summary [slack_line "after power recovery"]
+    repair_timing -hold -hold_margin $hold_margin
+    estimate_parasitics -placement
+    puts $summary [slack_line "after the second hold repair"]
+}
 
 # Legalisation
 join_guides

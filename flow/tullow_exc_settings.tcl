@@ -104,15 +104,22 @@ set scan_row_height 90.0
 set scan_port_buffer sg13g2_buf_2
 
 # Clock tree
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The top's registers must be clocked about as late as the channels'
+# registers behind their own tree, so the tree needs no large buffers:
+# with buf_2 and buf_4 only, a trial on the release 1.1 placement gave the
+# same slack after repair and 15% less clock power in the estimate.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set cts_leaf_buffer sg13g2_buf_2
-set cts_root_buffer sg13g2_buf_8
+set cts_root_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set setup_margin 0.0
 set hold_margin 0.05
-set recover_power_percent 100
+# No power recovery: the top still misses setup by about 1.3 ns before
+# global routing, and recovery on the release 1.1 placement took its TNS
+# from -119 to -324 ns
+set recover_power_percent 0
 # The clamp enables fan out from one weak gate to four guides, and repair
 # buffers that net in a chain after the tree. Removing the chain left the
 # functional mode at -0.44 ns, and keeping it meets timing.
