@@ -22,6 +22,7 @@ help:
 	@echo "make gate-candidates  clock gate candidate groups of both levels at both cell Liberty revisions"
 	@echo "make gate-report  every clock gate of a gated build at both revisions"
 	@echo "make handoff    hand-off views of both levels from a make signoff run"
+	@echo "make power-tables POWER_LABEL=...  power by kind and unit of both levels from a make signoff run"
 	@echo "make signoff    both levels to GDS, the signoff command and the project's own checks"
 	@echo "make ci         what CI runs"
 
