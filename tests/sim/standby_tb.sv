@@ -462,4 +462,74 @@ module standby_tb;
     $finish;
   end
 
+`ifdef STANDBY_POWER
+  // Activity window for the standby power (mk/power.mk)
+  // Compiled with STANDBY_POWER, the bench dumps the top's nets and the
+  // ports of the top's cells to +power_vcd=FILE for +power_cycles cycles,
+  // from +power_start cycles after the supply enable drops at the standby,
+  // and ends the run after the window. Every cycle of the window must lie in
+  // the off period: supply enable low, the channels unknown, their inputs
+  // and clock held by the input enable and their outputs by the isolation.
+  `include "power_dump.vh"
+
+  integer power_start = 500;
+  integer power_cycles = 1000;
+  integer power_off_cycle = -1;
+  integer power_first = -1;
+  integer power_outside = 0;
+  realtime power_from;
+  realtime power_to;
+  reg [8*256-1:0] power_vcd;
+
+  task power_check_off;
+    if (!(rail_off && vdd_ch_en === 1'b0 && dut.sequencer_input_enable === 1'b0 && dut.isolate === 1'b1)) begin
+      if (power_outside == 0)
+        $display("standby power: cycle %0d is not inside the off period (supply enable %b, input enable %b, isolate %b)",
+                 cycle, vdd_ch_en, dut.sequencer_input_enable, dut.isolate);
+      power_outside = power_outside + 1;
+    end
+  endtask
+
+  initial begin : power_window
+    integer value;
+    if (!$value$plusargs("power_vcd=%s", power_vcd)) begin
+      $display("FAIL: +power_vcd=FILE is required");
+      $finish;
+    end
+    if ($value$plusargs("power_start=%d", value))
+      power_start = value;
+    if ($value$plusargs("power_cycles=%d", value))
+      power_cycles = value;
+    if (power_start < 1 || power_cycles < 1) begin
+      $display("FAIL: +power_start and +power_cycles must be positive");
+      $finish;
+    end
+    // The standby: the enable drops after the first stream
+    wait (power_ups >= 1 && streams >= 1 && rail_off && vdd_ch_en === 1'b0);
+    power_off_cycle = cycle;
+    repeat (power_start) @(posedge clk);
+    power_check_off;
+    power_first = cycle;
+    power_from = $realtime;
+    $dumpfile(power_vcd);
+    dump_top_cells;
+    repeat (power_cycles) begin
+      @(posedge clk);
+      power_check_off;
+    end
+    power_to = $realtime;
+    $dumpflush;
+    $display("standby power: supply enable low from cycle %0d", power_off_cycle);
+    $display("standby power: window of %0d cycles, cycles %0d to %0d, %0.1f ns to %0.1f ns, %0d top cells dumped",
+             power_cycles, power_first, cycle, power_from, power_to, DUMPED_TOP_CELLS);
+    if (power_outside > 0)
+      fail($sformatf("%0d cycles of the power window are not inside the off period", power_outside));
+    if (errors == 0)
+      $display("STANDBY POWER WINDOW PASS");
+    else
+      $display("STANDBY POWER WINDOW FAIL (%0d errors)", errors);
+    $finish;
+  end
+`endif
+
 endmodule
