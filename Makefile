@@ -23,6 +23,7 @@ help:
 	@echo "make gate-report  every clock gate of a gated build at both revisions"
 	@echo "make handoff    hand-off views of both levels from a make signoff run"
 	@echo "make power-tables POWER_LABEL=...  power by kind and unit of both levels from a make signoff run"
+	@echo "make power-standby  the top's own power in standby from a window of the standby bench"
 	@echo "make signoff    both levels to GDS, the signoff command and the project's own checks"
 	@echo "make ci         what CI runs"
 
