@@ -124,7 +124,8 @@ power-standby:
 	 } > $(STANDBY_POWER_DIR)/standby_power.txt
 	@cat $(STANDBY_POWER_DIR)/standby_power.txt
 
-# Self-test: a VCD that holds only the clock ports must fail the limit of
+# Self-test: a missing VCD must fail the power script, a VCD that holds
+# only the clock ports must fail the limit of
 # unannotated pins, and a window that starts after the off period has ended
 # must fail the bench. The off period lasts until power-good has fallen,
 # 3000 cycles after the enable drops, and the bench's own run ends about
@@ -135,6 +136,11 @@ STANDBY_POWER_SELFTEST := $(POWER_DIR)/standby_selftest
 power-standby-selftest:
 	@$(MAKE) --no-print-directory $(SIM_DELAYED_CELLS) $(STANDBY_TRACE)
 	@rm -rf $(STANDBY_POWER_SELFTEST) && mkdir -p $(STANDBY_POWER_SELFTEST)
+	@if $(call standby_power_run,$(STANDBY_POWER_SELFTEST)/none.vcd,$(STANDBY_POWER_SELFTEST)/none.txt,$(STANDBY_POWER_SELFTEST)/none_unannotated.txt,$(STANDBY_POWER_SELFTEST)/none.log); then \
+	     echo "power-standby-selftest: a missing VCD passed"; exit 1; fi
+	@grep "missing or empty $(STANDBY_POWER_SELFTEST)/none.vcd" $(STANDBY_POWER_SELFTEST)/none.log || \
+	 { tail -20 $(STANDBY_POWER_SELFTEST)/none.log; echo "power-standby-selftest: a missing VCD failed otherwise"; exit 1; }
+	@echo "power-standby-selftest: the missing VCD failed as expected"
 	@if $(call standby_power_run,tests/cases/power_standby_bad/ports_only.vcd,$(STANDBY_POWER_SELFTEST)/ports_only.txt,$(STANDBY_POWER_SELFTEST)/ports_only_unannotated.txt,$(STANDBY_POWER_SELFTEST)/ports_only.log); then \
 	     echo "power-standby-selftest: the VCD of the clock ports passed"; exit 1; fi
 	@grep -q "have no activity from the VCD, above the limit" $(STANDBY_POWER_SELFTEST)/ports_only.log || \
