@@ -71,12 +71,13 @@ power-table-selftest:
 # the top's cells at the typical corner from that activity, and fails when
 # more than STANDBY_POWER_UNANNOTATED (a fraction, 0.001 is 0.1 %) of their
 # pins have none. The parasitics and the port loads and drivers are the
-# sign-off power run's; the cell Liberty is the kit's, as the flow reads it.
+# sign-off power run's, and so is the cell Liberty (the flow platform's
+# revision 0.1.3), so that the figure sits beside the workload's.
 STANDBY_POWER_DIR := $(POWER_DIR)/standby
 STANDBY_POWER_DB ?= $(TOP)/8_final.odb
 STANDBY_POWER_SPEF ?= $(SIGNOFF_TOP)/parasitics/typ_1p20V_25C.spef
 STANDBY_POWER_PORTS ?= $(SIGNOFF_TOP)/power/ports.sdc
-STANDBY_POWER_LIBS ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CHANNEL)/views/tullow_channel_typ.lib
+STANDBY_POWER_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CHANNEL)/views/tullow_channel_typ.lib
 STANDBY_POWER_START ?= 500
 STANDBY_POWER_CYCLES ?= 1000
 STANDBY_POWER_SAMPLES ?= 1000
