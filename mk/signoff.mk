@@ -9,7 +9,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 SIGNOFF_JOBS ?= 3
 SIGNOFF_STEPS := backend backend-top signoff-channel signoff-top flat-timing check-layout check-ir \
-                 check-upf clock-report sim-four-state sim-scan sim-standby handoff
+                 check-upf clock-report sim-four-state sim-scan sim-standby power-standby gate-report handoff
 
 .PHONY: signoff signoff-steps signoff-channel signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -47,6 +47,8 @@ $(eval $(call signoff_step,clock-report,signoff-top))
 $(eval $(call signoff_step,sim-four-state,))
 $(eval $(call signoff_step,sim-scan,backend-top))
 $(eval $(call signoff_step,sim-standby,backend-top))
+$(eval $(call signoff_step,power-standby,signoff-top sim-standby))
+$(eval $(call signoff_step,gate-report,signoff-top))
 $(eval $(call signoff_step,handoff,check-ir clock-report sim-standby))
 
 # The top's levels check reads the channel's run at its default place.
