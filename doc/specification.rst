@@ -566,7 +566,44 @@ Clock       Port   Period                              Domain
 
 The channels' clock passes one clock gate (``sg13g2_slgcp_1``) in the top,
 which the sequencer closes while the channels are off and ``test_mode``
-holds open. Setup is timed at the slow corner (1.08 V, 125 C) with 5%
+holds open.
+
+Clock gates
+~~~~~~~~~~~
+
+Register groups that share an enable and hold their value in most cycles
+are clock-gated. The RTL keeps its enables, and synthesis (Yosys
+``clockgate``) replaces each listed group's recirculating multiplexers by
+one ``sg13g2_slgcp_1`` that clocks the whole group, so the RTL and its
+mutant draw are those of release 1.1. The groups are named by module and
+register in each level's flow settings, and synthesis lists the gates it
+made in ``reports/1_synth_clock_gates.txt``.
+
+=========  =============================================  ================================
+Level      Gated                                          Left on their multiplexers
+=========  =============================================  ================================
+channel    composite and frame registers of the           the phase unit, the ingest's
+           multiplex, limiter, interpolator (audio         beat and group words, the
+           words), RDS encoder and audio buffer, and       interpolator's accumulator,
+           ``comp_start`` and ``comp_end``                 product and step, the limiter's
+                                                          remainder and compare word, the
+                                                          multiplex's ``audio_c``
+top        the shadow, the status capture and the APB     the ingress beat registers
+           file (written by software or on a copy)
+=========  =============================================  ================================
+
+A group is gated when its enable is low in most workload cycles and its
+launch and enable paths had at least 0.33 ns of setup slack at the slow
+corner before gating, at both cell Liberty revisions, which is more than a
+gate and the buffer below it take from a path. The enable is checked at the
+gate's clock pin, which the tree clocks earlier than the group by the gate
+and its subtree. The smallest group is four registers: a gate and the
+buffer below it draw about as much as one or two registers' clock pins.
+
+Each gate's test enable (``SCE``) is on the scan enable (the channel's
+``scan_en`` pin, clamped in the top), never on ``test_mode``, so a gate
+follows its enable in every functional run, ``test_mode`` high or not, and
+passes the clock while the chains shift. Setup is timed at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.22 ns of uncertainty, hold at the fast corner too with 50 ps.
 
 =====================================  ====================================================

@@ -300,6 +300,16 @@ proc through_slack {pin} {
 # An undone buffer merges its two nets under the name of the load side, so
 # the driver's net is given its own name back, and the extraction that is
 # read again after each round finds it.
+# The edits are replayed by name, and insert_buffer makes a name of its own
+# where a removed trial buffer had the one asked for (eco_setup_17 became
+# eco_setup_179639, which the replay never made). Every trial therefore
+# takes a new name, and the name made is checked.
+proc check_buffer_name {buffer name} {
+    if {[get_full_name $buffer] ne $name} {
+        error "buffer $name was made as [get_full_name $buffer]"
+    }
+}
+
 proc undo_buffer {buffer driver name} {
     remove_buffers $buffer
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $driver]]]
@@ -309,6 +319,7 @@ proc undo_buffer {buffer driver name} {
 }
 
 set weak_buffers 0
+set weak_trials 0
 if {[info exists eco_weak_load]} {
     set weak_drivers {}
     foreach inst [$block getInsts] {
@@ -328,7 +339,8 @@ if {[info exists eco_weak_load]} {
     }
     foreach driver $weak_drivers {
         set before_slack [through_slack [get_pins $driver]]
-        set name eco_weak_$weak_buffers
+        set name eco_weak_$weak_trials
+        incr weak_trials
         set net_name [get_full_name [get_nets -of_objects [get_pins $driver]]]
         lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
         set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -338,6 +350,7 @@ if {[info exists eco_weak_load]} {
         if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
             error "weak gate: the buffer after $driver is not found"
         }
+        check_buffer_name $buffer $name
         set after_slack [through_slack [get_pins $driver]]
         if {$before_slack eq "" || ($after_slack ne "" && $after_slack >= $before_slack)} {
             puts "weak gate: $eco_setup_buffer after $driver, slack through it from $before_slack to $after_slack"
@@ -363,6 +376,7 @@ proc endpoint_slack {pin} {
 set rebuffer_setup [info exists eco_setup_buffer]
 set resized 0
 set setup_buffers 0
+set setup_trials 0
 set tried {}
 # Rounds
 # A cell that was upsized and put back, or a buffer that was tried and
@@ -423,7 +437,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
             continue
         }
         lappend tried $inst
-        set name eco_setup_$setup_buffers
+        set name eco_setup_$setup_trials
+        incr setup_trials
         set net_name [get_full_name [get_nets -of_objects [get_pins $driver]]]
         lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
         set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -433,6 +448,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
             error "setup: the buffer after $driver is not found"
         }
+        check_buffer_name $buffer $name
         set after_slack [endpoint_slack $endpoint]
         if {$after_slack > $before_slack} {
             puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $eco_setup_buffer after $driver"
