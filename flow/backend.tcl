@@ -241,3 +241,38 @@ proc closing_timing {stage} {
     }
     close $report
 }
+
+# ECO buffer names
+# insert_buffer takes -buffer_name as a prefix and adds a number of its own
+# (eco_setup_17 became eco_setup_179639), which another session does not
+# repeat. Each ECO buffer is renamed to the name asked for, in the ECO and
+# in its replay, so that a later edit of it finds it in both.
+proc rename_instance {inst name} {
+    if {[$inst getName] ne $name && ![$inst rename $name]} {
+        error "cannot rename [$inst getName] to $name"
+    }
+}
+
+proc name_buffer_after {driver name} {
+    set loads {}
+    foreach iterm [[[sta::sta_to_db_pin [get_pins $driver]] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "$driver drives [llength $loads] cells, not one new buffer"
+    }
+    rename_instance [lindex $loads 0] $name
+}
+
+proc name_buffer_before {load name} {
+    foreach iterm [[[sta::sta_to_db_pin [get_pins $load]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            rename_instance [$iterm getInst] $name
+            return
+        }
+    }
+    error "no buffer drives $load"
+}
+

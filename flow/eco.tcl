@@ -173,8 +173,9 @@ foreach inst [$block getInsts] {
             set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
             puts "sram: $name slew [get_property $pin slew_max], buffer eco_sram_$sram_edits"
             insert_buffer -buffer_cell $eco_sram_buffer -load_pins $pin -location $location -buffer_name eco_sram_$sram_edits
+            name_buffer_before $name eco_sram_$sram_edits
             lappend edit_lines "insert_buffer -buffer_cell $eco_sram_buffer -load_pins \[get_pins [list $name]\]\
-                -location [list $location] -buffer_name eco_sram_$sram_edits"
+                -location [list $location] -buffer_name eco_sram_$sram_edits" [list name_buffer_before $name eco_sram_$sram_edits]
             incr sram_edits
         } elseif {[$iterm isOutputSignal]} {
             set load [$sta_net capacitance [sta::cmd_scene] max]
@@ -183,8 +184,9 @@ foreach inst [$block getInsts] {
             set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
             puts "sram: $name load [expr {$load * 1e15}] fF, buffer eco_sram_$sram_edits"
             insert_buffer -buffer_cell $eco_sram_buffer -net $sta_net -location $location -buffer_name eco_sram_$sram_edits
+            name_buffer_after $name eco_sram_$sram_edits
             lappend edit_lines "insert_buffer -buffer_cell $eco_sram_buffer -net \[get_nets -of_objects \[get_pins [list $name]\]\]\
-                -location [list $location] -buffer_name eco_sram_$sram_edits"
+                -location [list $location] -buffer_name eco_sram_$sram_edits" [list name_buffer_after $name eco_sram_$sram_edits]
             incr sram_edits
         }
     }
@@ -223,8 +225,9 @@ proc repair_hold {} {
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
             insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location $location -buffer_name $buffer
+            name_buffer_before $name $buffer
             lappend ::edit_lines "insert_buffer -buffer_cell $cell -load_pins \[get_pins [list $name]\]\
-                -location [list $location] -buffer_name $buffer"
+                -location [list $location] -buffer_name $buffer" [list name_buffer_before $name $buffer]
             incr ::hold_buffers
         }
     }
@@ -300,10 +303,8 @@ proc through_slack {pin} {
 # An undone buffer merges its two nets under the name of the load side, so
 # the driver's net is given its own name back, and the extraction that is
 # read again after each round finds it.
-# The edits are replayed by name, and insert_buffer makes a name of its own
-# where a removed trial buffer had the one asked for (eco_setup_17 became
-# eco_setup_179639, which the replay never made). Every trial therefore
-# takes a new name, and the name made is checked.
+# The edits are replayed by name, so every trial buffer takes a new name,
+# and the renamed buffer is checked.
 proc check_buffer_name {buffer name} {
     if {[get_full_name $buffer] ne $name} {
         error "buffer $name was made as [get_full_name $buffer]"
@@ -350,12 +351,13 @@ if {[info exists eco_weak_load]} {
         if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
             error "weak gate: the buffer after $driver is not found"
         }
+        name_buffer_after $driver $name
         check_buffer_name $buffer $name
         set after_slack [through_slack [get_pins $driver]]
         if {$before_slack eq "" || ($after_slack ne "" && $after_slack >= $before_slack)} {
             puts "weak gate: $eco_setup_buffer after $driver, slack through it from $before_slack to $after_slack"
             lappend edit_lines "insert_buffer -buffer_cell $eco_setup_buffer -net \[get_nets -of_objects \[get_pins [list $driver]\]\]\
-                -location [list $location] -buffer_name $name"
+                -location [list $location] -buffer_name $name" [list name_buffer_after $driver $name]
             incr weak_buffers
         } else {
             puts "weak gate: no buffer after $driver, slack through it from $before_slack to $after_slack"
@@ -448,12 +450,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $eco_setup_buffer} {
             error "setup: the buffer after $driver is not found"
         }
+        name_buffer_after $driver $name
         check_buffer_name $buffer $name
         set after_slack [endpoint_slack $endpoint]
         if {$after_slack > $before_slack} {
             puts "setup: [get_full_name $endpoint] from $before_slack to $after_slack, $eco_setup_buffer after $driver"
             lappend edit_lines "insert_buffer -buffer_cell $eco_setup_buffer -net \[get_nets -of_objects \[get_pins [list $driver]\]\]\
-                -location [list $location] -buffer_name $name"
+                -location [list $location] -buffer_name $name" [list name_buffer_after $driver $name]
             incr setup_buffers
         } else {
             # remove_buffers strips every buffer when given no name

@@ -331,6 +331,28 @@ proc gated_sinks {pin} {
     return [list [lsort -unique $sinks] $blocks]
 }
 
+# Placement: how far the gate sits from the middle of its registers
+proc center_of {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance_to_group {gate names} {
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+        lassign [center_of [[ord::get_db_block] findInst [string map {\\ {}} $name]]] cell_x cell_y
+        set x [expr {$x + $cell_x}]
+        set y [expr {$y + $cell_y}]
+    }
+    if {![llength $names]} {
+        return 0.0
+    }
+    lassign [center_of [sta::sta_to_db_inst $gate]] gate_x gate_y
+    return [expr {abs($gate_x - $x / [llength $names]) + abs($gate_y - $y / [llength $names])}]
+}
+
 if {$group_file eq ""} {
     set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
     if {![llength $gates]} {
@@ -351,7 +373,7 @@ if {$group_file eq ""} {
         set launch [worst_path from $launchers max "paths from the registers of $plain"]
         set setup [worst_path to $enable max "the setup check at $plain GATE"]
         set hold [worst_path to $enable min "the hold check at $plain GATE"]
-        set row [list $plain [llength $cells] [llength $blocks]]
+        set row [list $plain [llength $cells] [llength $blocks] [format %.0f [distance_to_group $gate $cells]]]
         if {$activity_file ne ""} {
             lappend row [format %.4f [lindex [activity_of $enable] 1]]
         }
@@ -361,12 +383,12 @@ if {$group_file eq ""} {
         lappend rows $row
         puts "gate $plain: [lrange $row 1 end-1]"
     }
-    set header {gate flops blocks}
+    set header {gate flops blocks distance_um}
     if {$activity_file ne ""} {
         lappend header GATE_duty
     }
     lappend header launch_ns GATE_setup_ns check GATE_hold_ns_slow mark registers
-    lappend lines "Gates: setup slack of paths launched by the gated registers, setup and hold slack at GATE, all at the slow corner" \
+    lappend lines "Gates: distance from the middle of their registers, setup slack of paths launched by the gated registers, setup and hold slack at GATE, all at the slow corner" \
         [table $header $rows]
 }
 
