@@ -41,6 +41,48 @@ if {[info exists cts_pin_buffers]} {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# Clock fanout
+# Below a clock gate the tree builder gave the first buffer of a 96-register
+# subtree 16 leaf buffers, over the kit's fanout limit of 8, which binds
+# clock nets too. Such a driver gets a buffer for each 8 of its loads, taken
+# in order along x.
+proc clock_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+        }
+    }
+    return $loads
+}
+
+set split_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [$inst findITerm X] eq "NULL"} continue
+    set loads [lsort -real -index 0 [clock_loads $inst]]
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+        set pins [lmap load $group {
+            set iterm [lindex $load 2]
+            get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell $cts_split_buffer -load_pins $pins -location [list $x $y] -buffer_name clkbuf_split_$split_buffers
+        incr split_buffers
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [$inst findITerm X] ne "NULL"
+        && [llength [clock_loads $inst]] > $cts_cluster_size} {
+        error "clock buffer [$inst getName] still drives [llength [clock_loads $inst]] cells"
+    }
+}
+puts $summary "clock fanout: $split_buffers buffers under drivers of more than $cts_cluster_size"
 join_guides
 detailed_placement
 
@@ -69,11 +111,15 @@ estimate_parasitics -placement
 puts $summary [slack_line "after hold repair"]
 
 # Power recovery
-# Cells off the critical paths are sized down while every path keeps the
-# ECO's setup margin, which the routed result needs for reading below this
-# estimate. Hold is repaired again for the slower cells' neighbours.
+# Cells off the critical paths are sized down while every path keeps a
+# setup margin no smaller than the ECO's, which the routed result needs for
+# reading below this estimate. Hold is repaired again for the slower cells'
+# neighbours.
+if {$recover_power_margin < $eco_setup_margin} {
+    error "power recovery margin $recover_power_margin is below the ECO's $eco_setup_margin"
+}
 if {$recover_power_percent > 0} {
-    repair_timing -recover_power $recover_power_percent -setup_margin $eco_setup_margin
+    repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
     estimate_parasitics -placement
     puts $summary [slack_line "after power recovery"]
     repair_timing -hold -hold_margin $hold_margin

@@ -73,12 +73,17 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_leaf_buffer sg13g2_buf_2
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
+set cts_split_buffer sg13g2_buf_4
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_pin_buffers {clk sg13g2_buf_16}
 set setup_margin 0.0
 set hold_margin 0.05
+# Downsizing keeps 0.30 ns of setup at the placement estimate, twice the
+# ECO's margin: with 0.15 the first gated build signed off at +0.215 ns,
+# against +0.316 ns before, on a multiplex path that nothing else had moved
 set recover_power_percent 100
+set recover_power_margin 0.30
 
 # Routing
 set route_hold_margin 0.15

@@ -112,6 +112,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set cts_leaf_buffer sg13g2_buf_2
 set cts_root_buffer sg13g2_buf_4
 set cts_cluster_size 8
+set cts_split_buffer sg13g2_buf_4
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set setup_margin 0.0
@@ -120,6 +121,7 @@ set hold_margin 0.05
 # global routing, and recovery on the release 1.1 placement took its TNS
 # from -119 to -324 ns
 set recover_power_percent 0
+set recover_power_margin 0.30
 # The clamp enables fan out from one weak gate to four guides, and repair
 # buffers that net in a chain after the tree. Removing the chain left the
 # functional mode at -0.44 ns, and keeping it meets timing.
