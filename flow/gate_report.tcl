@@ -342,7 +342,15 @@ proc distance_to_group {gate names} {
     set x 0.0
     set y 0.0
     foreach name $names {
-        lassign [center_of [[ord::get_db_block] findInst [string map {\\ {}} $name]]] cell_x cell_y
+        # The database keeps a bracket inside a name escaped
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "gate report: no instance $name"
+        }
+        lassign [center_of $inst] cell_x cell_y
         set x [expr {$x + $cell_x}]
         set y [expr {$y + $cell_y}]
     }
