@@ -79,7 +79,7 @@ set cts_buffer_distance 200
 set cts_pin_buffers {clk sg13g2_buf_16}
 set setup_margin 0.0
 set hold_margin 0.05
-# Downsizing keeps 0.30 ns of setup at the placement estimate, twice the
+# Downsizing keeps 0.30 ns of setup at the placement estimate, above the
 # ECO's margin: with 0.15 the first gated build signed off at +0.215 ns,
 # against +0.316 ns before, on a multiplex path that nothing else had moved
 set recover_power_percent 100
@@ -96,8 +96,10 @@ set antenna_ratio_margin 20
 # Each corner is read at sign-off's capacitance scale. A failing stage whose
 # cell has no larger size gets a buffer for its loads. After the ECO route,
 # with new guides for the touched nets only, an untouched lane path read
-# 0.08 ns below the ECO's figure, so the margin is 0.15.
-set eco_setup_margin 0.15
+# 0.08 ns below the ECO's figure. With clock gates the channel signed off at
+# +0.249 ns against +0.316 ns before (db98183, the reset's recovery check
+# into a gated group), so the margin is 0.20.
+set eco_setup_margin 0.20
 # The SRAM data inputs kept +0.001 ns of hold at the fast corner after the
 # ECO route at 0.05, so hold is repaired to 0.08.
 set eco_hold_margin 0.08
