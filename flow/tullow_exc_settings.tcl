@@ -9,19 +9,13 @@ set block_parameters {SEGMENTS}
 set clock_period 7.2338
 set flatten 0
 
-# Clock gates, by module, with register names as patterns: the shadow and
-# the APB file load only on a write or a copy, the status words on a read.
-# The ingress beat registers stay on their multiplexers, since their enable
-# (head_free) arrives late on the top's worst path.
+# Clock gates: none at the top. Gates on the shadow, the status capture
+# and the APB file join the channels' clock gate in the tree builder's
+# macro tree, which then clocked the top's registers about 1.2 ns later
+# (a910e5d and 0062141 at the tree stage: TNS -1,088 ns against -131 ns
+# without them), and the clamp paths into the channels missed setup.
 set clock_gate_min_group 4
-set clock_gate_groups {
-    tullow_shadow           {cfg_audio_gain cfg_level cfg_carrier cfg_pilot_level cfg_rds_level cfg_lookahead
-                             cfg_backoff_enable cfg_enable cfg_rds_enable cfg_stereo word_data word_code}
-    *tullow_status_capture  {captured_levels captured_flags}
-    tullow_apb_regs         {g_station*.levels backoff seq_word transfer_data transfer_code read_data access_error
-                             access_shadowed g_station*.carrier g_station*.audio_gain g_station*.level
-                             g_station*.pilot_level g_station*.rds_level g_station*.lookahead g_station*.control}
-}
+set clock_gate_groups {}
 
 # Floorplan
 # The spine's middle carries about 760 nets between its north and south
@@ -104,13 +98,13 @@ set scan_row_height 90.0
 set scan_port_buffer sg13g2_buf_2
 
 # Clock tree
-# The top's registers must be clocked about as late as the channels'
-# registers behind their own tree, so the tree needs no large buffers:
-# with buf_2 and buf_4 only, a trial on the release 1.1 placement gave the
-# same slack after repair and 15% less clock power in the estimate.
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
+# Leaves of sg13g2_buf_2. A trunk of buf_2 and buf_4 only gave 15% less
+# clock power in the estimate on the release 1.1 placement, but clocked the
+# top's registers 0.3 ns later there and about 1.8 ns later with the gated
+# channels' views, so the trunk keeps its buf_8.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_leaf_buffer sg13g2_buf_2
-set cts_root_buffer sg13g2_buf_4
+set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_split_buffer sg13g2_buf_4
 set cts_cluster_diameter 60
