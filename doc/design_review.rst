@@ -182,7 +182,7 @@ assertion or named run that covers it.
        channel, its clamped ``scan_en`` pin). The scan stage moves each
        tied pin there and fails on a gate that does not trace to
        ``scan_en``. The channels' own gate in the top stays on
-       ``test_mode``.
+       ``test_mode``, and the top has no other gate.
      - ``make scan-gates-selftest``; signoff gatesim (bench on both
        netlists); ``make sim-scan``
    * - P2
@@ -209,10 +209,13 @@ assertion or named run that covers it.
        adds 0.26 to 0.33 ns at the slow corner, and the enable is checked
        at the gate's earlier clock.
      - high
-     - Only named groups are gated, each with launch and enable slack above
-       0.33 ns at both Liberty revisions before gating (``make
-       gate-candidates``). The phase unit, the ingress beat registers and
-       four channel groups short of slack stay on their multiplexers.
+     - Only named channel groups are gated, each with launch and enable
+       slack above 0.33 ns at both Liberty revisions before gating (``make
+       gate-candidates``). The phase unit, the ingest's words and five
+       channel groups short of slack stay on their multiplexers. The top
+       has no gates: in a trial its gates joined the channels' gate in the
+       tree builder's macro tree, and the top's registers were clocked
+       1.2 ns later.
      - ``make gate-report``; signoff timing; ``make flat-timing``
    * - P5
      - ``repair_timing`` cannot run on the routed database, and the ECO

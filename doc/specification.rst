@@ -572,33 +572,40 @@ Clock gates
 ~~~~~~~~~~~
 
 Register groups that share an enable and hold their value in most cycles
-are clock-gated. The RTL keeps its enables, and synthesis (Yosys
-``clockgate``) replaces each listed group's recirculating multiplexers by
-one ``sg13g2_slgcp_1`` that clocks the whole group, so the RTL and its
-mutant draw are those of release 1.1. The groups are named by module and
-register in each level's flow settings, and synthesis lists the gates it
-made in ``reports/1_synth_clock_gates.txt``.
+are clock-gated in the channel. The RTL keeps its enables, and synthesis
+(Yosys ``clockgate``) replaces each listed group's recirculating
+multiplexers by one ``sg13g2_slgcp_1`` that clocks the whole group, so the
+RTL and its mutant draw are those of release 1.1. The groups are named by
+module and register in the channel's flow settings, and synthesis lists the
+gates it made in ``reports/1_synth_clock_gates.txt``.
 
-=========  =============================================  ================================
-Level      Gated                                          Left on their multiplexers
-=========  =============================================  ================================
-channel    composite and frame registers of the           the phase unit, the ingest's
-           multiplex, limiter, interpolator (audio         beat and group words, the
-           words), RDS encoder and audio buffer, and       interpolator's accumulator,
-           ``comp_start`` and ``comp_end``                 product and step, the limiter's
-                                                          remainder and compare word, the
-                                                          multiplex's ``audio_c``
-top        the shadow, the status capture and the APB     the ingress beat registers
-           file (written by software or on a copy)
-=========  =============================================  ================================
+=============================================  ==============================================
+Gated (31 gates, 624 registers)                Left on their multiplexers
+=============================================  ==============================================
+the multiplex's filter rings, accumulator,     the phase unit, the ingest's beat and group
+terms and tick registers, the limiter's        words, the interpolator's accumulator,
+divider and look-ahead registers, the          product and step, the limiter's remainder and
+interpolator's audio words, the RDS encoder,   compare word, the multiplex's ``audio_c``
+the audio buffer's pointers, ``comp_start``
+and ``comp_end``
+=============================================  ==============================================
 
 A group is gated when its enable is low in most workload cycles and its
 launch and enable paths had at least 0.33 ns of setup slack at the slow
 corner before gating, at both cell Liberty revisions, which is more than a
 gate and the buffer below it take from a path. The enable is checked at the
 gate's clock pin, which the tree clocks earlier than the group by the gate
-and its subtree. The smallest group is four registers: a gate and the
-buffer below it draw about as much as one or two registers' clock pins.
+and its subtree. On the workload a gate draws about 2 uW, mostly while its
+enable is low, and every register clock pin that it stops saves about
+4.2 uW, so a gate pays for itself with one or two registers. The smallest
+group is four registers, so that every gate also pays for its branch of the
+tree.
+
+The top has no gates of its own. Its candidates (the shadow, the status
+capture and the APB file) were gated in a trial, but the tree builder put
+their gates into the macro tree of the channels' clock gate and then
+clocked the top's registers about 1.2 ns later to balance it, which broke
+the clamp paths into the channels.
 
 Each gate's test enable (``SCE``) is on the scan enable (the channel's
 ``scan_en`` pin, clamped in the top), never on ``test_mode``, so a gate

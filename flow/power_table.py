@@ -507,6 +507,8 @@ def main():
     parser.add_argument("--after", help="folder of the later run")
     parser.add_argument("--before-label", default="before")
     parser.add_argument("--after-label", default="after")
+    parser.add_argument("--before-name", help="how the file names the earlier folder")
+    parser.add_argument("--after-name", help="how the file names the later folder")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     args = parser.parse_args()
 
@@ -519,7 +521,7 @@ def main():
             text = single(load(args.signoff), args.label, args.name or args.signoff)
         elif args.before and args.after:
             text = compare(load(args.before), load(args.after), args.before_label, args.after_label,
-                           args.before, args.after)
+                           args.before_name or args.before, args.after_name or args.after)
         else:
             parser.error("give --signoff DIR --label LABEL, or --before DIR --after DIR")
     except InputError as error:

@@ -24,13 +24,16 @@ POWER_BEFORE ?=
 POWER_AFTER ?=
 POWER_BEFORE_LABEL ?= before
 POWER_AFTER_LABEL ?= after
+POWER_BEFORE_NAME ?= $(POWER_BEFORE)
+POWER_AFTER_NAME ?= $(POWER_AFTER)
 POWER_COMPARE_OUT ?= $(POWER_DIR)/compare_$(POWER_BEFORE_LABEL)_$(POWER_AFTER_LABEL).rst
 
 power-compare:
 	@test -n "$(POWER_BEFORE)" -a -n "$(POWER_AFTER)" || { echo "power-compare: set POWER_BEFORE and POWER_AFTER"; exit 1; }
 	@mkdir -p $(dir $(POWER_COMPARE_OUT))
 	$(PYTHON) flow/power_table.py --before $(POWER_BEFORE) --after $(POWER_AFTER) \
-	    --before-label $(POWER_BEFORE_LABEL) --after-label $(POWER_AFTER_LABEL) --out $(POWER_COMPARE_OUT)
+	    --before-label $(POWER_BEFORE_LABEL) --after-label $(POWER_AFTER_LABEL) \
+	    --before-name "$(POWER_BEFORE_NAME)" --after-name "$(POWER_AFTER_NAME)" --out $(POWER_COMPARE_OUT)
 
 # Self-test: the small case in good/ must pass, and each other case, good/
 # with the case's files laid over it and the files named in its remove
