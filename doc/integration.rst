@@ -7,8 +7,8 @@ two supplies of its own, the always-on VDD and the switched VDD_CH of the
 channels, with VSS shared, and the board switches VDD_CH under the control
 of the block's sequencer. These notes give what the chip around the block
 has to provide and what it can rely on. Measured figures come from the
-release 1.1 ``make signoff`` run at commit 166cf11 (run record "Release
-1.1 runs") unless another commit is named with them.
+release 1.2 ``make signoff`` run at commit 9bc5c20 (run record "Release
+1.2 runs") unless another commit is named with them.
 
 Pins and budgets
 ----------------
@@ -61,11 +61,11 @@ has its own tree behind its pin.
 ===============================================  ============  ============  ============
 Insertion delay (ns, earliest to latest)         slow          typical       fast
 ===============================================  ============  ============  ============
-channel ``clk`` pin to the channel's registers   1.140-1.356   0.728-0.866   0.497-0.590
-``clk`` port to the four channel ``clk`` pins    1.339-1.513   0.826-0.940   0.535-0.614
-``clk`` port to the ingress slice                2.297-2.729   1.418-1.696   0.939-1.126
-``clk`` port to the DAC register                 2.425-2.851   1.521-1.786   1.022-1.204
-``pclk`` port to the APB registers               0.803-0.954   0.495-0.593   0.319-0.387
+channel ``clk`` pin to the channel's registers   1.418-1.772   0.880-1.108   0.575-0.743
+``clk`` port to the four channel ``clk`` pins    1.363-1.558   0.843-0.971   0.548-0.638
+``clk`` port to the ingress slice                2.705-3.178   1.674-1.972   1.116-1.314
+``clk`` port to the DAC register                 2.777-3.261   1.732-2.042   1.161-1.379
+``pclk`` port to the APB registers               0.809-0.993   0.499-0.615   0.323-0.400
 ===============================================  ============  ============  ============
 
 The first row is read from the channel's timing views with 0.02 ns of
@@ -77,8 +77,8 @@ Each port budget is counted from the clock edge at the block register
 whose arrival is nearest the mean insertion delay of the block's registers.
 The chip's tree must therefore reach the block's ``clk`` pin earlier than
 its own registers on the AXI4-Stream and DAC interfaces by that mean
-insertion delay (for ``clk`` 2.488 ns at the slow corner, 1.543 ns at
-the typical one and 1.025 ns at the fast one, as the sign-off run measured
+insertion delay (for ``clk`` 2.917 ns at the slow corner, 1.811 ns at
+the typical one and 1.209 ns at the fast one, as the sign-off run measured
 it), or take the difference out of the budgets
 above. The same holds for ``pclk`` and the APB master. Setup is timed at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns of uncertainty, hold
@@ -144,18 +144,22 @@ to budget.
 ==========  ======================  ======================
 Rail        Channel (limit 0.6%)    Top (limit 1.0%)
 ==========  ======================  ======================
-VDD         none                    0.647%
-VDD_CH      0.376%                  0.516%
-VSS         0.423%                  0.821%
+VDD         none                    0.610%
+VDD_CH      0.321%                  0.432%
+VSS         0.364%                  0.746%
 ==========  ======================  ======================
 
 Summed along the whole path from the taps, at 1.25 times full load against
-the 2% (24 mV), the drops were 18.65 mV (1.554%) on VSS, 13.39 mV (1.116%) on VDD_CH and
-9.71 mV (0.809%) on VDD (hand-off IR reports, release run).
-On the workload the block drew 171.7 mW at the typical corner, of which
-150.8 mW on VDD_CH (37.7 mW a channel). At 1.2 V that is about 126 mA on
-VDD_CH and 17 mA on VDD, which the board's load switch and the chip's grid
-must carry with margin.
+the 2% (24 mV), the drops were 16.64 mV (1.387%) on VSS, 11.30 mV (0.941%)
+on VDD_CH and 9.14 mV (0.762%) on VDD (hand-off IR reports, release 1.2
+run). On the workload the block drew 145.4 mW at the typical corner, of
+which 126.3 mW on VDD_CH (31.6 mW a channel) and 19.1 mW in the top. At
+1.2 V that is about 105 mA on VDD_CH and 16 mA on VDD, which the board's
+load switch and the chip's grid must carry with margin. In standby, with
+the channels off and clamped, the top draws 14.2 mW (about 12 mA on VDD),
+most of it in its clock tree (4.6 mW) and at its registers' clock pins
+(9.4 mW), from a 1,000-cycle window of the standby simulation on the final
+netlists (``make power-standby``).
 
 Power-down and power-up
 -----------------------
@@ -304,11 +308,13 @@ Some figures above come from models, not from a full analysis:
   the paths inside them. Flat timing over both levels (``make flat-timing``)
   annotates every loaded driver and reads the kit's cell Liberty (revision
   0.1.4), slower than the copy that the sign-off tool reads (revision
-  0.1.3). With it the block meets setup by 0.077 ns and hold by 0.074 ns in
-  every mode, inside a channel on both counts, and every path through a
-  channel port by at least 0.496 ns. The same channel path reads +0.318 ns
-  at 0.1.3, so a chip that times the block with the older Liberty sees
-  about 0.24 ns more margin than it has with the current one.
+  0.1.3). With it the block meets setup by 0.092 ns (the ``s_axis_tvalid``
+  input, whose delay flat timing takes from a channel register's clock)
+  and hold by 0.090 ns in every mode, every path inside a channel by at
+  least 0.179 ns, and every path through a channel port by at least
+  0.227 ns. The channel's worst path reads +0.278 ns at 0.1.3, so a chip
+  that times the block with the older Liberty sees about 0.1 ns more margin
+  than it has with the current one.
 * The kit's extraction rules are nominal only, so the maximum and minimum
   RC corners are its capacitance times 1.12 and 0.88.
 

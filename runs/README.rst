@@ -310,3 +310,73 @@ clock tree; their hold figure is the fast corner's.
      - 0
      - 0
      - 254,174
+   * - `Release 1.2 runs <release_1_2.rst>`_, first gated build, SIGNOFF FAIL (electrical: clock fanout 16; drc and lvs: no GDS built)
+     - a910e5d
+     - channel
+     - sign-off
+     - +0.215
+     - 0.0
+     - +0.107
+     - 0
+     - --
+     - 434,055
+   * - `Release 1.2 runs <release_1_2.rst>`_, first gated build, top with a buf_2 and buf_4 trunk
+     - a910e5d
+     - top
+     - ECO route (flow's figure at 0.1.4)
+     - -0.180
+     - -0.437
+     - +0.037
+     - 0
+     - --
+     - --
+   * - `Release 1.2 runs <release_1_2.rst>`_, top gates trial, with the top's 37 gates
+     - 0062141
+     - top
+     - clock tree (estimate)
+     - -1.705
+     - -1,088.7
+     - +0.050
+     - --
+     - --
+     - --
+   * - `Release 1.2 runs <release_1_2.rst>`_, top gates trial, without top gates
+     - 0062141
+     - top
+     - ECO route (flow's figure at 0.1.4)
+     - +0.169
+     - 0.0
+     - -0.002
+     - 0
+     - --
+     - --
+   * - `Release 1.2 runs <release_1_2.rst>`_, second gated build, SIGNOFF PASS
+     - db98183
+     - channel
+     - sign-off
+     - +0.249
+     - 0.0
+     - +0.116
+     - 0
+     - 0
+     - 434,213
+   * - `Release 1.2 runs <release_1_2.rst>`_, release run, SIGNOFF PASS
+     - 9bc5c20
+     - channel
+     - sign-off
+     - +0.278
+     - 0.0
+     - +0.120
+     - 0
+     - 0
+     - 434,300
+   * - `Release 1.2 runs <release_1_2.rst>`_, release run, SIGNOFF PASS
+     - 9bc5c20
+     - top
+     - sign-off
+     - +0.403
+     - 0.0
+     - +0.121
+     - 0
+     - 0
+     - 250,540

@@ -98,3 +98,73 @@ SIGNOFF PASS with 29 checks passed and 31.56 mW. Its setup was +0.249 ns,
 on the reset's recovery check into the gated ``read_pointer`` registers of
 the audio buffer, still 17 ps below release 1.1's +0.316 ns less 50 ps. The
 ECO's setup margin in the channel went from 0.15 to 0.20 ns for the release.
+
+The release run (9bc5c20)
+-------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=3 RECORD=--record`` ran from an empty
+build folder in a clean checkout of 9bc5c20 and passed all 15 steps in
+100 minutes, with another build beside it::
+
+    SIGNOFF PASS tullow_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tullow_exc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff: 15 passed, 0 failed
+
+The 0.20 ns ECO margin took the channel's closing figure at Liberty 0.1.4
+from +0.048 to +0.179 ns, and sign-off's from +0.249 to +0.278 ns. The
+channel's worst path inside flat timing is +0.179 ns too, so the ECO's
+closing figure and flat timing agree. The block's worst flat path
+(+0.092 ns) is the top's ``s_axis_tvalid`` input: flat timing takes the
+input delay from a channel register's clock (3.30 ns), later than the
+ingress register's (2.75 ns).
+
+=====================================  ==================  ==================
+Figure                                 release 1.1         release 1.2
+=====================================  ==================  ==================
+channel power                          37.71 mW            31.57 mW
+  clock network                        8.63 mW             5.60 mW
+  registers                            17.01 mW            14.01 mW
+  logic                                12.05 mW            11.95 mW
+block power                            171.73 mW           145.36 mW
+top's own cells                        20.90 mW            19.10 mW
+  clock network                        6.45 mW             4.78 mW
+top's own cells in standby             15.97 mW            14.15 mW
+channel setup, 0.1.3 / 0.1.4           +0.316 / +0.077 ns  +0.278 / +0.179 ns
+channel hold, 0.1.3 / 0.1.4            +0.091 / +0.074 ns  +0.120 / +0.090 ns
+top setup / hold, 0.1.3                +0.415 / +0.127 ns  +0.403 / +0.121 ns
+flat setup / hold, 0.1.4               +0.077 / +0.074 ns  +0.092 / +0.090 ns
+channel clock cells (buf_8, buf_2)     498, 0              336, 292
+channel clock gates                    0                   31 (624 registers)
+top clock cells (buf_8, buf_4, buf_2)  409, 0, 0           129, 85, 200
+channel insertion, slow corner         1.365 ns            1.702 ns
+channel skew (sign-off)                0.192 ns            0.323 ns
+top insertion / skew (sign-off)        2.488 / 0.391 ns    2.917 / 0.408 ns
+worst clock pin slew, typical corner   55.3 / 62.6 ps      114.2 / 96.4 ps
+placed cells, channel / top            32,400 / 14,106     31,585 / 14,098
+=====================================  ==================  ==================
+
+The release 1.1 standby figure is the same script's on the release 1.1
+build. The top's ``buf_4`` clock cells are ``buf_2`` leaves that the ECO
+sized up to hold its 0.150 ns clock slew bound at the slow corner (86
+drivers). The gates' enables were high in 0.0% to 18.5% of the workload's
+cycles, the highest on the multiplex accumulator, and each gate's GATE
+pin kept at least 1.44 ns of setup slack at 0.1.4 (``runs/gates/``).
+
+
+The release bars, ``signoff run --release`` on the release run's build
+from a clean checkout of 3877916 (9bc5c20 with the recorded figures), each
+into a folder of its own::
+
+    SIGNOFF PASS tullow_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tullow_exc: 31 passed; not applicable: frozen, rebuilt, faults
+
+A second build of both levels at 9bc5c20 from an empty folder, at eight
+threads (``make backend-top``), gave the same synthesized netlists, the
+same sums in every ``reports/STAGE_fingerprint.txt`` of both levels and the
+same GDS::
+
+    tullow_channel 8_final.gds  01cf5fae7321f40e   (both builds)
+    tullow_exc     8_final.gds  05b05ba9d85f4feb   (both builds)
+
+Not run here: a UPF-aware check, and the strict antenna deck on the new
+top.

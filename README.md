@@ -9,45 +9,51 @@ lane, clips the sum to 16 bits and feeds the excess back as a level back-off,
 and holds the APB4 registers, the supply sequencer for the switched VDD_CH
 rail and the isolation clamps.
 
-![Final top level: four channels around the spine, the DAC register at the east end of the east gap](runs/pictures/tullow_exc_final_166cf11.png)
+![Final top level: four channels around the spine, the DAC register at the east end of the east gap](runs/pictures/tullow_exc_final_9bc5c20.png)
 
-Both levels are signed off, and so is flat timing across them. Release 1.1
-is commit 166cf11: `make signoff THREADS=8 SIGNOFF_JOBS=3 RECORD=--record`
-from an empty build folder in a clean checkout of it gave SIGNOFF PASS for
-`tullow_channel` (28 checks passed) and `tullow_exc` (29 passed) and passed
-all 13 of its steps, the project's own scripts with flat timing among them,
-and `signoff run --release` then gave SIGNOFF PASS on both levels (see
-doc/release_1_1.rst and the run record "Release 1.1 runs"). The figures
-below come from that run, the release run, unless the last column says
-otherwise. They need eight threads (`THREADS=8`): two more builds from
-empty folders at eight threads gave the same netlist, placement and layout
-sums at every stage of both levels and the same GDS, while other thread
-counts were compared only up to the top's clock tree.
+Both levels are signed off, and so is flat timing across them. Release 1.2
+is commit 9bc5c20, which recovers power at the same function, clock,
+outline and partitioning as release 1.1 (166cf11): 31 clock gates in the
+channel, put in at synthesis, `sg13g2_buf_2` clock leaves at both levels
+and downsizing after the channel's hold repair. `make signoff THREADS=8
+SIGNOFF_JOBS=3 RECORD=--record` from an empty build folder in a clean
+checkout of 9bc5c20 gave SIGNOFF PASS for `tullow_channel` (29 checks
+passed) and `tullow_exc` (30 passed) and passed all 15 of its steps, the
+project's own scripts with flat timing among them, and `signoff run
+--release` then gave SIGNOFF PASS on both levels (see doc/release_1_2.rst
+and the run record "Release 1.2 runs"). The figures below come from that
+run, the release run, unless the last column says otherwise. They need
+eight threads (`THREADS=8`): a second build of both levels from an empty
+folder at eight threads gave the same netlist, placement and layout sums
+at every stage and the same GDS (channel 01cf5fae7321f40e, top
+05b05ba9d85f4feb).
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.316 ns, hold +0.091 ns, in func and shift | release run |
-| Core clock, top | as above, in func, standby and shift | setup +0.415 ns, hold +0.127 ns | release run |
-| Flat timing over both levels | no negative slack in any mode | setup +0.077 ns, hold +0.074 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4; every path through a channel port at least +0.496 ns; every loaded driver annotated | `make flat-timing`, release run |
-| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 62.6 ps (top) and 55.3 ps (channel) against 150 at the typical corner | release run |
+| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.278 ns, hold +0.120 ns, in func and shift | release run |
+| Core clock, top | as above, in func, standby and shift | setup +0.403 ns, hold +0.121 ns | release run |
+| Flat timing over both levels | no negative slack in any mode | setup +0.092 ns, hold +0.090 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4; every path through a channel port at least +0.227 ns (shift) and +0.506 ns (func); every loaded driver annotated | `make flat-timing`, release run |
+| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 96.4 ps (top) and 114.2 ps (channel) against 150 at the typical corner | release run |
 | DAC throughput | 4 samples a clock | 4.000 in the workload run | release run |
 | Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, release run |
-| Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um) | release run |
-| Channel utilisation | 56 +- 2% | 57.3% | `make check-layout`, release run |
+| Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um), both as in release 1.1 | release run |
+| Channel utilisation | 56 +- 2% | 56.8% | `make check-layout`, release run |
 | Plain channels between partitions | at most 40 um | 37.80 um, both gaps | `make check-layout`, release run |
-| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,400 a channel, 14,106 in the top | release run |
-| Static IR drop, channel share | 0.6% at full load | VDD_CH 0.376%, VSS 0.423% | release run |
-| Static IR drop, top share | 1.0% at full load | VDD 0.647%, VDD_CH 0.516%, VSS 0.821% | release run |
-| Static IR drop, whole path | 1.6% at full load (2%, 24 mV, at 1.25 times) | VSS 1.244%, VDD_CH 0.893%, VDD 0.647% | `make check-ir`, release run |
-| Power on the workload | reported | 171.7 mW with four channels, 37.7 mW a channel (typical corner) | release run |
+| Placed cells | planned 32,100 a channel and 11,100 in the top | 31,585 a channel, 14,098 in the top | release run |
+| Static IR drop, channel share | 0.6% at full load | VDD_CH 0.321%, VSS 0.364% | release run |
+| Static IR drop, top share | 1.0% at full load | VDD 0.610%, VDD_CH 0.432%, VSS 0.746% | release run |
+| Static IR drop, whole path | 1.6% at full load (2%, 24 mV, at 1.25 times) | VSS 1.110%, VDD_CH 0.753%, VDD 0.610% | `make check-ir`, release run |
+| Power goal, channel | at most 34.0 mW on the workload (typical corner) | 31.57 mW: clock network 5.60, registers 14.01, logic 11.95 (release 1.1: 37.71 = 8.63 + 17.01 + 12.05) | release run, `runs/power/` |
+| Power goal, block | at most 155.0 mW | 145.36 mW: four channels 126.26, the top's own cells 19.10 (clock network 4.78, registers 11.21, logic 3.12; release 1.1: 171.73 and 20.90) | release run, `runs/power/` |
+| Top's own power in standby | reported | 14.15 mW (clock network 4.64, registers 9.44, logic 0.07), channels off and clamps on | `make power-standby`, release run |
 | Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles after power-good; each station's first non-zero sample 803 cycles after it, at both power-ups; bit-exact after each | `make sim-standby`, release run |
-| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off | none in 13,965 cycles, with 2,550 flops, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off | `make sim-standby`, release run |
+| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off | none, with 2,550 flops, 31 clock gate latches, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off | `make sim-standby`, release run |
 | DAC bus with stations disabled | zero from 7 cycles after the last enable falls, for any start state | held in every bench run, from zeros, all ones and random starts, and at gate level | bench, `make bench-random`, signoff gatesim, release run |
 | Line and branch coverage | 90% each | channel 98.5% / 98.0%, top 98.8% / 98.4% | release run |
 | Mutants caught | 85% of all, 70% of control | channel 26/30, 18/20; top 28/30, 18/20; the survivors below | release run |
-| Scan shift | every chain exactly its reported length | 19 of 19 chains (top 686, 687, 634; channels 637 to 638) | `make sim-scan`, release run |
+| Scan shift | every chain exactly its reported length | 19 of 19 chains (top 686, 687, 634; channels 637 to 638), every clock gate's test pin on `scan_en` | `make sim-scan`, scan stage, release run |
 | Outputs from reset, four-state | none unknown | none unknown from reset into RUN | `make sim-four-state`, release run |
 | UPF against the netlist | every name found | 16 strategies, 1,148 clamp cells, 1,152 channel pins, 22 supply connections, 0 failures | `make check-upf`, release run |
 | DRC, LVS, antennas | clean | clean at both levels | release run |
@@ -58,8 +64,11 @@ counts were compared only up to the top's clock tree.
 Sign-off reads the cell Liberty of the flow scripts' platform (revision
 0.1.3), and the flow, the hand-off views and flat timing read the kit's
 (revision 0.1.4), which is slower: the channel's worst setup path reads
-+0.316 ns at 0.1.3 and +0.077 ns at 0.1.4, the top's +0.415 and +0.232 ns.
-Both are in the run record with their ten worst endpoints.
++0.278 ns at 0.1.3 and +0.179 ns at 0.1.4 (the channel ECO's closing figure
+and flat timing's worst path inside a channel agree to the picosecond).
+Flat timing's worst path, +0.092 ns, is the top's `s_axis_tvalid` input,
+whose delay flat timing takes from a channel register's clock (3.30 ns)
+rather than the top's (2.75 ns at the ingress register).
 
 ## What is closed and what is open
 
@@ -72,9 +81,26 @@ mutant-proofs`); constraints for every mode; both levels from RTL to GDS,
 signed off by the `signoff` command and at its release bars; flat timing at
 the kit's Liberty; a top that rebuilds exactly; the hand-off views (`make
 handoff`); the UPF and its check against the netlist; the project's own
-scripts, each seen to fail on a bad input; CI.
+scripts, each seen to fail on a bad input; CI; the power goals of release
+1.2, with the power tables of both releases by kind and unit in
+`runs/power/` (`make power-tables`, `make power-compare`) and every clock
+gate's duty, slack and place in `runs/gates/` (`make gate-report`).
 
 Open:
+- The top has no clock gates. Gates on its shadow, status capture and APB
+  file (37 in a trial) joined the channels' own clock gate in the tree
+  builder's macro tree, which then clocked the top's registers about
+  1.2 ns later (TNS -1,088 ns against -131 ns at the tree stage); hanging
+  the gates on the register tree after the tree is built was not tried.
+  The top's clock saving comes from its `buf_2` leaves alone.
+- The clock trees got longer, not shorter. The tree builder balances the
+  gated subtrees by delaying the rest, so the channel's insertion delay at
+  the slow corner rose from 1.365 to 1.702 ns (39 delay buffers against 8)
+  and its skew from 0.192 to 0.323 ns, and the top, which follows the
+  channels, now has 8 delay buffers at its root against 4. A trunk of
+  `buf_2` and `buf_4` alone at the top clocked its registers 0.3 ns later
+  on the release 1.1 placement and about 1.8 ns later with the gated
+  channels, so the top keeps its `buf_8` trunk.
 - Mutants that no short run reaches: in the channel, the RDS block counter
   with `bit_start` stuck at 0 (first output change at RDS bit 42, 4.9
   million cycles); at the top, two RDS cases in `u_ch3` and `u_ch0` (1.9
@@ -151,9 +177,10 @@ the project's own checks, the unit benches and the mutant proofs.
 `make signoff` rebuilds both levels to GDS, ECOs included, runs the
 `signoff` command on each and then the project's own scripts: `make
 flat-timing`, `make check-layout`, `make check-ir`, `make check-upf`, `make
-clock-report`, `make sim-four-state`, `make sim-scan`, `make sim-standby`
-and `make handoff`. It took 79 minutes on eight threads in the release run, and runs
-outside CI; `RECORD=--record` renews `runs/signoff.csv`. `make handoff`
+clock-report`, `make sim-four-state`, `make sim-scan`, `make sim-standby`,
+`make power-standby`, `make gate-report` and `make handoff`. It took 100
+minutes on eight threads in the release run, with a second build of both
+levels beside it, and runs outside CI; `RECORD=--record` renews `runs/signoff.csv`. `make handoff`
 alone collects the hand-off views of a finished run into `build/handoff/`
 (GDS, netlists with and without supplies, LEFs, Liberty and SPEF at three
 corners, the SDC of each mode, the UPF, per-rail IR reports and the standby
