@@ -192,7 +192,8 @@ assertion or named run that covers it.
      - high
      - Clusters stay at 8. The saving comes from ``sg13g2_buf_2`` leaves
        (about 0.09 ns into 40 fF) and the subtrees below closed gates. The
-       tree builder puts a buffer below each gate.
+       tree builder puts a buffer below each gate, and the tree stage gives
+       any clock driver with more than 8 loads a buffer for each 8 of them.
      - signoff ``electrical`` and ``clocks``; run record "Release 1.2 runs"
    * - P3
      - The channel catches 26 of 30 drawn mutants against a bar of 26.
