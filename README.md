@@ -167,12 +167,14 @@ and the four level multiplies alone come to about 21,000 synthesized cells.
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it uses and runs
-`make ci` (about 19 minutes on four threads): the model's checks, the
+`make ci` (about 22 minutes on four threads): the model's checks, the
 vector check, the bench from random starts, `signoff run --only
 lock,design,bench,mutants` and `--only coverage` on both levels, the channel
 through global placement with its checks, `signoff run --early` on both
 levels, the floorplan checks, the four-state simulation, the self-tests of
-the project's own checks, the unit benches and the mutant proofs.
+the project's own checks (the scan stage's clock gate check and the power
+tables among them), the unit benches and the mutant proofs. A dry run from
+a clean checkout with an empty HOME passed 23 of 23 steps.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, runs the
 `signoff` command on each and then the project's own scripts: `make
