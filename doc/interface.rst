@@ -96,8 +96,9 @@ Station ``k`` (0 to 3) has its registers at ``0x100 * (k + 1)``.
 =========  =================  ======  ======================================================  ===========
 Address    Name               Access  Fields                                                  Reset
 =========  =================  ======  ======================================================  ===========
-0x000      ID                 RO      0x544C_5801                                             0x544C_5801
-0x004      CTRL               RW      [0] STANDBY, 1 requests standby                         0x0000_0001
+0x000      ID                 RO      0x544C_5802                                             0x544C_5802
+0x004      CTRL               RW      [0] STANDBY, 1 requests standby,
+                                      [1] DAC_FORMAT, 1 selects offset binary                 0x0000_0001
 0x008      SEQ_STATUS         RO      [3:0] sequencer state, [4] power-good (synchronized),
                                       [5] shadow loaded, [8] power fault (sticky)             0x0000_0000
 0x00C      CLIP_STATUS        RO      [15:0] back-off ``B``, [16] clipped (sticky)            0x0000_0000
@@ -123,8 +124,16 @@ read reflects the ``clk`` domain of about 20 to 25 ``clk`` cycles before.
 An event is reported by the first read that follows its capture and by no
 later one.
 
-``dac_data`` is 0 in every cycle in which ``dac_valid`` is low, outside test
-mode.
+DAC_FORMAT selects the number format of ``dac_data``. At 0 each lane
+carries its sample in two's complement. At 1 it carries the same sample in
+offset binary, which is the two's-complement word with bit 15 inverted. In
+every cycle in which ``dac_valid`` is low, outside test mode, each lane
+carries mid-scale of the selected format: 0x0000 at DAC_FORMAT 0 and 0x8000
+at 1. A change of DAC_FORMAT reaches all four lanes in the same ``clk``
+cycle, with the shadowed-write latency below, so no DAC word mixes formats.
+
+Release 1.2 had no DAC_FORMAT (CTRL bit 1 read 0 and ignored writes) and its
+ID read 0x544C_5801.
 
 CTRL and the four station registers are shadowed. A write to a shadowed
 register returns PREADY low until the previous transfer is acknowledged and,
@@ -165,6 +174,14 @@ alone                                       shadowed write also waits for the co
 APB access in the first ``pclk`` cycle      The APB file is not reset. A read does not wait and returns
 after ``rst_n`` alone                       the file. A shadowed write may wait for the copy, and either
                                             way the shadow ends with the written value.
+``rst_n`` alone with DAC_FORMAT at 1        The ``clk``-side format is not reset, so every lane carries
+                                            0x8000 during the reset and the copy after it, and live
+                                            samples return in offset binary.
+``presetn`` alone with DAC_FORMAT at 1      DAC_FORMAT clears in the APB file and, through a reset
+                                            synchronizer of its own in the ``clk`` domain, on the
+                                            ``clk`` side, both when ``presetn`` is asserted. From then
+                                            on every lane is in two's complement, on all four lanes at
+                                            once. The copy after ``presetn`` writes 0 again.
 ``presetn`` during a transfer               The holding registers keep their value, so the shadow gets
                                             the old or the new value, never a mixture.
 ==========================================  ============================================================

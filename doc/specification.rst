@@ -415,7 +415,19 @@ The rule holds for any start state of the channels, also in test mode,
 where the channels may be released from reset as their clock starts and
 still hold samples from before.
 
-The DAC bus therefore reads zero:
+The DAC register holds each lane's sample in two's complement, and the
+register and everything ahead of it are as in release 1.2. Between the
+register and the port, one XOR a lane inverts the sign bit when the shadow's
+DAC_FORMAT is 1, so the bus carries offset binary. The XORs share one
+``clk``-side format register beside them, so a format change reaches the
+four lanes in the same cycle. The register that feeds the XORs is cleared by
+``presetn`` through its own reset synchronizer and never by ``rst_n``,
+because the APB file keeps DAC_FORMAT through ``rst_n`` and a cleared format
+would put 0x0000, negative full scale in offset binary, on every lane for
+the reset and the copy after it (design review, finding E3).
+
+The DAC register therefore reads zero, and the bus mid-scale of the
+selected format (0x0000 or 0x8000 a lane):
 
 - while the synchronized ``rst_n`` is asserted, and from its release until
   seven cycles after the copy from the APB file has set a station's enable;
@@ -424,8 +436,8 @@ The DAC bus therefore reads zero:
 - in every cycle in which ``dac_valid`` is low, outside test mode.
 
 After ``presetn`` alone the copy sets the enables to the APB file's reset
-value (low), so the bus reads zero from seven cycles after the copy's
-CONTROL transfers.
+value (low), so the DAC register reads zero from seven cycles after the
+copy's CONTROL transfers.
 
 Configuration and status
 ------------------------
@@ -468,8 +480,9 @@ Reset         What it does alone
               APB file keeps its contents and copies them into the shadow
               once ``clk`` runs again.
 ``presetn``   Clears the APB file to its defaults, which include STANDBY, so
-              the channels power down. Transfer holding registers keep their
-              value. Reads return 0 and PREADY is low while it is asserted
+              the channels power down, and DAC_FORMAT, which it also clears
+              on the ``clk`` side at once. Transfer holding registers keep
+              their value. Reads return 0 and PREADY is low while it is asserted
               and for the three ``pclk`` cycles of the synchronizer after
               it. Status events captured but not yet taken by ``pclk`` are
               lost.
