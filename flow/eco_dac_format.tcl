@@ -14,7 +14,7 @@ set_thread_count $::env(THREADS)
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
-eco_begin $block $out/9_eco_nets.txt $reports/9_dac_format.txt
+eco_begin $block $out/9_0_function_nets.txt $reports/9_dac_format.txt
 
 # Nets of release 1.2
 proc old_net {name} {

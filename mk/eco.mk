@@ -1,13 +1,24 @@
 # Release 1.3: the DAC format change and the spare cells, as ECOs on the
-# routed databases of release 1.2. The frozen RTL and bench stay as they
-# are; the patches in eco/dac_format apply to copies under the build.
+# routed databases of release 1.2. The frozen RTL, bench and flow stay as
+# they are. The patches in eco/dac_format apply to copies, and every ECO
+# result lands under build/eco/flow in the file names of a release, so that
+# the project's own checks read it as they read release 1.2.
 
 ECO_NAME := dac_format
 ECO_PATCHES := eco/$(ECO_NAME)
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
+ECO_FLOW := $(BUILD)/eco/flow
+ECO_CHANNEL := $(ECO_FLOW)/tullow_channel
+ECO_TOP := $(ECO_FLOW)/tullow_exc
 ECO_TOP_RTL = $(patsubst %,$(ECO_DIR)/%,$(TOP_RTL))
-ECO_CHANNEL := $(BUILD)/flow/tullow_channel_eco
-ECO_TOP := $(BUILD)/flow/tullow_exc_eco
+ECO_SCRIPTS := flow/eco_edit.tcl flow/kit.tcl flow/load.tcl flow/backend.tcl
+
+.PHONY: eco-rtl eco-synth eco eco-channel eco-top eco-channel-views
+
+eco: eco-channel eco-top
+eco-channel: $(ECO_CHANNEL)/8_final.gds eco-channel-views
+eco-top: $(ECO_TOP)/8_final.gds
+eco-channel-views: $(ECO_CHANNEL)/views/tullow_channel_slow.lib
 
 # One tool run of an ECO folder: $(1) level, $(2) folder, $(3) log name,
 # $(4) command
@@ -22,11 +33,9 @@ define eco_run
 	 echo "$(3) $$(( $$(date +%s) - start )) s" > $(2)/logs/$(3).time
 endef
 
-.PHONY: eco-rtl eco-synth
-
+# Patched RTL copy
 eco-rtl: $(ECO_DIR)/rtl/stamp
 
-# Patched RTL copy
 $(ECO_DIR)/stamps/rtl.sha: FORCE
 	$(call stamp,$(sort $(wildcard rtl/*/*.v)) $(ECO_PATCHES)/rtl.patch)
 $(ECO_DIR)/rtl/stamp: $(ECO_DIR)/stamps/rtl.sha
@@ -43,3 +52,64 @@ $(ECO_TOP)/stamps/1_synth.sha: $(ECO_DIR)/rtl/stamp FORCE
 	$(call stamp,$(ECO_TOP_RTL) $(ECO_DIR)/rtl/channel/tullow_channel.v flow/synth.tcl flow/kit.tcl flow/tullow_exc_settings.tcl $(KIT_CELLS))
 $(ECO_TOP)/1_synth.v: $(ECO_TOP)/stamps/1_synth.sha
 	$(call eco_run,tullow_exc,$(ECO_TOP),1_synth,env RTL_FILES="$(ECO_TOP_RTL)" BLACKBOX_FILES="$(ECO_DIR)/rtl/channel/tullow_channel.v" $(YOSYS) flow/synth.tcl)
+
+# Top: the format patch on release 1.2's routed database
+$(ECO_TOP)/stamps/9_0_function.sha: $(BACKEND_TOP)/8_final.odb FORCE
+	$(call stamp,$< flow/eco_dac_format.tcl $(ECO_SCRIPTS) flow/tullow_exc_settings.tcl)
+$(ECO_TOP)/9_0_function.odb: $(ECO_TOP)/stamps/9_0_function.sha
+	@mkdir -p $(ECO_TOP) && rm -f $(ECO_TOP)/9_0_function_nets.txt
+	$(call eco_run,tullow_exc,$(ECO_TOP),9_0_function,env IN_DB=$(BACKEND_TOP)/8_final.odb OUT_DB=$@ $(OPENROAD) flow/eco_dac_format.tcl)
+
+# Spare cells, then the nets that the ECO made or changed are routed with
+# every other wire held, and the gaps are filled
+# $(1) level, $(2) folder, $(3) start database, $(4) nets file of the
+# stage before, if any
+define eco_level
+$(2)/stamps/9_1_spares.sha: $(3) FORCE
+	$$(call stamp,$(3) $(4) flow/eco_spares.tcl flow/eco_spares_$(1).tcl flow/eco_procs.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/9_1_spares.odb: $(2)/stamps/9_1_spares.sha
+	@mkdir -p $(2) && rm -f $(2)/9_eco_nets.txt
+	@$(if $(4),cp $(4) $(2)/9_eco_nets.txt,touch $(2)/9_eco_nets.txt)
+	$$(call eco_run,$(1),$(2),9_1_spares,env IN_DB=$(3) OUT_DB=$$@ $$(OPENROAD) flow/eco_spares.tcl)
+
+$(2)/stamps/9_2_route.sha: $(2)/9_1_spares.odb FORCE
+	$$(call stamp,$$< $(2)/9_eco_nets.txt flow/eco_route_held.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/9_2_route.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
+$(2)/9_2_route.odb: $(2)/stamps/9_2_route.sha
+	$$(call eco_run,$(1),$(2),9_2_route,env IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
+
+$(2)/stamps/8_final.sha: $(2)/9_2_route.odb FORCE
+	$$(call stamp,$$< flow/eco_final.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/8_final.odb $(2)/8_final.def $(2)/8_final.v &: $(2)/stamps/8_final.sha
+	$$(call eco_run,$(1),$(2),8_final,env IN_DB=$(2)/9_2_route.odb $$(OPENROAD) flow/eco_final.tcl)
+endef
+
+$(eval $(call eco_level,tullow_channel,$(ECO_CHANNEL),$(BACKEND_CHANNEL)/8_final.odb,))
+$(eval $(call eco_level,tullow_exc,$(ECO_TOP),$(ECO_TOP)/9_0_function.odb,$(ECO_TOP)/9_0_function_nets.txt))
+
+# GDS of both levels; the top merges the ECO'd channel
+ECO_TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHANNEL)/tullow_channel.lef
+ECO_TOP_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ECO_CHANNEL)/8_final.gds
+
+define eco_gds
+$(2)/stamps/8_final_gds.sha: $(2)/8_final.def FORCE
+	$$(call stamp,$$< flow/gds.py $$($(3)) $$($(4)))
+$(2)/8_final.gds: $(2)/8_final.def $(2)/stamps/8_final_gds.sha
+	$$(call eco_run,$(1),$(2),8_final_gds,$$(KLAYOUT) -rd def_file=$$< -rd gds_file=$$@ -rd top=$(1) -rd lef_files="$$($(3))" -rd gds_files="$$($(4))")
+	@grep -q "^gds: " $(2)/logs/8_final_gds.log || { rm -f $$@; echo "eco: $(1) 8_final_gds wrote no GDS"; exit 1; }
+	@echo "8_final_gds: $$$$(sha256sum $$@ | cut -c1-16)" > $(2)/reports/8_final_gds_fingerprint.txt
+endef
+
+$(eval $(call eco_gds,tullow_channel,$(ECO_CHANNEL),CHANNEL_LEFS,CHANNEL_GDS))
+$(eval $(call eco_gds,tullow_exc,$(ECO_TOP),ECO_TOP_LEFS,ECO_TOP_GDS))
+$(ECO_TOP)/stamps/8_final_gds.sha: $(ECO_CHANNEL)/8_final.gds
+
+# Routed views of the ECO'd channel, one session for each corner
+ECO_CHANNEL_VIEWS := $(ECO_CHANNEL)/views/tullow_channel.lef \
+    $(foreach corner,slow typ fast,$(ECO_CHANNEL)/views/tullow_channel_$(corner).lib)
+$(ECO_CHANNEL)/stamps/8_views.sha: $(ECO_CHANNEL)/8_final.odb FORCE
+	$(call stamp,$< flow/views.tcl flow/backend.tcl flow/tullow_channel_settings.tcl $(SESSION) $(CHANNEL_SDC))
+$(ECO_CHANNEL_VIEWS) &: $(ECO_CHANNEL)/stamps/8_views.sha
+	$(call eco_run,tullow_channel,$(ECO_CHANNEL),8_views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call eco_run,tullow_channel,$(ECO_CHANNEL),8_views_typ,env CORNER=typ $(OPENROAD) flow/views.tcl)
+	$(call eco_run,tullow_channel,$(ECO_CHANNEL),8_views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)

@@ -5,8 +5,8 @@ design = "designs/tullow_channel.json"
 # synthesis, and the ECO database is compared with release 1.2's routed one
 [files]
 synth = "build/flow/tullow_channel/1_synth.v"
-odb = "build/flow/tullow_channel_eco/9_final.odb"
-gds = "build/flow/tullow_channel_eco/9_final.gds"
+odb = "build/eco/flow/tullow_channel/8_final.odb"
+gds = "build/eco/flow/tullow_channel/8_final.gds"
 
 [frozen]
 start = "build/flow/tullow_channel/8_final.odb"

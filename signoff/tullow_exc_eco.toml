@@ -4,9 +4,9 @@ design = "designs/tullow_exc_eco.json"
 # Release 1.3: the DAC format and the spare cells. The ECO's netlist must
 # equal the synthesis of the patched RTL, and its layout release 1.2's.
 [files]
-synth = "build/flow/tullow_exc_eco/1_synth.v"
-odb = "build/flow/tullow_exc_eco/9_final.odb"
-gds = "build/flow/tullow_exc_eco/9_final.gds"
+synth = "build/eco/flow/tullow_exc/1_synth.v"
+odb = "build/eco/flow/tullow_exc/8_final.odb"
+gds = "build/eco/flow/tullow_exc/8_final.gds"
 
 [frozen]
 start = "build/flow/tullow_exc/8_final.odb"
@@ -33,8 +33,8 @@ sdc = ["constraints/tullow_exc_shift.sdc"]
 [[macro]]
 name = "tullow_channel"
 lef = "build/flow/tullow_channel/tullow_channel.lef"
-gds = "build/flow/tullow_channel_eco/9_final.gds"
-lib = { slow = "build/flow/tullow_channel_eco/views/tullow_channel_slow.lib", typical = "build/flow/tullow_channel_eco/views/tullow_channel_typ.lib", fast = "build/flow/tullow_channel_eco/views/tullow_channel_fast.lib" }
+gds = "build/eco/flow/tullow_channel/8_final.gds"
+lib = { slow = "build/eco/flow/tullow_channel/views/tullow_channel_slow.lib", typical = "build/eco/flow/tullow_channel/views/tullow_channel_typ.lib", fast = "build/eco/flow/tullow_channel/views/tullow_channel_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
