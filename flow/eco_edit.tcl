@@ -500,7 +500,10 @@ proc eco_long_net {net source_name load_name name} {
         set fraction [expr {double($index) / $count}]
         set inst [eco_new_inst $::eco_long_buffer ${name}_buffer_$index]
         eco_place_near $inst [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
-        [$inst findITerm A] connect [eco_tap $current [eco_center $inst]]
+        if {$index == 0} {
+            set current [eco_tap $current [eco_center $inst]]
+        }
+        [$inst findITerm A] connect $current
         eco_note [[$inst findITerm A] getNet]
         set current [eco_new_net ${name}_$index]
         [$inst findITerm X] connect $current
