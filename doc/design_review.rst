@@ -8,7 +8,10 @@ power plans, and the design's own hazards. A second reading of the plan
 added the cases S1 to S4, and the changes made to close the layout (from
 commit ae9430e) were read against the same cases and added C1 to C3. The power recovery of release 1.2 (clock gates, a leaner
 tree and downsizing, at the same function, clock and outline) was read
-against the released design and added P1 to P5. Every finding below has a
+against the released design and added P1 to P5. The functional ECO of
+release 1.3 (the DAC format and the spare cells, made on release 1.2's
+frozen layout) was read against release 1.2 as released and added E1 to
+E5. Every finding below has a
 failing case, a fix in the specification or the flow, and a bench run,
 assertion or named run that covers it.
 
@@ -227,3 +230,56 @@ assertion or named run that covers it.
        the ECO's setup margin, and hold is repaired again after it.
      - signoff timing; the ECO's closing figure against ``make
        flat-timing``
+   * - E1
+     - Release 1.2's timing ECO replays its edits on the global-route
+       database and routes every net again, because the router cannot read
+       back the wires that end off the grid at the SRAM pins and ports
+       (DRT-1010). Routing every net again moved untouched paths by up to
+       0.13 ns, more than the 50 ps that release 1.3 may lose.
+     - high
+     - Only the nets that the ECO makes or changes are routed, in a scratch
+       session from the DEF in which every other net is held as special
+       wiring, and their wiring is spliced back. The stage fails if any
+       other net's wiring differs from the start.
+     - ``flow/eco_route_held.tcl`` report; signoff ``frozen`` and timing
+   * - E2
+     - The frozen check leaves fill and diodes out and fails an ``except``
+       entry that matches no change, so fillers listed there fail both
+       levels, and the channel, which removes nothing, could never pass.
+     - high
+     - ``except`` names only logic cells that the ECO removes. Neither ECO
+       removes one, so neither configuration has an ``except``.
+     - signoff ``frozen`` at both levels
+   * - E3
+     - With DAC_FORMAT at 1, ``rst_n`` alone clears a ``clk``-side format
+       register reset like STANDBY and the DAC register, so every lane
+       carries 0x0000, negative full scale in offset binary, for the reset
+       and the 40 to 60 cycles of the copy after it, while APB still reads
+       the format as 1.
+     - high
+     - The register keeps two's complement and one XOR a lane after it
+       inverts the sign bit. The ``clk``-side format is cleared by
+       ``presetn`` through its own synchronizer and never by ``rst_n``.
+     - bench ``test=dac_format`` (``rst_n`` alone and ``presetn`` alone
+       with the format at 1)
+   * - E4
+     - A spare flop on a leaf behind one of the channel's 31 clock gates,
+       or behind the top's gate for the channel clocks, cannot become a
+       working register by rewiring its data and reset, and loading the
+       channel-pin tree moves the clock that flat timing is balanced to.
+     - medium
+     - Spare flops join only leaves of the free-running tree of their own
+       clock, or a leaf buffer of their own on its trunk.
+     - ``make spare-report`` (fails on a spare behind a gate)
+   * - E5
+     - Copying the fan-in cones of the DAC register's sign bits from the
+       new synthesis puts fresh gates from the summer's sum registers
+       beside the DAC register, so about 1.4 mm of unbuffered wire crosses
+       the east gap again, a path that missed setup by 0.53 ns until the
+       closure's timing ECO buffered it.
+     - medium
+     - Release 1.2's cones stay. The patch adds one gate at each changed
+       register's D pin, one XOR a sign bit between the DAC register and
+       its output buffer, and the format register beside them.
+     - signoff ``equiv`` against the patched RTL's synthesis; signoff
+       timing

@@ -113,3 +113,18 @@ $(ECO_CHANNEL_VIEWS) &: $(ECO_CHANNEL)/stamps/8_views.sha
 	$(call eco_run,tullow_channel,$(ECO_CHANNEL),8_views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call eco_run,tullow_channel,$(ECO_CHANNEL),8_views_typ,env CORNER=typ $(OPENROAD) flow/views.tcl)
 	$(call eco_run,tullow_channel,$(ECO_CHANNEL),8_views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)
+
+# The project's own checks on the ECO'd design: each runs in a make of its
+# own with the ECO's folders in place of the release's
+ECO_CHECK_VARS = FLOW=$(ECO_FLOW) SIGNOFF_CHANNEL=$(BUILD)/signoff/tullow_channel_eco \
+    SIGNOFF_TOP=$(BUILD)/signoff/tullow_exc_eco CHECKS_DIR=$(BUILD)/eco/checks CLOCK_DIR=$(BUILD)/eco/clock \
+    HANDOFF_DIR=$(BUILD)/eco/handoff UPF_CHANNEL_LEF=$(BACKEND_CHANNEL)/tullow_channel.lef \
+    GATE_DIR=$(BUILD)/eco/gates GATE_BUILD=$(BUILD)/eco POWER_DIR=$(BUILD)/eco/power \
+    $(foreach level,tullow_channel tullow_exc,GATE_SPEF_$(level)=$(BUILD)/signoff/$(level)_eco/parasitics/slow_1p08V_125C.spef \
+        GATE_ACTIVITY_$(level)=$(BUILD)/signoff/$(level)_eco/activity/activity.tcl)
+
+ECO_CHECKS := flat-timing check-layout check-ir check-upf clock-report power-standby gate-report handoff
+.PHONY: $(addprefix eco-check-,$(ECO_CHECKS))
+
+$(addprefix eco-check-,$(ECO_CHECKS)):
+	@$(MAKE) --no-print-directory $(patsubst eco-check-%,%,$@) $(ECO_CHECK_VARS)
