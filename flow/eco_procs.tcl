@@ -44,7 +44,7 @@ proc eco_is_filler {master} {
 }
 
 proc eco_is_register {master} {
-    return [regexp {^sg13g2_(sdf|df|dl)} [$master getName]]
+    return [regexp {^sg13g2_(sdf|df|dl[lh])} [$master getName]]
 }
 
 # Net log
