@@ -290,9 +290,12 @@ proc eco_find_leaves {} {
 # Clock of a new flop
 # The nearest free-running leaf of the clock with room under the fanout
 # limit takes the flop if it lies within reach (um). Otherwise the flop gets
-# a leaf buffer of its own beside it, on the input net of the nearest leaf
-# whose driver has room, so that it sits as deep in the tree as its
-# neighbours. Returns the leaf and whether it was joined or made.
+# a leaf buffer of its own on the input net of the nearest leaf whose driver
+# has room, so that it sits as deep in the tree as its neighbours. That
+# buffer stands beside the leaf, not the flop: placed at the flop, its wire
+# on the trunk net made the registers of the sibling leaves up to 44 ps
+# later in the top's estimate. Returns the leaf and whether it was joined or
+# made.
 proc eco_join_clock {flop clock reach limit leaf_cell} {
     set point [eco_center $flop]
     set ranked {}
@@ -316,11 +319,12 @@ proc eco_join_clock {flop clock reach limit leaf_cell} {
         }
     }
     foreach item $ranked {
-        set parent [[[lindex $item 1] findITerm A] getNet]
+        set sibling [lindex $item 1]
+        set parent [[$sibling findITerm A] getNet]
         if {[eco_loads $parent] < $limit} {
             set name clkbuf_[$flop getName]
             set leaf [eco_new_inst $leaf_cell $name]
-            eco_place $leaf {*}$point
+            eco_place $leaf {*}[eco_center $sibling]
             set net [eco_new_net clknet_[$flop getName]]
             eco_connect $leaf A $parent
             eco_connect $leaf X $net
