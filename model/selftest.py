@@ -274,8 +274,22 @@ def test_sine():
               f"sine S={segments}: quadrant symmetry and scalar rewrite agree")
 
 
+def test_dac_format():
+    ends = np.array([[-32768, -1, 0, 32767]])
+    check(model.dac_words(ends) == [0x7FFF_0000_FFFF_8000] and
+          model.dac_words(ends, 1) == [0xFFFF_8000_7FFF_0000],
+          "DAC words at full scale, -1 and 0 in both formats")
+    samples = np.random.default_rng(7).integers(-32768, 32768, (500, 4))
+    flipped = [word ^ 0x8000_8000_8000_8000 for word in model.dac_words(samples)]
+    check(model.dac_words(samples, 1) == flipped, "offset binary is two's complement with bit 15 inverted")
+    stations = [model.Station(model.StationConfig()) for _ in range(4)]
+    check(scenario.apb_writes(stations, 1)[-2] == "00400000002",
+          "the closing CTRL write carries DAC_FORMAT and clears STANDBY")
+
+
 def main():
     test_rds_checkwords()
+    test_dac_format()
     test_rds_stream()
     test_interpolation()
     test_limiter()

@@ -448,10 +448,16 @@ def run_top(stations, cycles, segments, composites=None):
             "excess": excess, "valid": valid, "composites": composites}
 
 
-def dac_words(dac):
-    """64-bit DAC words, lane 0 in bits 15:0."""
+DAC_FORMATS = (0, 1)
+
+
+def dac_words(dac, dac_format=0):
+    """64-bit DAC words, lane 0 in bits 15:0, in two's complement (CTRL.DAC_FORMAT 0)
+    or offset binary (1)."""
+    if dac_format not in DAC_FORMATS:
+        raise ValueError(f"DAC format must be one of {DAC_FORMATS}")
     words = []
-    unsigned = dac & 0xFFFF
+    unsigned = (dac + (dac_format << 15)) & 0xFFFF
     for row in unsigned:
         words.append(int(row[0]) | (int(row[1]) << 16) | (int(row[2]) << 32) | (int(row[3]) << 48))
     return words
