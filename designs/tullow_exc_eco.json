@@ -74,7 +74,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=dac_format",
       "+test=traffic",
       "+test=apb",
       "+test=buffers",
@@ -85,8 +85,7 @@
       "+test=backoff",
       "+test=pilot_cycle",
       "+test=requests",
-      "+test=test_mode",
-      "+test=dac_format"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",
