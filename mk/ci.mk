@@ -6,7 +6,8 @@ CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-model ci-vectors bench-random ci-function-channel ci-function-top ci-coverage ci-flow \
             ci-early-channel ci-early-top ci-floorplan check-floorplan-selftest checks-selftest \
             sim-four-state sim-four-state-selftest sim-scan-selftest check-upf-selftest \
-            clock-report-selftest handoff-selftest synth-names-selftest scan-gates-selftest power-table-selftest unit mutant-proofs
+            clock-report-selftest handoff-selftest synth-names-selftest scan-gates-selftest power-table-selftest \
+            eco-sim-scan-selftest unit mutant-proofs
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -28,17 +29,19 @@ ci-vectors:
 	$(MODEL_RUN) model/scenario.py --out $(CI_DIR)/vectors $(CASES)
 	diff -r -x README $(CI_DIR)/vectors tb/vectors
 
+# Function and coverage of release 1.3: the channel's RTL and bench as
+# released, the top's patched copies from eco-rtl and eco-bench
 ci-function-channel:
-	signoff run signoff/tullow_channel.toml --only lock,design,bench,mutants --out $(CI_DIR)/channel_function
+	signoff run signoff/tullow_channel_eco.toml --only lock,design,bench,mutants --out $(CI_DIR)/channel_eco_function
 
-ci-function-top:
-	signoff run signoff/tullow_exc.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
+ci-function-top: eco-rtl eco-bench
+	signoff run signoff/tullow_exc_eco.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_eco_function
 
 # Both levels run, also when the channel fails
-ci-coverage:
+ci-coverage: eco-rtl eco-bench
 	status=0; \
-	 signoff run signoff/tullow_channel.toml --only coverage --out $(CI_DIR)/channel_coverage || status=1; \
-	 signoff run signoff/tullow_exc.toml --only coverage --out $(CI_DIR)/top_coverage || status=1; \
+	 signoff run signoff/tullow_channel_eco.toml --only coverage --out $(CI_DIR)/channel_eco_coverage || status=1; \
+	 signoff run signoff/tullow_exc_eco.toml --only coverage --out $(CI_DIR)/top_eco_coverage || status=1; \
 	 exit $$status
 
 # The pilot-cycle run must fail on a case whose station 0 never clips. It is

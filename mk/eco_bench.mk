@@ -10,7 +10,7 @@ ECO_BENCH_TESTS := $(BENCH_TESTS) dac_format
 # The workload again in offset binary, for test=dac_format
 ECO_OFFSET_CASES := tests/cases/workload.json
 
-.PHONY: eco-bench eco-bench-build eco-bench-rtl
+.PHONY: eco-bench eco-bench-build eco-bench-rtl eco-bench-selftest
 
 eco-bench: $(ECO_BENCH_COPY)/stamp
 
@@ -26,15 +26,18 @@ $(ECO_BENCH_COPY)/stamp: $(ECO_DIR)/stamps/tb.sha
 	@cp $< $@
 	@echo "eco: bench patched in $(ECO_BENCH_COPY), offset-binary vectors added"
 
-# Verilator build of the patched bench on the patched RTL, with the options
-# of bench-build
-$(ECO_BENCH_BIN): $(ECO_BENCH_COPY)/stamp $(ECO_DIR)/rtl/stamp
+# Verilator build of the patched bench, with the options of bench-build:
+# $(1) folder, $(2) RTL
+define eco_bench_build
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set" >&2; exit 1; }
-	@mkdir -p $(ECO_BENCH_DIR)
+	@mkdir -p $(1)
 	verilator --binary --timing -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	    --timescale 1ns/1ps --top-module tullow_tb -I$(ECO_BENCH_COPY) --Mdir $(ECO_BENCH_DIR)/obj -o Vtullow_tb \
-	    $(ECO_BENCH_COPY)/tullow_tb.sv $(ECO_BENCH_RTL) $(BENCH_KIT) > $(ECO_BENCH_DIR)/build.log 2>&1 \
-	    || { tail -40 $(ECO_BENCH_DIR)/build.log; exit 1; }
+	    --timescale 1ns/1ps --top-module tullow_tb -I$(ECO_BENCH_COPY) --Mdir $(1)/obj -o Vtullow_tb \
+	    $(ECO_BENCH_COPY)/tullow_tb.sv $(2) $(BENCH_KIT) > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+endef
+
+$(ECO_BENCH_BIN): $(ECO_BENCH_COPY)/stamp $(ECO_DIR)/rtl/stamp
+	$(call eco_bench_build,$(ECO_BENCH_DIR),$(ECO_BENCH_RTL))
 
 eco-bench-build: $(ECO_BENCH_BIN)
 
@@ -49,3 +52,76 @@ eco-bench-rtl: $(ECO_BENCH_BIN)
 	@passed=$$(grep -c " pass " $(ECO_BENCH_DIR)/summary.txt); \
 	 echo "eco-bench-rtl: $$passed of $(words $(ECO_BENCH_TESTS)) runs passed"; \
 	 test $$passed -eq $(words $(ECO_BENCH_TESTS))
+
+# Self-test: test=dac_format on a top whose clk-side format is cleared by
+# rst_n, as a plain reset of the shadow would do, must fail on the bus
+# during rst_n. It needs a second Verilator build, so CI leaves it out.
+ECO_BENCH_BAD := tests/cases/eco_bench_bad
+ECO_BENCH_BAD_DIR := $(ECO_BENCH_DIR)/bad
+
+$(ECO_BENCH_BAD_DIR)/obj/Vtullow_tb: $(ECO_BENCH_COPY)/stamp $(ECO_DIR)/rtl/stamp $(ECO_BENCH_BAD)/rtl.patch
+	@rm -rf $(ECO_BENCH_BAD_DIR) && mkdir -p $(ECO_BENCH_BAD_DIR)
+	@cp -r $(ECO_DIR)/rtl $(ECO_BENCH_BAD_DIR)/rtl
+	@patch -s -d $(ECO_BENCH_BAD_DIR) -p1 < $(ECO_BENCH_BAD)/rtl.patch
+	$(call eco_bench_build,$(ECO_BENCH_BAD_DIR),$(patsubst %,$(ECO_BENCH_BAD_DIR)/%,$(BENCH_RTL)))
+
+eco-bench-selftest: $(ECO_BENCH_BAD_DIR)/obj/Vtullow_tb
+	@if sh $(ECO_BENCH_COPY)/bench_run.sh $< $(ECO_BENCH_BAD_DIR)/dac_format.log dac_format $(BENCH_TIMEOUT) \
+	     +test=dac_format +period_ns=$(BENCH_PERIOD); then echo "eco-bench-selftest: the bad case passed"; exit 1; fi
+	@grep -q -F "$$(cat $(ECO_BENCH_BAD)/expected.txt)" $(ECO_BENCH_BAD_DIR)/dac_format.log && \
+	 grep -q "^BENCH FAIL" $(ECO_BENCH_BAD_DIR)/dac_format.log || \
+	 { grep ERROR $(ECO_BENCH_BAD_DIR)/dac_format.log | head; echo "eco-bench-selftest: the bad case did not fail on mid-scale"; exit 1; }
+	@grep ERROR $(ECO_BENCH_BAD_DIR)/dac_format.log | head -5
+	@echo "eco-bench-selftest: the bad case failed as expected"
+
+# Netlist simulations of the ECO netlists, through the machinery of sim.mk
+# with its folders and netlists given on the command line of a sub-make.
+# Release 1.2 netlists can stand in for a trial of the plumbing, for example
+# make eco-sim-standby ECO_TOP_NETLIST=build/flow/tullow_exc/8_final.v ECO_CHANNEL_NETLIST=build/flow/tullow_channel/8_final.v
+# where the run at DAC_FORMAT 1 must fail, because that RTL has no format.
+ECO_SIM_DIR := $(BUILD)/eco_sim
+ECO_TOP_NETLIST ?= $(ECO_TOP)/9_final.v
+ECO_CHANNEL_NETLIST ?= $(ECO_CHANNEL)/9_final.v
+ECO_STANDBY_VECTORS := $(ECO_SIM_DIR)/vectors/restart_offset
+
+.PHONY: eco-sim-standby eco-sim-standby-twos eco-sim-standby-offset eco-sim-scan eco-sim-scan-selftest
+
+$(ECO_STANDBY_VECTORS)_dac.hex: tests/cases/restart.json $(wildcard model/*.py)
+	@mkdir -p $(dir $@)
+	$(MODEL_RUN) model/scenario.py --out $(dir $@) --dac-format 1 --suffix _offset $< > $(dir $@)scenario.log
+
+# Standby at DAC_FORMAT 0 and then 1, each with its own folder
+eco-sim-standby: eco-sim-standby-twos eco-sim-standby-offset
+
+eco-sim-standby-twos:
+	@for netlist in $(ECO_TOP_NETLIST) $(ECO_CHANNEL_NETLIST); do test -f $$netlist || { echo "eco-sim-standby: missing $$netlist"; exit 1; }; done
+	$(MAKE) --no-print-directory sim-standby STANDBY_DIR=$(ECO_SIM_DIR)/standby_twos \
+	    STANDBY_TOP_NETLIST=$(ECO_TOP_NETLIST) STANDBY_CHANNEL_NETLIST=$(ECO_CHANNEL_NETLIST) \
+	    STANDBY_TRACE=$(STANDBY_TRACE)
+
+eco-sim-standby-offset: $(ECO_STANDBY_VECTORS)_dac.hex
+	@for netlist in $(ECO_TOP_NETLIST) $(ECO_CHANNEL_NETLIST); do test -f $$netlist || { echo "eco-sim-standby: missing $$netlist"; exit 1; }; done
+	$(MAKE) --no-print-directory sim-standby STANDBY_DIR=$(ECO_SIM_DIR)/standby_offset \
+	    STANDBY_TOP_NETLIST=$(ECO_TOP_NETLIST) STANDBY_CHANNEL_NETLIST=$(ECO_CHANNEL_NETLIST) \
+	    STANDBY_TRACE=$(STANDBY_TRACE) STANDBY_ARGS="+vectors=$(ECO_STANDBY_VECTORS) +trace=$(STANDBY_TRACE) +dac_format=1"
+
+# Scan shift on the ECO netlists. The chain lengths are traced through the
+# netlists themselves (tests/sim/scan_chains.py), so every chain is held to
+# the length that the ECO left it.
+eco-sim-scan:
+	$(MAKE) --no-print-directory sim-scan SCAN_DIR=$(ECO_SIM_DIR)/scan \
+	    SCAN_TOP_NETLIST=$(ECO_TOP_NETLIST) SCAN_CHANNEL_NETLIST=$(ECO_CHANNEL_NETLIST) \
+	    SCAN_TOP_REPORT=$(ECO_TOP_NETLIST) SCAN_CHANNEL_REPORT=$(ECO_CHANNEL_NETLIST)
+
+# Self-test of the netlist trace: chains 1 and 2 of the stand-in cross over
+ECO_SCAN_BAD := tests/cases/eco_scan_bad
+
+eco-sim-scan-selftest:
+	@mkdir -p $(ECO_SIM_DIR)/scan_selftest
+	@if $(PYTHON) tests/sim/scan_chains.py --channel $(ECO_SCAN_BAD)/tullow_channel.v \
+	     --out $(ECO_SIM_DIR)/scan_selftest/scan_chains.vh > $(ECO_SIM_DIR)/scan_selftest/trace.log 2>&1; then \
+	     echo "eco-sim-scan-selftest: the crossed chains were traced"; exit 1; fi
+	@grep -q -F "$$(cat $(ECO_SCAN_BAD)/expected.txt)" $(ECO_SIM_DIR)/scan_selftest/trace.log || \
+	 { cat $(ECO_SIM_DIR)/scan_selftest/trace.log; echo "eco-sim-scan-selftest: wrong failure"; exit 1; }
+	@cat $(ECO_SIM_DIR)/scan_selftest/trace.log
+	@echo "eco-sim-scan-selftest: the crossed chains failed as expected"

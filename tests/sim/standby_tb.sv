@@ -119,6 +119,32 @@ module standby_tb;
     endcase
   endfunction
 
+  // DAC_FORMAT of the run, 1 with +dac_format=1, and the idle word that it
+  // gives. Every cycle with dac_valid low must carry that word, except for
+  // the few cycles after a CTRL write in which the format may change.
+  localparam [63:0] MID_SCALE = 64'h8000_8000_8000_8000;
+  localparam integer FORMAT_SETTLE = 20;
+
+  reg dac_format = 1'b0;
+  reg [63:0] idle_word = 64'h0;
+  integer idle_from = 0;
+  integer idle_checked = 0;
+  integer idle_off = 0;
+  integer idle_wrong = 0;
+
+  always @(posedge clk)
+    if (armed && rst_n && presetn && cycle >= idle_from && dac_valid === 1'b0) begin
+      idle_checked = idle_checked + 1;
+      if (rail_off)
+        idle_off = idle_off + 1;
+      if (dac_data !== idle_word) begin
+        if (idle_wrong == 0)
+          $display("standby: dac_data is %016h with dac_valid low at cycle %0d, expected %016h", dac_data, cycle,
+                   idle_word);
+        idle_wrong = idle_wrong + 1;
+      end
+    end
+
   // Case vectors and model lanes
   reg [43:0] apb_vectors [0:APB_MAX-1];
   reg [67:0] beats [0:BEAT_MAX-1];
@@ -152,6 +178,8 @@ module standby_tb;
         dac_expected[index] = {1'b1, 64'h0};
       if (!$value$plusargs("apb=%s", apb_file))
         apb_file = {prefix, "_apb.hex"};
+      if ($value$plusargs("dac_format=%d", value))
+        dac_format = value;
       $readmemh(apb_file, apb_vectors);
       $readmemh({prefix, "_beats.hex"}, beats);
       $readmemh({prefix, "_dac.hex"}, dac_expected);
@@ -229,6 +257,10 @@ module standby_tb;
       apb_paddr = address;
       apb_pwdata = data;
       apb_pstrb = write ? 4'hF : 4'h0;
+      if (write && address == 12'h004) begin
+        idle_from = cycle + FORMAT_SETTLE;
+        idle_word = data[1] ? MID_SCALE : 64'h0;
+      end
       @(negedge pclk);
       apb_penable = 1'b1;
       waits = 0;
@@ -410,11 +442,11 @@ module standby_tb;
     wait_stream(1, "first power-up");
 
     // Standby with a stale power-good, cleared 100 ns after the enable drops
-    apb_write(12'h004, 32'h1);
+    apb_write(12'h004, {dac_format, 1'b1});
     while (vdd_ch_en === 1'b1 && cycle < WATCHDOG)
       @(posedge clk);
     #100;
-    apb_write(12'h004, 32'h0);
+    apb_write(12'h004, {dac_format, 1'b0});
     read_status;
     feed_index = 0;
     wait (vdd_ch_good === 1'b0 || cycle >= WATCHDOG);
@@ -447,6 +479,12 @@ module standby_tb;
                        lane_mismatches[station], lane_first[station]));
     if (dac_mismatches > 0)
       fail($sformatf("%0d DAC samples differ from the case", dac_mismatches));
+    $display("standby: DAC_FORMAT %0d, %016h in %0d cycles with dac_valid low, %0d of them with VDD_CH off",
+             dac_format, idle_word, idle_checked, idle_off);
+    if (idle_wrong > 0)
+      fail($sformatf("dac_data was not %016h in %0d cycles with dac_valid low", idle_word, idle_wrong));
+    if (idle_off == 0)
+      fail("no cycle with VDD_CH off was checked for the idle word");
     if (probes_missed > 0)
       fail("the channels did not read unknown after the power-down");
     if (power_ups != 2 || streams != 2)
