@@ -76,15 +76,28 @@ eco-bench-selftest: $(ECO_BENCH_BAD_DIR)/obj/Vtullow_tb
 
 # Netlist simulations of the ECO netlists, through the machinery of sim.mk
 # with its folders and netlists given on the command line of a sub-make.
-# Release 1.2 netlists can stand in for a trial of the plumbing, for example
+# The netlists are copied first, so that the sub-make never sees the flow's
+# rules for them and cannot start a build. Release 1.2 netlists can stand in
+# for a trial of the plumbing, for example
 # make eco-sim-standby ECO_TOP_NETLIST=build/flow/tullow_exc/8_final.v ECO_CHANNEL_NETLIST=build/flow/tullow_channel/8_final.v
 # where the run at DAC_FORMAT 1 must fail, because that RTL has no format.
 ECO_SIM_DIR := $(BUILD)/eco_sim
 ECO_TOP_NETLIST ?= $(ECO_TOP)/9_final.v
 ECO_CHANNEL_NETLIST ?= $(ECO_CHANNEL)/9_final.v
+ECO_SIM_TOP := $(ECO_SIM_DIR)/netlists/tullow_exc.v
+ECO_SIM_CHANNEL := $(ECO_SIM_DIR)/netlists/tullow_channel.v
 ECO_STANDBY_VECTORS := $(ECO_SIM_DIR)/vectors/restart_offset
 
-.PHONY: eco-sim-standby eco-sim-standby-twos eco-sim-standby-offset eco-sim-scan eco-sim-scan-selftest
+.PHONY: eco-sim-netlists eco-sim-standby eco-sim-standby-twos eco-sim-standby-offset eco-sim-scan \
+        eco-sim-scan-selftest
+
+eco-sim-netlists:
+	@for netlist in $(ECO_TOP_NETLIST) $(ECO_CHANNEL_NETLIST); do \
+	     test -f $$netlist || { echo "eco-sim: missing $$netlist"; exit 1; }; done
+	@mkdir -p $(dir $(ECO_SIM_TOP))
+	@cmp -s $(ECO_TOP_NETLIST) $(ECO_SIM_TOP) || cp $(ECO_TOP_NETLIST) $(ECO_SIM_TOP)
+	@cmp -s $(ECO_CHANNEL_NETLIST) $(ECO_SIM_CHANNEL) || cp $(ECO_CHANNEL_NETLIST) $(ECO_SIM_CHANNEL)
+	@echo "eco-sim: netlists $(ECO_TOP_NETLIST) and $(ECO_CHANNEL_NETLIST)"
 
 $(ECO_STANDBY_VECTORS)_dac.hex: tests/cases/restart.json $(wildcard model/*.py)
 	@mkdir -p $(dir $@)
@@ -93,25 +106,22 @@ $(ECO_STANDBY_VECTORS)_dac.hex: tests/cases/restart.json $(wildcard model/*.py)
 # Standby at DAC_FORMAT 0 and then 1, each with its own folder
 eco-sim-standby: eco-sim-standby-twos eco-sim-standby-offset
 
-eco-sim-standby-twos:
-	@for netlist in $(ECO_TOP_NETLIST) $(ECO_CHANNEL_NETLIST); do test -f $$netlist || { echo "eco-sim-standby: missing $$netlist"; exit 1; }; done
+eco-sim-standby-twos: eco-sim-netlists
 	$(MAKE) --no-print-directory sim-standby STANDBY_DIR=$(ECO_SIM_DIR)/standby_twos \
-	    STANDBY_TOP_NETLIST=$(ECO_TOP_NETLIST) STANDBY_CHANNEL_NETLIST=$(ECO_CHANNEL_NETLIST) \
-	    STANDBY_TRACE=$(STANDBY_TRACE)
+	    STANDBY_TOP_NETLIST=$(ECO_SIM_TOP) STANDBY_CHANNEL_NETLIST=$(ECO_SIM_CHANNEL) STANDBY_TRACE=$(STANDBY_TRACE)
 
-eco-sim-standby-offset: $(ECO_STANDBY_VECTORS)_dac.hex
-	@for netlist in $(ECO_TOP_NETLIST) $(ECO_CHANNEL_NETLIST); do test -f $$netlist || { echo "eco-sim-standby: missing $$netlist"; exit 1; }; done
+eco-sim-standby-offset: eco-sim-netlists $(ECO_STANDBY_VECTORS)_dac.hex
 	$(MAKE) --no-print-directory sim-standby STANDBY_DIR=$(ECO_SIM_DIR)/standby_offset \
-	    STANDBY_TOP_NETLIST=$(ECO_TOP_NETLIST) STANDBY_CHANNEL_NETLIST=$(ECO_CHANNEL_NETLIST) \
-	    STANDBY_TRACE=$(STANDBY_TRACE) STANDBY_ARGS="+vectors=$(ECO_STANDBY_VECTORS) +trace=$(STANDBY_TRACE) +dac_format=1"
+	    STANDBY_TOP_NETLIST=$(ECO_SIM_TOP) STANDBY_CHANNEL_NETLIST=$(ECO_SIM_CHANNEL) STANDBY_TRACE=$(STANDBY_TRACE) \
+	    STANDBY_ARGS="+vectors=$(ECO_STANDBY_VECTORS) +trace=$(STANDBY_TRACE) +dac_format=1"
 
 # Scan shift on the ECO netlists. The chain lengths are traced through the
 # netlists themselves (tests/sim/scan_chains.py), so every chain is held to
 # the length that the ECO left it.
-eco-sim-scan:
+eco-sim-scan: eco-sim-netlists
 	$(MAKE) --no-print-directory sim-scan SCAN_DIR=$(ECO_SIM_DIR)/scan \
-	    SCAN_TOP_NETLIST=$(ECO_TOP_NETLIST) SCAN_CHANNEL_NETLIST=$(ECO_CHANNEL_NETLIST) \
-	    SCAN_TOP_REPORT=$(ECO_TOP_NETLIST) SCAN_CHANNEL_REPORT=$(ECO_CHANNEL_NETLIST)
+	    SCAN_TOP_NETLIST=$(ECO_SIM_TOP) SCAN_CHANNEL_NETLIST=$(ECO_SIM_CHANNEL) \
+	    SCAN_TOP_REPORT=$(ECO_SIM_TOP) SCAN_CHANNEL_REPORT=$(ECO_SIM_CHANNEL)
 
 # Self-test of the netlist trace: chains 1 and 2 of the stand-in cross over
 ECO_SCAN_BAD := tests/cases/eco_scan_bad
