@@ -106,14 +106,16 @@ $(ECO_STANDBY_VECTORS)_dac.hex: tests/cases/restart.json $(wildcard model/*.py)
 # Standby at DAC_FORMAT 0 and then 1, each with its own folder
 eco-sim-standby: eco-sim-standby-twos eco-sim-standby-offset
 
+# The model's lanes do not depend on the format, and each folder holds its
+# own trace of them (sim.mk makes it under the folder given).
 eco-sim-standby-twos: eco-sim-netlists
 	$(MAKE) --no-print-directory sim-standby STANDBY_DIR=$(ECO_SIM_DIR)/standby_twos \
-	    STANDBY_TOP_NETLIST=$(ECO_SIM_TOP) STANDBY_CHANNEL_NETLIST=$(ECO_SIM_CHANNEL) STANDBY_TRACE=$(STANDBY_TRACE)
+	    STANDBY_TOP_NETLIST=$(ECO_SIM_TOP) STANDBY_CHANNEL_NETLIST=$(ECO_SIM_CHANNEL)
 
 eco-sim-standby-offset: eco-sim-netlists $(ECO_STANDBY_VECTORS)_dac.hex
 	$(MAKE) --no-print-directory sim-standby STANDBY_DIR=$(ECO_SIM_DIR)/standby_offset \
-	    STANDBY_TOP_NETLIST=$(ECO_SIM_TOP) STANDBY_CHANNEL_NETLIST=$(ECO_SIM_CHANNEL) STANDBY_TRACE=$(STANDBY_TRACE) \
-	    STANDBY_ARGS="+vectors=$(ECO_STANDBY_VECTORS) +trace=$(STANDBY_TRACE) +dac_format=1"
+	    STANDBY_TOP_NETLIST=$(ECO_SIM_TOP) STANDBY_CHANNEL_NETLIST=$(ECO_SIM_CHANNEL) STANDBY_ARGS="+vectors=$(ECO_STANDBY_VECTORS) \
+	    +trace=$(ECO_SIM_DIR)/standby_offset/model/trace/restart_cycles.txt +dac_format=1"
 
 # Scan shift on the ECO netlists. The chain lengths are traced through the
 # netlists themselves (tests/sim/scan_chains.py), so every chain is held to

@@ -1,24 +1,12 @@
 // Stand-in channel netlist with four scan chains, chain 1 wired to
 // scan_out[2] and chain 2 to scan_out[1]
 
-module tullow_channel (clk,
-    rst_n,
-    scan_en,
-    scan_in,
-    scan_out);
- input clk;
- input rst_n;
- input scan_en;
+module tullow_channel (clk, rst_n, scan_en, scan_in, scan_out);
+ input clk, rst_n, scan_en;
  input [3:0] scan_in;
  output [3:0] scan_out;
 
- wire chain0_first;
- wire chain0_last;
- wire chain1_first;
- wire chain1_last;
- wire chain2_last;
- wire chain3_last;
- wire scan_in_0_buffered;
+ wire chain0_first, chain0_last, chain1_first, chain1_last, chain2_last, chain3_last, scan_in_0_buffered;
 
  sg13g2_buf_2 scan_in_0_buffer (.A(scan_in[0]),
     .X(scan_in_0_buffered));
