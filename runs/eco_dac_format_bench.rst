@@ -50,7 +50,8 @@ The run test=dac_format
 -----------------------
 
 The run first plays the workload exactly as ``+test=workload`` does, in two's
-complement and bit-exact against the model, and prints the same figure. Then:
+complement and bit-exact against the model, and prints the same figure. The
+steps that follow are:
 
 - In standby, DAC_FORMAT is set, cleared and set again. Each change must
   reach the idle bus on all four lanes in one cycle, 5 to 10 ``clk`` cycles
@@ -66,13 +67,13 @@ complement and bit-exact against the model, and prints the same figure. Then:
   word must equal the model's word of one format, so a word that mixes
   formats fails, and each change must come 5 to 10 cycles after its
   transfer starts and at no other time.
-- ``presetn`` alone in mid-traffic: the words must turn to two's complement
-  in the cycle that ``presetn`` falls, and a read of CTRL in the first
+- ``presetn`` alone in mid-traffic. The words must turn to two's complement
+  in the cycle in which ``presetn`` falls, and a read of CTRL in the first
   ``pclk`` cycle after it returns 0x1 within three wait states.
 - A write of CTRL in the first ``pclk`` cycle after ``presetn`` and after
-  ``rst_n``: the copy must not undo the written format.
-- Standby requested from traffic in offset binary: mid-scale 0x8000 once
-  the channels are off.
+  ``rst_n``, whose format the copy must not undo.
+- Standby requested from traffic in offset binary, after which the bus must
+  hold 0x8000 on every lane.
 
 Sign-off allows twelve runs, so the design file of release 1.3 lists
 ``+test=dac_format`` in place of ``+test=workload``, whose scenario it runs
