@@ -117,12 +117,13 @@ eco_connect $transfer1 D [eco_gate sg13g2_or2_1 u_apb_regs/eco_transfer_bit1 \
 eco_connect $transfer0 D [eco_gate sg13g2_nor2b_1 u_apb_regs/eco_transfer_bit0 \
     [list A $launch_id B_N [d_net $transfer0]]]
 
-# presetn in the clk domain, placed beside the pclk synchronizer
-set tie [eco_gate sg13g2_tiehi u_format_reset_sync/eco_tie {} u_pclk_reset_sync/stage\[0\]\$_DFF_PN0_]
+# presetn in the clk domain, beside the rst_n synchronizer, where the clk
+# tree has a trunk with room for a leaf
+set tie [eco_gate sg13g2_tiehi u_format_reset_sync/eco_tie {} u_clk_reset_sync/stage\[0\]\$_DFF_PN0_]
 set stage0 [eco_flop u_format_reset_sync/stage\[0\]\$_DFF_PN0_ u_format_reset_sync/stage\[0\] clk_regs \
-    $presetn u_pclk_reset_sync/stage\[0\]\$_DFF_PN0_]
+    $presetn u_clk_reset_sync/stage\[0\]\$_DFF_PN0_]
 set stage1 [eco_flop u_format_reset_sync/stage\[1\]\$_DFF_PN0_ u_format_reset_sync/stage\[1\] clk_regs \
-    $presetn u_pclk_reset_sync/stage\[1\]\$_DFF_PN0_ u_format_reset_sync/stage\[0\]\$_DFF_PN0_]
+    $presetn u_clk_reset_sync/stage\[1\]\$_DFF_PN0_ u_format_reset_sync/stage\[0\]\$_DFF_PN0_]
 eco_connect u_format_reset_sync/stage\[0\]\$_DFF_PN0_ D $tie
 eco_connect u_format_reset_sync/stage\[1\]\$_DFF_PN0_ D $stage0
 set format_rst_n [eco_gate sg13g2_mux2_1 u_format_reset_sync/eco_reset_out \

@@ -402,7 +402,8 @@ proc eco_chain_neighbour {inst clock} {
 # Clock leaf with room, nearest first, among the leaves of the clock's
 # free-running tree (the flow names them clknet_leaf_*_<tree>). Where none
 # is within reach, the flop gets a leaf buffer of its own, a copy of the
-# nearest leaf buffer on a trunk net with room.
+# nearest leaf buffer on a trunk net with room. The copy stands beside that
+# buffer, so that the trunk net grows by a pin and not by a wire.
 set eco_leaf_reach 100.0
 set eco_leaf_count 0
 
@@ -456,7 +457,8 @@ proc eco_leaf_buffer {inst clock} {
     }
     set index [incr ::eco_leaf_count]
     set buffer [eco_new_inst [[$model getMaster] getName] clkbuf_leaf_eco_${index}_$clock]
-    eco_place_near $buffer $x $y
+    lassign [eco_center $model] mx my
+    eco_place_near $buffer $mx $my
     set trunk [[$model findITerm A] getNet]
     [$buffer findITerm A] connect $trunk
     eco_note $trunk
