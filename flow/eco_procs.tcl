@@ -1,7 +1,4 @@
 # Procedures of the ECO stages on a routed database
-# Nothing here moves a cell that is already placed. New cells go into free
-# sites, where only fillers may be removed, and every net made or changed
-# is logged for the ECO route.
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -96,8 +93,7 @@ proc eco_write_nets {file} {
 }
 
 # Free sites
-# Each row keeps the spans of its cells, fillers apart, and the fillers
-# that a new cell may replace.
+# Each row keeps the spans of its cells, fillers apart, and its fillers.
 proc eco_read_rows {} {
     set block [ord::get_db_block]
     set ::eco_rows {}
@@ -396,12 +392,13 @@ proc eco_trace_chains {chains} {
     }
 }
 
-# Stitch a new flop into a chain of its clock, after a nearby chain flop.
-# Flops on the new flop's own leaf come first, best with their successor on
-# it too, so that neither shift path sees skew. A synchroniser's first
-# stage keeps its second stage next to it, and no chain's last flop is
-# taken. The new flop takes the net that fed the successor's SCD, and its Q
-# feeds that SCD.
+# Stitch a new flop into a chain of its clock after a nearby chain flop,
+# preferring flops on its own leaf. A synchroniser's first stage and a
+# chain's last flop are never taken. The new flop's Q takes over the head of
+# the hop, so that delay cells from hold repair stay ahead of the successor:
+# a flop on a leaf of its own is clocked early, and the hop out of it needs
+# them more than the hop into it. Where a delay cell of the hop drives
+# anything else, the new flop takes the net at the successor's SCD instead.
 proc eco_stitch {flop clock scan_chains first_stages} {
     set point [eco_center $flop]
     set leaf_net [[$flop findITerm CLK] getNet]
@@ -434,14 +431,33 @@ proc eco_stitch {flop clock scan_chains first_stages} {
     }
     lassign $best rank distance chain position
     set flops [dict get $::eco_chains $chain]
+    set previous [lindex $flops $position]
     set next [lindex $flops $position+1]
-    set scan_pin [$next findITerm SCD]
-    set scan_net [$scan_pin getNet]
-    $scan_pin disconnect
+
+    # Head of the hop
+    set head [$next findITerm SCD]
+    set net [$head getNet]
+    while 1 {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} {
+            error "the scan input of [$next getName] is undriven"
+        }
+        if {[$driver getInst] eq $previous} break
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_(buf_|dlygate)} [[$cell getMaster] getName]] || [eco_loads $net] != 1} {
+            set head [$next findITerm SCD]
+            break
+        }
+        set head [$cell findITerm A]
+        set net [$head getNet]
+    }
+
+    set scan_net [$head getNet]
+    $head disconnect
     eco_connect $flop SCD $scan_net
     set q [eco_new_net [$flop getName]_q]
     eco_connect $flop Q $q
-    $scan_pin connect $q
+    $head connect $q
     dict set ::eco_chains $chain [linsert $flops $position+1 $flop]
     return [list $chain [lindex $flops $position] $rank]
 }
