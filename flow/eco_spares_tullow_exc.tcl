@@ -10,8 +10,8 @@
 # Regions
 # The spine's rows run 341.28 um wide. Its south part, up to 487.62 um,
 # holds the APB file, whose registers are all on pclk. The rest holds the
-# clk registers up to 1,361 um; north of 1,398.60 um the spine holds no
-# cell and takes no cluster. The gaps' eight rows run 1,383.36 um from each
+# clk registers and their logic up to 1,361 um. North of 1,398.60 um the
+# spine holds no cell and takes no cluster. The gaps' eight rows run 1,383.36 um from each
 # channel column to the spine. At a pitch of 150 um:
 #   apb, 2 x 3 register pairs              6 x 248.57 = 1,491.4 um2
 #   spine, 2 x 6 registers, two of them
