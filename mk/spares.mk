@@ -1,10 +1,10 @@
 # Spare cells of the ECO databases against each level's spare settings
 
-SPARE_DIR := $(BUILD)/spares
+SPARE_DIR := $(BUILD)/eco/spares
 SPARE_LEVELS ?= tullow_channel tullow_exc
 SPARE_TIMEOUT ?= 900
-SPARE_DB_tullow_channel ?= $(BUILD)/flow/tullow_channel_eco/9_final.odb
-SPARE_DB_tullow_exc ?= $(BUILD)/flow/tullow_exc_eco/9_final.odb
+SPARE_DB_tullow_channel ?= $(BUILD)/eco/flow/tullow_channel/8_final.odb
+SPARE_DB_tullow_exc ?= $(BUILD)/eco/flow/tullow_exc/8_final.odb
 
 .PHONY: spare-report spare-report-selftest
 
