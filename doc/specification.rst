@@ -840,6 +840,34 @@ on its own scan ports. The top has two ``clk`` chains and one ``pclk`` chain,
 so no chain crosses a clock domain or the VDD_CH boundary, and none ends on a
 synchronizer's first stage. Scan shift runs both clocks at 25 MHz.
 
+Spare cells
+-----------
+
+Release 1.3 placed spare cells at both levels, so that a later fix can be
+made in the metal layers alone. They stand in clusters on a pitch of about
+150 um over every row region that holds logic: the channel's rows outside
+the rows cut around the SRAMs, and the top's spine and both gaps, with a
+cluster beside the DAC register, the ingress slice, the APB file and the
+sequencer. A register cluster holds a scan flop with asynchronous reset
+(``sg13g2_sdfrbpq_1``), a 2:1 multiplexer, XOR, XNOR, AOI, OAI, two-input
+NAND and NOR, an inverter and a ``buf_4``. A cluster in a gap holds what a
+long-wire fix needs: two ``buf_4``, an inverter, a NAND and a NOR. The
+spares take about 1.5% of the channel's cell area and 2% of the top's, and
+the channel's utilization stays within 56 +- 2%. Their settings are in
+``flow/eco_spares_tullow_channel.tcl`` and ``flow/eco_spares_tullow_exc.tcl``.
+
+Every combinational spare has its inputs on tie cells and its output open,
+and is ``dont_touch``. A spare flop is an ordinary sink of the free-running
+tree of its own clock (``clk`` or ``pclk`` at the top, the ``clk`` pin in
+the channel), never behind a clock gate, on a leaf with room under the
+kit's fanout limit of 8 or on a leaf buffer of its own beside a sibling
+leaf. It sits in a scan chain of its clock, with its data tied low and its
+reset tied high, so that a change that uses it rewires only its data and
+reset. ``make spare-report`` lists the spares of each final database by
+type and cluster, gives the worst distance from a register to a cluster
+with a free flop, multiplexer and XOR, and fails on a spare that is
+missing, resized, has an open input or sits behind a clock gate.
+
 RTL freeze
 ----------
 
@@ -872,6 +900,10 @@ ae9430e    ingress selects ``tuser`` in the last stage      setup -0.016 ns from
                                                             ``remainder[0]``, on a ripple of about 36
                                                             ``nand2`` stages from 3.4 to 7.3 ns
 =========  ==============================================  ==============================================
+
+Release 1.3 keeps this RTL unchanged. Its DAC format change is the patch
+``eco/dac_format/rtl.patch``, which make applies to a copy, and the layout
+takes it as an ECO on release 1.2's routed databases.
 
 Synthesis also gives every net a plain name since 0130843, because flat
 timing read 2,016 drivers per channel without parasitics on nets named
