@@ -1,0 +1,248 @@
+# ECO routing of the listed nets, every other wire held where it is
+
+source flow/kit.tcl
+source flow/$::env(LEVEL)_settings.tcl
+source flow/backend.tcl
+set out $::env(OUT)
+set threads $::env(THREADS)
+set in_db $::env(IN_DB)
+set out_db $::env(OUT_DB)
+set stage [file rootname [file tail $out_db]]
+set reports $out/reports
+set scratch $out/scratch/$stage
+set_thread_count $threads
+require_files $in_db $::env(NETS)
+file mkdir $reports
+file delete -force $scratch
+file mkdir $scratch
+set started [clock seconds]
+
+proc read_lines {path} {
+    set file [open $path]
+    set lines [lsearch -all -inline -not [lmap line [split [read $file] \n] {string trim $line}] {}]
+    close $file
+    return $lines
+}
+
+proc write_lines {path lines} {
+    set file [open $path w]
+    puts -nonewline $file [join [concat $lines {{}}] \n]
+    close $file
+}
+
+# Copy of a routed wire into a net of another database
+# Layers, vias and rules are found there by name, and junctions by the
+# index that each point or via gets.
+proc copy_wire {source target} {
+    set block [$target getBlock]
+    set tech [[$block getDb] getTech]
+    set source_wire [$source getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $source_wire
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $target]
+    set junctions [dict create]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $odb::dbWireDecoder_PATH {
+                set layer [$tech findLayer [[$decoder getLayer] getName]]
+                set rule [$decoder getRule]
+                if {$rule eq "NULL"} {
+                    $encoder newPath $layer [$decoder getWireType]
+                } else {
+                    set rule_name [[$rule getNonDefaultRule] getName]
+                    set target_rule [$block findNonDefaultRule $rule_name]
+                    if {$target_rule eq "NULL"} {
+                        set target_rule [$tech findNonDefaultRule $rule_name]
+                    }
+                    $encoder newPath $layer [$decoder getWireType] [$target_rule getLayerRule $layer]
+                }
+            } $odb::dbWireDecoder_JUNCTION {
+                $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+            } $odb::dbWireDecoder_SHORT {
+                $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
+                    [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+            } $odb::dbWireDecoder_VWIRE {
+                $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
+                    [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+            } $odb::dbWireDecoder_POINT {
+                dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+            } $odb::dbWireDecoder_POINT_EXT {
+                dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+            } $odb::dbWireDecoder_VIA {
+                set name [[$decoder getVia] getName]
+                set via [$block findVia $name]
+                if {$via eq "NULL"} {
+                    set via [odb::dbVia_copy $block [$decoder getVia]]
+                }
+                dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+            } $odb::dbWireDecoder_TECH_VIA {
+                set via [$tech findVia [[$decoder getTechVia] getName]]
+                dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
+            } $odb::dbWireDecoder_RECT {
+                set index [$decoder getJunctionId]
+                $encoder addRect {*}[lmap offset {0 1 2 3} {$source_wire getData [expr {$index + $offset}]}]
+            } $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM {
+            } default {
+                error "net [$source getName]: wire opcode $opcode is not copied"
+            }
+    }
+    $encoder end
+}
+
+# Nets to route
+# The database keeps the netlist's escaped bus names (ch_cfg_level\[60\]),
+# and a list may give them either way.
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+read_db $in_db
+set block [ord::get_db_block]
+set listed {}
+foreach name [read_lines $::env(NETS)] {
+    set net [find_net $block $name]
+    if {$net eq "NULL"} {
+        error "listed net $name is not in $in_db"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        error "listed net $name is a supply or special net"
+    }
+    lappend listed [$net getName]
+}
+set listed [lsort -unique $listed]
+
+# Fill
+# Fill cells come out so that antenna diodes find room, and go back at the
+# end if the input had them.
+lassign [count_cells $fill_cells] cells fill_before
+remove_fillers
+
+# Old wires of the listed nets
+set unwired 0
+foreach name $listed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+    $net clearGuides
+}
+
+# Scratch session from DEF
+# The router cannot read back the wires that end off its grid at the SRAM
+# pins and ports (DRT-1010), and a session that makes nets special in a
+# database read from .odb crashes, so the held nets are made special in a
+# layout read from DEF.
+set lefs [list $tech_lef $cell_lef]
+foreach macro $macros {
+    lappend lefs [sram_lef $macro]
+}
+foreach name $blocks {
+    lappend lefs [file dirname $out]/$name/$name.lef
+}
+require_files {*}$lefs
+write_lines $scratch/lefs.txt $lefs
+write_lines $scratch/nets.txt $listed
+write_def $scratch/start.def
+set route_log $scratch/route.log
+set status [catch {
+    exec env SCRATCH=$scratch openroad -no_init -threads $threads -exit flow/eco_route_held_route.tcl > $route_log 2>@1
+} result]
+if {$status || ![file exists $scratch/routed.odb]} {
+    error "scratch routing failed, see $route_log: [lindex [split $result \n] end]"
+}
+
+# Splice
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $scratch/routed.odb
+set routed_block [[$routed getChip] getBlock]
+set diodes {}
+foreach inst [$routed_block getInsts] {
+    if {[$block findInst [$inst getName]] ne "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne $antenna_diode} {
+        error "the scratch session added [$inst getName] ($master)"
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$inst getName]]
+    $diode setOrient [$inst getOrient]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getName] ni $listed} {
+            error "diode [$inst getName] is on [$net getName], which is not listed"
+        }
+        [$diode findITerm [[$iterm getMTerm] getName]] connect [$block findNet [$net getName]]
+    }
+    lappend diodes [$inst getName]
+}
+foreach name $listed {
+    set net [$routed_block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        copy_wire $net [$block findNet $name]
+    }
+}
+global_connect
+
+# Fill back
+if {$fill_before} {
+    filler_placement $fill_cells
+    global_connect
+}
+check_placement -verbose
+lassign [count_cells $fill_cells] cells fill_after
+if {[file normalize $out_db] eq [file normalize $out/$stage.odb]} {
+    save_stage $stage
+} else {
+    write_db $out_db
+}
+
+source flow/eco_route_held_check.tcl
+
+# Router markers and antennas
+set markers 0
+if {[file exists $scratch/drc.rpt]} {
+    set report [open $scratch/drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $report
+    file copy -force $scratch/drc.rpt $reports/${stage}_drc.rpt
+}
+file copy -force $scratch/antennas.rpt $reports/${stage}_antennas.rpt
+set antennas [lindex [read_lines $scratch/antennas.txt] 0]
+
+set summary [open $reports/${stage}_summary.txt w]
+puts $summary "listed nets: [llength $listed], old wires removed: $unwired, unrouted: [llength $unrouted]"
+puts $summary "router markers: $markers, nets over the antenna ratio: $antennas, diodes added: [llength $diodes]"
+puts $summary "unlisted nets compared: $compared, wiring differs on [llength $differing]"
+puts $summary "fill cells: $fill_before before, $fill_after after"
+puts $summary "run time: [expr {[clock seconds] - $started}] s"
+close $summary
+puts [exec cat $reports/${stage}_summary.txt]
+
+set failures {}
+if {[llength $differing]} {
+    lappend failures "wiring of [llength $differing] unlisted nets differs"
+}
+if {[llength $unrouted]} {
+    lappend failures "[llength $unrouted] listed nets are not routed to every pin"
+}
+if {$markers} {
+    lappend failures "the router left $markers markers"
+}
+if {$antennas} {
+    lappend failures "$antennas nets break the antenna rule"
+}
+if {[llength $failures]} {
+    file rename -force $out_db [file rootname $out_db]_failed.odb
+    error "[join $failures {, }]; see $reports/${stage}_summary.txt"
+}
