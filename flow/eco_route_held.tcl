@@ -116,6 +116,93 @@ foreach name [read_lines $::env(NETS)] {
 }
 set listed [lsort -unique $listed]
 
+# Pins under held wires
+# A listed pin on Metal1 whose every Metal2 track is crossed by a held wire
+# over the pin's whole height cannot be reached, and the router would spend
+# its iterations on shorts there (DRT-0199 stayed at 7 for 60 iterations in
+# a trial). Such cells must be moved, so the stage stops before routing.
+set tech [ord::get_db_tech]
+set pin_layer [$tech findLayer Metal1]
+set access_layer [$tech findLayer Metal2]
+set clearance [expr {[$access_layer getSpacing] + [$access_layer getWidth] / 2}]
+set column_width [expr {10 * [$block getDefUnits]}]
+set pin_boxes {}
+set columns {}
+foreach name $listed {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            if {$layer ne $pin_layer} continue
+            lappend pin_boxes [list $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict lappend columns [expr {[$box xMin] / $column_width}] [expr {[llength $pin_boxes] - 1}]
+        }
+    }
+}
+set spans {}
+foreach net [$block getNets] {
+    if {[$net getName] in $listed || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia] || [$shape getTechLayer] ne $access_layer} continue
+            set box [$shape getBox]
+            set left [expr {[$box xMin] - $clearance}]
+            set right [expr {[$box xMax] + $clearance}]
+            for {set column [expr {$left / $column_width - 1}]} {$column <= $right / $column_width} {incr column} {
+                if {![dict exists $columns $column]} continue
+                foreach index [dict get $columns $column] {
+                    lassign [lindex $pin_boxes $index] pin x1 y1 x2 y2
+                    if {$right > $x1 && $left < $x2 && [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+                        dict lappend spans $index [list $left $right]
+                    }
+                }
+            }
+        }
+    }
+}
+set tracks [[$block findTrackGrid $access_layer] getGridX]
+set track_count {}
+set open_tracks {}
+set index 0
+foreach pin_box $pin_boxes {
+    lassign $pin_box pin x1 y1 x2 y2
+    set blocking [expr {[dict exists $spans $index] ? [dict get $spans $index] : {}}]
+    incr index
+    dict incr open_tracks $pin 0
+    foreach x $tracks {
+        if {$x < $x1 || $x > $x2} continue
+        dict incr track_count $pin
+        set free 1
+        foreach span $blocking {
+            if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                set free 0
+                break
+            }
+        }
+        dict incr open_tracks $pin $free
+    }
+}
+set covered {}
+dict for {pin count} $track_count {
+    if {[dict get $open_tracks $pin] == 0} {
+        lappend covered $pin
+    }
+}
+set file [open $reports/${stage}_pins.txt w]
+puts $file "listed pins on Metal1: [dict size $open_tracks], every Metal2 track under a held wire: [llength $covered]"
+foreach pin $covered {
+    puts $file "  covered: $pin"
+}
+close $file
+if {[llength $covered]} {
+    error "[llength $covered] listed pins lie under held Metal2 wires on every track, see $reports/${stage}_pins.txt"
+}
+
 # Fill
 # Fill cells come out so that antenna diodes find room, and go back at the
 # end if the input had them.
