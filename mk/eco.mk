@@ -63,7 +63,7 @@ $(ECO_TOP)/9_0_function.odb: $(ECO_TOP)/stamps/9_0_function.sha
 # Spare cells, then the nets that the ECO made or changed are routed with
 # every other wire held, and the gaps are filled
 # $(1) level, $(2) folder, $(3) start database, $(4) nets file of the
-# stage before, if any
+# stage before, if any, $(5) release 1.2's DEF of the level
 define eco_level
 $(2)/stamps/9_1_spares.sha: $(3) FORCE
 	$$(call stamp,$(3) $(4) flow/eco_spares.tcl flow/eco_spares_$(1).tcl flow/eco_procs.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
@@ -72,11 +72,16 @@ $(2)/9_1_spares.odb: $(2)/stamps/9_1_spares.sha
 	@$(if $(4),cp $(4) $(2)/9_eco_nets.txt,touch $(2)/9_eco_nets.txt)
 	$$(call eco_run,$(1),$(2),9_1_spares,env IN_DB=$(3) OUT_DB=$$@ $$(OPENROAD) flow/eco_spares.tcl)
 
-$(2)/stamps/9_2_route.sha: $(2)/9_1_spares.odb FORCE
-	$$(call stamp,$$< $(2)/9_eco_nets.txt flow/eco_route_held.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/stamps/9_1_access.sha: $(2)/9_1_spares.odb FORCE
+	$$(call stamp,$$< $(5) $(2)/9_eco_nets.txt flow/eco_access.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/9_1_access.odb: $(2)/stamps/9_1_access.sha
+	$$(call eco_run,$(1),$(2),9_1_access,env START_DEF=$(5) IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_access.tcl)
+
+$(2)/stamps/9_2_route.sha: $(2)/9_1_access.odb FORCE
+	$$(call stamp,$$< $(2)/9_eco_nets.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
 $(2)/9_2_route.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
 $(2)/9_2_route.odb: $(2)/stamps/9_2_route.sha
-	$$(call eco_run,$(1),$(2),9_2_route,env IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
+	$$(call eco_run,$(1),$(2),9_2_route,env IN_DB=$(2)/9_1_access.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
 
 $(2)/stamps/8_final.sha: $(2)/9_2_route.odb FORCE
 	$$(call stamp,$$< flow/eco_final.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
@@ -84,8 +89,8 @@ $(2)/8_final.odb $(2)/8_final.def $(2)/8_final.v &: $(2)/stamps/8_final.sha
 	$$(call eco_run,$(1),$(2),8_final,env IN_DB=$(2)/9_2_route.odb $$(OPENROAD) flow/eco_final.tcl)
 endef
 
-$(eval $(call eco_level,tullow_channel,$(ECO_CHANNEL),$(BACKEND_CHANNEL)/8_final.odb,))
-$(eval $(call eco_level,tullow_exc,$(ECO_TOP),$(ECO_TOP)/9_0_function.odb,$(ECO_TOP)/9_0_function_nets.txt))
+$(eval $(call eco_level,tullow_channel,$(ECO_CHANNEL),$(BACKEND_CHANNEL)/8_final.odb,,$(BACKEND_CHANNEL)/8_final.def))
+$(eval $(call eco_level,tullow_exc,$(ECO_TOP),$(ECO_TOP)/9_0_function.odb,$(ECO_TOP)/9_0_function_nets.txt,$(BACKEND_TOP)/8_final.def))
 
 # GDS of both levels; the top merges the ECO'd channel
 ECO_TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHANNEL)/tullow_channel.lef
