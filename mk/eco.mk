@@ -133,3 +133,9 @@ ECO_CHECKS := flat-timing check-layout check-ir check-upf clock-report power-sta
 
 $(addprefix eco-check-,$(ECO_CHECKS)):
 	@$(MAKE) --no-print-directory $(patsubst eco-check-%,%,$@) $(ECO_CHECK_VARS)
+
+# Four-state simulation of the patched RTL
+.PHONY: eco-sim-four-state
+eco-sim-four-state: eco-rtl
+	@$(MAKE) --no-print-directory sim-four-state FOUR_STATE_DIR=$(BUILD)/eco/sim/four_state \
+	    SIM_RTL="$$(ls $(ECO_DIR)/rtl/top/*.v $(ECO_DIR)/rtl/channel/*.v $(ECO_DIR)/rtl/lib/*.v | sort)"
