@@ -138,4 +138,4 @@ $(addprefix eco-check-,$(ECO_CHECKS)):
 .PHONY: eco-sim-four-state
 eco-sim-four-state: eco-rtl
 	@$(MAKE) --no-print-directory sim-four-state FOUR_STATE_DIR=$(BUILD)/eco/sim/four_state \
-	    SIM_RTL="$$(ls $(ECO_DIR)/rtl/top/*.v $(ECO_DIR)/rtl/channel/*.v $(ECO_DIR)/rtl/lib/*.v | sort)"
+	    SIM_RTL="$$(ls $(ECO_DIR)/rtl/top/*.v $(ECO_DIR)/rtl/channel/*.v $(ECO_DIR)/rtl/lib/*.v | sort | tr '\n' ' ')"
