@@ -51,9 +51,21 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# Held Metal2 wires in columns of 10 um, each widened by the clearance
+# Held Metal2 shapes in columns of 10 um: wires, and the Metal2 pads of
+# their vias, each widened by the clearance across and by the spacing along
 set column_width [expr {10 * $dbu}]
+set spacing [$access_layer getSpacing]
 set held [dict create]
+
+proc via_on_access {shape} {
+    if {[$shape getTechVia] ne "NULL"} {
+        set via [$shape getTechVia]
+    } else {
+        set via [$shape getVia]
+    }
+    return [expr {[$via getBottomLayer] eq $::access_layer || [$via getTopLayer] eq $::access_layer}]
+}
+
 foreach net [$block getNets] {
     if {[dict exists $listed [$net getName]] || [$net getWire] eq "NULL"} {
         continue
@@ -65,23 +77,33 @@ foreach net [$block getNets] {
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
-            if {[$shape isVia] || [$shape getTechLayer] ne $access_layer} {
+            if {[$shape isVia]} {
+                if {![via_on_access $shape]} {
+                    continue
+                }
+            } elseif {[$shape getTechLayer] ne $access_layer} {
                 continue
             }
             set box [$shape getBox]
             set left [expr {[$box xMin] - $clearance}]
             set right [expr {[$box xMax] + $clearance}]
             for {set column [expr {$left / $column_width}]} {$column <= $right / $column_width} {incr column} {
-                dict lappend held $column [list $left $right [$box yMin] [$box yMax]]
+                dict lappend held $column [list $left $right [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
             }
         }
     }
 }
 
-# A pin is open if one Metal2 track over one of its Metal1 shapes is
-# crossed by no held wire that spans the shape's height. A pin that no
-# track crosses at all is left to the router.
+# A pin is open if on one Metal2 track over one of its Metal1 shapes a via
+# can land, its Metal2 pad of the pad length centred within the shape and
+# clear of held Metal2. A pin that no track crosses at all is left to the
+# router.
+set pad_length [expr {300 * $dbu / 1000}]
+
 proc open_tracks {x1 y1 x2 y2} {
+    set half [expr {$::pad_length / 2}]
+    set low [expr {$y1 - $half}]
+    set high [expr {$y2 + $half}]
     set count 0
     set open 0
     foreach x $::tracks {
@@ -92,18 +114,28 @@ proc open_tracks {x1 y1 x2 y2} {
             break
         }
         incr count
-        set free 1
+        set blocked {}
         set column [expr {$x / $::column_width}]
         if {[dict exists $::held $column]} {
             foreach span [dict get $::held $column] {
                 lassign $span left right bottom top
-                if {$x > $left && $x < $right && $bottom <= $y1 && $top >= $y2} {
-                    set free 0
-                    break
+                if {$x > $left && $x < $right && $top > $low && $bottom < $high} {
+                    lappend blocked [list $bottom $top]
                 }
             }
         }
-        incr open $free
+        lappend blocked [list $high $high]
+        set free_from $low
+        foreach interval [lsort -integer -index 0 $blocked] {
+            lassign $interval bottom top
+            set first [expr {max($free_from + $half, $y1)}]
+            set last [expr {min($bottom - $half, $y2)}]
+            if {$first <= $last} {
+                incr open
+                break
+            }
+            set free_from [expr {max($free_from, $top)}]
+        }
     }
     return [list $count $open]
 }
@@ -191,7 +223,7 @@ proc place_open {inst} {
 }
 
 set report [open $reports/9_1_access.txt w]
-puts $report "new cells with a Metal1 pin under held Metal2 on every track: [llength $covered]"
+puts $report "new cells with a Metal1 pin that no Metal2 track can reach past held wires: [llength $covered]"
 foreach inst $covered {
     set distance [place_open $inst]
     puts $report [format "  %-45s moved %.1f um" [$inst getName] $distance]

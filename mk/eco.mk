@@ -139,3 +139,14 @@ $(addprefix eco-check-,$(ECO_CHECKS)):
 eco-sim-four-state: eco-rtl
 	@$(MAKE) --no-print-directory sim-four-state FOUR_STATE_DIR=$(BUILD)/eco/sim/four_state \
 	    SIM_RTL="$$(ls $(ECO_DIR)/rtl/top/*.v $(ECO_DIR)/rtl/channel/*.v $(ECO_DIR)/rtl/lib/*.v | sort | tr '\n' ' ')"
+
+# The channel's placed abstract for the top's sessions, as release 1.2's
+# top stages read it. The spares change no pin, edge or obstruction of the
+# channel, so release 1.2's abstract stands.
+ECO_CHANNEL_ABSTRACT := $(ECO_CHANNEL)/tullow_channel.lef \
+    $(foreach corner,slow typ fast,$(ECO_CHANNEL)/tullow_channel_$(corner).lib)
+$(ECO_CHANNEL_ABSTRACT) &: $(CHANNEL_VIEWS)
+	@mkdir -p $(ECO_CHANNEL)
+	cp $(CHANNEL_VIEWS) $(ECO_CHANNEL)/
+$(ECO_TOP)/stamps/9_2_route.sha: $(ECO_CHANNEL_ABSTRACT)
+$(ECO_TOP)/stamps/8_final.sha: $(ECO_CHANNEL_ABSTRACT)
