@@ -150,3 +150,17 @@ $(ECO_CHANNEL_ABSTRACT) &: $(CHANNEL_VIEWS)
 	cp $(CHANNEL_VIEWS) $(ECO_CHANNEL)/
 $(ECO_TOP)/stamps/9_2_route.sha: $(ECO_CHANNEL_ABSTRACT)
 $(ECO_TOP)/stamps/8_final.sha: $(ECO_CHANNEL_ABSTRACT)
+
+# The held-wire comparison must fail on release 1.2's own timing ECO, whose
+# route changed thousands of nets that it did not list
+.PHONY: eco-route-check-selftest
+eco-route-check-selftest: $(BACKEND_CHANNEL)/7_3_eco.odb
+	@mkdir -p $(ECO_FLOW)/selftest && : > $(ECO_FLOW)/selftest/no_nets.txt
+	@if IN_DB=$(BACKEND_CHANNEL)/7_route.odb OUT_DB=$(BACKEND_CHANNEL)/7_3_eco.odb NETS=$(ECO_FLOW)/selftest/no_nets.txt \
+	     REPORTS=$(ECO_FLOW)/selftest STAGE=selftest timeout 1800 $(OPENROAD) flow/eco_route_held_check.tcl \
+	     > $(ECO_FLOW)/selftest/route_check.log 2>&1; then \
+	     echo "eco-route-check-selftest: release 1.2's full reroute passed the held-wire check"; exit 1; \
+	 fi
+	@grep -q "wiring of [0-9]* unlisted nets differs" $(ECO_FLOW)/selftest/route_check.log || \
+	 { tail -5 $(ECO_FLOW)/selftest/route_check.log; echo "eco-route-check-selftest: failed for another reason"; exit 1; }
+	@echo "eco-route-check-selftest: $$(grep -o 'wiring of [0-9]* unlisted nets differs' $(ECO_FLOW)/selftest/route_check.log), as expected"

@@ -59,8 +59,13 @@ max = 0
 # Each supply enters only at its taps, the TopMetal2 block pins that the
 # grid script places on the north and south edges. With no sources named,
 # the ir check feeds each net over exactly those pins.
+# The sign-off bench lists at most twelve runs, so test=dac_format takes
+# the place of test=workload: it plays the workload first, and power is
+# taken over that part alone
 [power]
 mode = "func"
+workload = "test=dac_format"
+to_ns = "workload_end_ns"
 
 # Scan pins outside shift: quiet test pins, given the on-chip budget that the
 # channel's ports have, which a tester meets easily at the functional clocks
