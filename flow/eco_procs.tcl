@@ -430,6 +430,25 @@ proc eco_stitch {flop clock scan_chains first_stages} {
         error "no chain of $clock takes [$flop getName]"
     }
     lassign $best rank distance chain position
+    eco_insert $flop $chain $position
+    return [list $chain [lindex [dict get $::eco_chains $chain] $position] $rank]
+}
+
+# Into the chain right after a flop that is already in it
+proc eco_stitch_after {flop after} {
+    dict for {chain flops} $::eco_chains {
+        set position [lsearch -exact $flops $after]
+        if {$position >= 0} {
+            eco_insert $flop $chain $position
+            return [list $chain $after 0]
+        }
+    }
+    error "[$after getName] is in no chain"
+}
+
+# The flop takes over the hop that starts after the chain's flop at the
+# position, so that delay cells of the hop stay ahead of the next flop
+proc eco_insert {flop chain position} {
     set flops [dict get $::eco_chains $chain]
     set previous [lindex $flops $position]
     set next [lindex $flops $position+1]
@@ -459,7 +478,6 @@ proc eco_stitch {flop clock scan_chains first_stages} {
     eco_connect $flop Q $q
     $head connect $q
     dict set ::eco_chains $chain [linsert $flops $position+1 $flop]
-    return [list $chain [lindex $flops $position] $rank]
 }
 
 # Scan enable of a new flop: the net of the nearest chain flop whose scan
@@ -563,17 +581,17 @@ proc spare_cells {cluster} {
 }
 
 # Tie cells of a cluster
-# A flop's D is tied low and its RESET_B high, so that it shifts with the
-# chain. Every other input takes the first tie of the cluster with room
-# under the fanout limit, and a further tie is made when all are full.
-# Returns the ties as name and level, and each input as cell, pin and tie.
+# Each gate has a tie of its own beside it, so that every tie net is a few
+# microns long and routes in the gaps that release 1.2's wires leave. A
+# flop's D is tied low and its RESET_B high, so that it shifts with the
+# chain. Returns the ties as name, level and cell, and each input as cell,
+# pin and tie.
 proc spare_tie_plan {cluster limit} {
     set prefix spare_[dict get $cluster name]_tie
-    set ties [list [list ${prefix}_lo lo] [list ${prefix}_hi hi]]
-    set loads [dict create ${prefix}_lo 0 ${prefix}_hi 0]
+    set ties {}
     set pins {}
     foreach cell [spare_cells $cluster] {
-        lassign $cell - name master_name
+        lassign $cell index name master_name
         set master [[ord::get_db] findMaster $master_name]
         if {$master eq "NULL"} {
             error "no cell $master_name"
@@ -582,7 +600,7 @@ proc spare_tie_plan {cluster limit} {
         foreach mterm [$master getMTerms] {
             if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
             set pin [$mterm getName]
-            set level any
+            set level lo
             if {$register} {
                 switch $pin {
                     D { set level lo }
@@ -590,25 +608,10 @@ proc spare_tie_plan {cluster limit} {
                     default { continue }
                 }
             }
-            set tie ""
-            foreach candidate $ties {
-                lassign $candidate tie_name tie_level
-                if {($level eq "any" || $level eq $tie_level) && [dict get $loads $tie_name] < $limit} {
-                    set tie $tie_name
-                    break
-                }
+            set tie ${prefix}_${level}_$index
+            if {[lsearch -exact -index 0 $ties $tie] < 0} {
+                lappend ties [list $tie $level $name]
             }
-            if {$tie eq ""} {
-                if {$level eq "any"} {
-                    set lows [llength [lsearch -all -index 1 $ties lo]]
-                    set highs [llength [lsearch -all -index 1 $ties hi]]
-                    set level [expr {$highs < $lows ? "hi" : "lo"}]
-                }
-                set tie ${prefix}_${level}_[llength [lsearch -all -index 1 $ties $level]]
-                lappend ties [list $tie $level]
-                dict set loads $tie 0
-            }
-            dict incr loads $tie
             lappend pins [list $name $pin $tie]
         }
     }

@@ -72,6 +72,7 @@ foreach {anchor point kind} $spare_anchors {
 # Cells go in the settings' order, flops first, each at the free site
 # nearest the cluster's point, and the ties last among them.
 set clusters [spare_clusters]
+set segment_flops [dict create]
 set untouchable {}
 set cluster_lines {}
 set flop_lines {}
@@ -91,10 +92,12 @@ foreach cluster $clusters {
         lappend members $inst
     }
     foreach tie $ties {
-        lassign $tie tie_name level
+        lassign $tie tie_name level load_name
         set master [lindex [expr {$level eq "lo" ? $tie_low : $tie_high}] 0]
         set inst [eco_new_inst $master $tie_name]
-        set spread [expr {max($spread, [eco_place $inst $x $y])}]
+        lassign [eco_center [$block findInst $load_name]] load_x load_y
+        eco_place $inst $load_x $load_y
+        set spread [expr {max($spread, [eco_distance [eco_center $inst] [list $x $y]])}]
         lappend members $inst
     }
 
@@ -131,15 +134,46 @@ foreach cluster $clusters {
         }
         set leaf_line [format "%s %s (%.0f um), %s %d loads" $how [$leaf getName] \
             [dbu_to_um [eco_distance [eco_center $leaf] [eco_center $inst]]] [$net getName] [eco_loads $net]]
-        lassign [eco_stitch $inst [dict get $cluster clock] $scan_chains $scan_first_stages] chain after rank
+        dict lappend segment_flops [dict get $cluster clock] [list [dict get $cluster y] [dict get $cluster x] $inst]
         eco_scan_enable $inst $spare_fanout_limit
         lappend flop_lines [format "%-14s %-4s %s" [$inst getName] [dict get $cluster clock] $leaf_line]
-        lappend flop_lines [format "%-19s chain %d after %s%s" "" $chain [$after getName] \
-            [lindex {" (same leaf, successor too)" " (same leaf)" ""} $rank]]
     }
     lappend cluster_lines [format "%-4s %-14s %-14s %-12s %8.1f %8.1f %5d %7.1f" $name [dict get $cluster region] \
         [dict get $cluster kind] [expr {[dict get $cluster anchor] eq "" ? "-" : [dict get $cluster anchor]}] \
         [dict get $cluster x] [dict get $cluster y] [llength $members] [dbu_to_um $spread]]
+}
+
+# Scan segments
+# The spare flops of a clock go into its chains in runs, row by row and
+# back, so that only the hop where a run goes in changes a net of release
+# 1.2. A flop more than two pitches from the one before starts a new run,
+# to keep each scan hop short.
+dict for {clock flops} $segment_flops {
+    set rows [lsort -real -unique [lmap item $flops {lindex $item 0}]]
+    set keyed {}
+    foreach item $flops {
+        lassign $item cluster_y cluster_x inst
+        set row [lsearch -exact -real $rows $cluster_y]
+        lappend keyed [list $row [expr {$row % 2 ? -$cluster_x : $cluster_x}] $inst]
+    }
+    set previous {}
+    set run {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        set inst [lindex $item 2]
+        if {$previous ne "" && [dbu_to_um [eco_distance [eco_center $inst] [eco_center $previous]]] <= 2 * $spare_pitch} {
+            eco_stitch_after $inst $previous
+            lappend run $inst
+        } else {
+            if {[llength $run]} {
+                lappend flop_lines [format "run of %d %s flops from %s to %s" [llength $run] $clock [[lindex $run 0] getName] [[lindex $run end] getName]]
+            }
+            lassign [eco_stitch $inst $clock $scan_chains $scan_first_stages] chain after rank
+            lappend flop_lines [format "run in chain %d after %s" $chain [$after getName]]
+            set run [list $inst]
+        }
+        set previous $inst
+    }
+    lappend flop_lines [format "run of %d %s flops from %s to %s" [llength $run] $clock [[lindex $run 0] getName] [[lindex $run end] getName]]
 }
 
 # Fill, supplies and legality
