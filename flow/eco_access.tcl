@@ -162,14 +162,49 @@ proc cell_open {inst} {
     return 1
 }
 
+# Markers of an earlier route of the same cells, if given: a new cell with
+# a pin within a micron of one moves as well, because the router found no
+# clean way into it there
+set markers {}
+if {[info exists ::env(MARKERS)] && $::env(MARKERS) ne ""} {
+    require_files $::env(MARKERS)
+    set file [open $::env(MARKERS)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend markers [list [expr {int($x1 * $dbu) - $dbu}] [expr {int($y1 * $dbu) - $dbu}] \
+                [expr {int($x2 * $dbu) + $dbu}] [expr {int($y2 * $dbu) + $dbu}]]
+        }
+    }
+    close $file
+}
+
+proc near_marker {inst} {
+    foreach iterm [$inst getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            foreach marker $::markers {
+                lassign $marker x1 y1 x2 y2
+                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Covered new cells
 set covered {}
+set marked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [string map {\\ {}} [$inst getName]]] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
         continue
     }
     if {![cell_open $inst]} {
         lappend covered $inst
+    } elseif {[llength $markers] && [near_marker $inst]} {
+        lappend covered $inst
+        lappend marked $inst
     }
 }
 
@@ -211,7 +246,7 @@ proc place_open {inst} {
         lassign $candidate cost left row_y orient
         $inst setOrient $orient
         $inst setLocation $left $row_y
-        if {[cell_open $inst]} {
+        if {[cell_open $inst] && !([llength $::markers] && [near_marker $inst])} {
             $inst setPlacementStatus PLACED
             dict lappend ::eco_spans $row_y [list $left [expr {$left + $width}]]
             dict set ::eco_spans $row_y [lsort -integer -index 0 [dict get $::eco_spans $row_y]]
@@ -223,7 +258,8 @@ proc place_open {inst} {
 }
 
 set report [open $reports/9_1_access.txt w]
-puts $report "new cells with a Metal1 pin that no Metal2 track can reach past held wires: [llength $covered]"
+puts $report "new cells with a Metal1 pin that no Metal2 track can reach past held wires: [expr {[llength $covered] - [llength $marked]}]"
+puts $report "new cells with a pin at a marker of the earlier route: [llength $marked]"
 foreach inst $covered {
     set distance [place_open $inst]
     puts $report [format "  %-45s moved %.1f um" [$inst getName] $distance]

@@ -240,6 +240,15 @@ set route_log $scratch/route.log
 set status [catch {
     exec env SCRATCH=$scratch openroad -no_init -threads $threads -exit flow/eco_route_held_route.tcl > $route_log 2>@1
 } result]
+
+# A trial ends with the router's markers, for the pin access stage
+if {[info exists ::env(TRIAL_ITERATIONS)]} {
+    if {$status || ![file exists $scratch/drc.rpt]} {
+        error "trial routing failed, see $route_log: [lindex [split $result \n] end]"
+    }
+    file copy -force $scratch/drc.rpt $::env(MARKERS_OUT)
+    exit
+}
 if {$status || ![file exists $scratch/routed.odb]} {
     error "scratch routing failed, see $route_log: [lindex [split $result \n] end]"
 }

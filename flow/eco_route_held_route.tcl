@@ -132,7 +132,15 @@ global_route -allow_congestion -congestion_report_file $scratch/congestion.rpt -
 
 # Detailed routing with antenna rounds, as in the routing stage
 set route_args [list -output_drc $scratch/drc.rpt -droute_end_iter 64 -verbose 1]
+if {[info exists ::env(TRIAL_ITERATIONS)]} {
+    set route_args [list -output_drc $scratch/drc.rpt -droute_end_iter $::env(TRIAL_ITERATIONS) -verbose 1]
+}
 detailed_route {*}$route_args
+
+# A trial route only finds where the router meets markers
+if {[info exists ::env(TRIAL_ITERATIONS)]} {
+    exit
+}
 set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $scratch/antennas_$round.rpt]

@@ -11,6 +11,7 @@ ECO_FLOW := $(BUILD)/eco/flow
 ECO_CHANNEL := $(ECO_FLOW)/tullow_channel
 ECO_TOP := $(ECO_FLOW)/tullow_exc
 ECO_TOP_RTL = $(patsubst %,$(ECO_DIR)/%,$(TOP_RTL))
+ECO_TRIAL_ITERATIONS := 6
 ECO_SCRIPTS := flow/eco_edit.tcl flow/kit.tcl flow/load.tcl flow/backend.tcl
 
 .PHONY: eco-rtl eco-synth eco eco-channel eco-top eco-channel-views
@@ -72,10 +73,15 @@ $(2)/9_1_spares.odb: $(2)/stamps/9_1_spares.sha
 	@$(if $(4),cp $(4) $(2)/9_eco_nets.txt,touch $(2)/9_eco_nets.txt)
 	$$(call eco_run,$(1),$(2),9_1_spares,env IN_DB=$(3) OUT_DB=$$@ $$(OPENROAD) flow/eco_spares.tcl)
 
+# Pin access: cells under held wires move, then a short trial route finds
+# the pins that the router still cannot reach cleanly, and those cells move
+# again
 $(2)/stamps/9_1_access.sha: $(2)/9_1_spares.odb FORCE
-	$$(call stamp,$$< $(5) $(2)/9_eco_nets.txt flow/eco_access.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+	$$(call stamp,$$< $(5) $(2)/9_eco_nets.txt flow/eco_access.tcl flow/eco_route_held.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
 $(2)/9_1_access.odb: $(2)/stamps/9_1_access.sha
-	$$(call eco_run,$(1),$(2),9_1_access,env START_DEF=$(5) IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_access.tcl)
+	$$(call eco_run,$(1),$(2),9_1_access_first,env START_DEF=$(5) IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_first.odb $$(OPENROAD) flow/eco_access.tcl)
+	$$(call eco_run,$(1),$(2),9_1_access_trial,env TRIAL_ITERATIONS=$(ECO_TRIAL_ITERATIONS) MARKERS_OUT=$(2)/9_1_access_markers.rpt IN_DB=$(2)/9_1_access_first.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_trial.odb $$(OPENROAD) flow/eco_route_held.tcl)
+	$$(call eco_run,$(1),$(2),9_1_access,env START_DEF=$(5) MARKERS=$(2)/9_1_access_markers.rpt IN_DB=$(2)/9_1_access_first.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_access.tcl)
 
 $(2)/stamps/9_2_route.sha: $(2)/9_1_access.odb FORCE
 	$$(call stamp,$$< $(2)/9_eco_nets.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
