@@ -162,13 +162,13 @@ proc cell_open {inst} {
     return 1
 }
 
-# Markers of an earlier route of the same cells, if given: a new cell with
+# Markers of earlier trial routes of the same cells, if given: a new cell with
 # a pin within a micron of one moves as well, because the router found no
 # clean way into it there
 set markers {}
-if {[info exists ::env(MARKERS)] && $::env(MARKERS) ne ""} {
-    require_files $::env(MARKERS)
-    set file [open $::env(MARKERS)]
+foreach marker_file [expr {[info exists ::env(MARKERS)] ? $::env(MARKERS) : {}}] {
+    require_files $marker_file
+    set file [open $marker_file]
     while {[gets $file line] >= 0} {
         if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
             lappend markers [list [expr {int($x1 * $dbu) - $dbu}] [expr {int($y1 * $dbu) - $dbu}] \

@@ -61,6 +61,16 @@ $(ECO_TOP)/9_0_function.odb: $(ECO_TOP)/stamps/9_0_function.sha
 	@mkdir -p $(ECO_TOP) && rm -f $(ECO_TOP)/9_0_function_nets.txt
 	$(call eco_run,tullow_exc,$(ECO_TOP),9_0_function,env IN_DB=$(BACKEND_TOP)/8_final.odb OUT_DB=$@ $(OPENROAD) flow/eco_dac_format.tcl)
 
+# One round of pin access: $(1) level, $(2) folder, $(3) start DEF, $(4)
+# round. The trial routes the database of the round before, and the cells
+# at any marker of this or an earlier trial move.
+define eco_access_round
+	$(call eco_run,$(1),$(2),9_1_access_trial_$(4),env TRIAL_ITERATIONS=$(ECO_TRIAL_ITERATIONS) MARKERS_OUT=$(2)/9_1_access_markers_$(4).rpt IN_DB=$(2)/9_1_access_$(shell expr $(4) - 1).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_trial_$(4).odb $(OPENROAD) flow/eco_route_held.tcl)
+	@echo "eco: $(notdir $(2)) trial $(4): $$$$(grep -c bbox $(2)/9_1_access_markers_$(4).rpt) markers"
+	$(call eco_run,$(1),$(2),9_1_access_$(4),env START_DEF=$(3) MARKERS="$(foreach previous,$(wordlist 1,$(4),1 2 3),$(2)/9_1_access_markers_$(previous).rpt)" IN_DB=$(2)/9_1_access_$(shell expr $(4) - 1).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_$(4).odb $(OPENROAD) flow/eco_access.tcl)
+
+endef
+
 # Spare cells, then the nets that the ECO made or changed are routed with
 # every other wire held, and the gaps are filled
 # $(1) level, $(2) folder, $(3) start database, $(4) nets file of the
@@ -79,9 +89,9 @@ $(2)/9_1_spares.odb: $(2)/stamps/9_1_spares.sha
 $(2)/stamps/9_1_access.sha: $(2)/9_1_spares.odb FORCE
 	$$(call stamp,$$< $(5) $(2)/9_eco_nets.txt flow/eco_access.tcl flow/eco_route_held.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
 $(2)/9_1_access.odb: $(2)/stamps/9_1_access.sha
-	$$(call eco_run,$(1),$(2),9_1_access_first,env START_DEF=$(5) IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_first.odb $$(OPENROAD) flow/eco_access.tcl)
-	$$(call eco_run,$(1),$(2),9_1_access_trial,env TRIAL_ITERATIONS=$(ECO_TRIAL_ITERATIONS) MARKERS_OUT=$(2)/9_1_access_markers.rpt IN_DB=$(2)/9_1_access_first.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_trial.odb $$(OPENROAD) flow/eco_route_held.tcl)
-	$$(call eco_run,$(1),$(2),9_1_access,env START_DEF=$(5) MARKERS=$(2)/9_1_access_markers.rpt IN_DB=$(2)/9_1_access_first.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_access.tcl)
+	$$(call eco_run,$(1),$(2),9_1_access_0,env START_DEF=$(5) IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_0.odb $$(OPENROAD) flow/eco_access.tcl)
+	$$(foreach round,1 2 3,$$(call eco_access_round,$(1),$(2),$(5),$$(round)))
+	cp $(2)/9_1_access_3.odb $$@
 
 $(2)/stamps/9_2_route.sha: $(2)/9_1_access.odb FORCE
 	$$(call stamp,$$< $(2)/9_eco_nets.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
