@@ -66,7 +66,6 @@ $(ECO_TOP)/9_0_function.odb: $(ECO_TOP)/stamps/9_0_function.sha
 # at any marker of this or an earlier trial move.
 define eco_access_round
 	$(call eco_run,$(1),$(2),9_1_access_trial_$(4),env TRIAL_ITERATIONS=$(ECO_TRIAL_ITERATIONS) MARKERS_OUT=$(2)/9_1_access_markers_$(4).rpt IN_DB=$(2)/9_1_access_$(shell expr $(4) - 1).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_trial_$(4).odb $(OPENROAD) flow/eco_route_held.tcl)
-	@echo "eco: $(notdir $(2)) trial $(4): $$$$(grep -c bbox $(2)/9_1_access_markers_$(4).rpt) markers"
 	$(call eco_run,$(1),$(2),9_1_access_$(4),env START_DEF=$(3) MARKERS="$(foreach previous,$(wordlist 1,$(4),1 2 3),$(2)/9_1_access_markers_$(previous).rpt)" IN_DB=$(2)/9_1_access_$(shell expr $(4) - 1).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_$(4).odb $(OPENROAD) flow/eco_access.tcl)
 
 endef
