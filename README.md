@@ -28,6 +28,21 @@ folder at eight threads gave the same netlist, placement and layout sums
 at every stage and the same GDS (channel 01cf5fae7321f40e, top
 05b05ba9d85f4feb).
 
+Release 1.3 is in progress and is not signed off. It adds a DAC bus format
+(CTRL bit 1, DAC_FORMAT, offset binary at 1) and ID 0x544C_5802 as a patch
+to copies of the locked RTL and bench (`eco/dac_format/`, `make eco-rtl
+eco-bench eco-bench-rtl`), and spare cells at both levels, as ECOs on
+release 1.2's routed databases (`mk/eco.mk`, results under `build/eco/`).
+The patched bench, mutants and coverage pass on both ECO configurations
+(`signoff/tullow_channel_eco.toml`, `signoff/tullow_exc_eco.toml`), and the
+top's gate-level patch passes sign-off's equiv against the patched RTL's
+synthesis. The held-wire ECO route is not finished: the channel routes
+clean but its splice crashes, and the top ends with 4 Metal2 markers, so
+no final ECO database exists and `make signoff`, which now builds release
+1.2, applies both ECOs and signs off the ECO configurations, does not pass
+yet (see signoff/pending and the run record "Release 1.3 ECO runs"). The
+table below is release 1.2's.
+
 ## Targets and results
 
 | Target | Specification | Measured | From |
@@ -87,6 +102,17 @@ scripts, each seen to fail on a bad input; CI; the power goals of release
 gate's duty, slack and place in `runs/gates/` (`make gate-report`).
 
 Open:
+- Release 1.3 (DAC format and spares) is not signed off. Open rows in
+  signoff/pending: the top's held-wire route ends with 4 Metal2 markers
+  after three rounds of pin access; the channel's route is clean but the
+  splice of its wires crashes in `dbWireDecoder::getRule`; no sign-off
+  group that needs the final ECO databases has run. The spares take 2.02%
+  of the channel's cell area and 2.69% of the top's, above the 1.5% and 2%
+  asked for, because each gate has a tie of its own. A `presetn` pulse
+  shorter than about three `clk` cycles during a CTRL write that sets
+  DAC_FORMAT can let the shadow apply that word after the format's reset
+  releases, so the bus returns to offset binary until the copy rewrites
+  CTRL; the bench does not test this case.
 - The top has no clock gates. Gates on its shadow, status capture and APB
   file (37 in a trial) joined the channels' own clock gate in the tree
   builder's macro tree, which then clocked the top's registers about
