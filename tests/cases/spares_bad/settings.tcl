@@ -1,4 +1,4 @@
-# Spare settings of the bad case: two clusters of four cells and two ties
+# Spare settings of the bad case: two clusters of four cells, each gate with its own tie
 
 set spare_pitch 30.0
 set spare_kinds {

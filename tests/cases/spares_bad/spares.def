@@ -10,7 +10,7 @@ ROW ROW_1 CoreSite 0 3780 FS DO 125 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 0 7560 N DO 125 BY 1 STEP 480 0 ;
 ROW ROW_3 CoreSite 0 11340 FS DO 125 BY 1 STEP 480 0 ;
 
-COMPONENTS 18 ;
+COMPONENTS 24 ;
 - u_ck_inv sg13g2_inv_1 + PLACED ( 960 0 ) N ;
 - u_ck_buf sg13g2_buf_2 + PLACED ( 2880 0 ) N ;
 - u_reg sg13g2_sdfrbpq_1 + PLACED ( 5760 0 ) N ;
@@ -19,16 +19,22 @@ COMPONENTS 18 ;
 - spare_c01_1 sg13g2_mux2_1 + PLACED ( 8160 7560 ) N ;
 - spare_c01_2 sg13g2_xor2_1 + PLACED ( 13440 7560 ) N ;
 - spare_c01_3 sg13g2_nand2_1 + PLACED ( 18240 7560 ) N ;
-- spare_c01_tie_lo sg13g2_tielo + PLACED ( 20640 7560 ) N ;
-- spare_c01_tie_hi sg13g2_tiehi + PLACED ( 23040 7560 ) N ;
 - spare_c02_0 sg13g2_sdfrbpq_1 + PLACED ( 36000 3780 ) FS ;
 - spare_c02_1 sg13g2_mux2_2 + PLACED ( 36000 7560 ) N ;
 - spare_c02_2 sg13g2_xor2_1 + PLACED ( 42240 7560 ) N ;
-- spare_c02_tie_lo sg13g2_tielo + PLACED ( 46560 7560 ) N ;
-- spare_c02_tie_hi sg13g2_tiehi + PLACED ( 48960 7560 ) N ;
 - spare_c02_9 sg13g2_inv_1 + PLACED ( 51360 7560 ) N ;
 - u_fill_0 sg13g2_fill_2 + PLACED ( 53760 7560 ) N ;
 - u_fill_1 sg13g2_fill_2 + PLACED ( 54720 7560 ) N ;
+- spare_c01_tie_lo_0 sg13g2_tielo + PLACED ( 20640 7560 ) N ;
+- spare_c01_tie_hi_0 sg13g2_tiehi + PLACED ( 22560 7560 ) N ;
+- spare_c01_tie_lo_1 sg13g2_tielo + PLACED ( 24480 7560 ) N ;
+- spare_c01_tie_lo_2 sg13g2_tielo + PLACED ( 26400 7560 ) N ;
+- spare_c01_tie_lo_3 sg13g2_tielo + PLACED ( 28320 7560 ) N ;
+- spare_c02_tie_lo_0 sg13g2_tielo + PLACED ( 46560 7560 ) N ;
+- spare_c02_tie_hi_0 sg13g2_tiehi + PLACED ( 48480 7560 ) N ;
+- spare_c02_tie_lo_1 sg13g2_tielo + PLACED ( 50400 7560 ) N ;
+- spare_c02_tie_lo_2 sg13g2_tielo + PLACED ( 52320 7560 ) N ;
+- spare_c02_tie_lo_3 sg13g2_tielo + PLACED ( 54240 7560 ) N ;
 END COMPONENTS
 
 PINS 7 ;
@@ -41,7 +47,7 @@ PINS 7 ;
 - enable + NET enable + DIRECTION INPUT + USE SIGNAL ;
 END PINS
 
-NETS 16 ;
+NETS 21 ;
 - clk ( PIN clk ) ( u_ck_inv A ) ( u_gate CLK ) ;
 - ck_inv ( u_ck_inv Y ) ( u_ck_buf A ) ;
 - ck_leaf ( u_ck_buf X ) ( spare_c01_0 CLK ) ( u_reg CLK ) ;
@@ -54,10 +60,15 @@ NETS 16 ;
 - data ( PIN data ) ( u_reg D ) ;
 - rst_n ( PIN rst_n ) ( u_reg RESET_B ) ;
 - enable ( PIN enable ) ( u_gate GATE ) ;
-- spare_c01_lo ( spare_c01_tie_lo L_LO ) ( spare_c01_0 D ) ( spare_c01_1 A0 ) ( spare_c01_1 A1 ) ( spare_c01_1 S ) ( spare_c01_2 A ) ( spare_c01_2 B ) ( spare_c01_3 A ) ( spare_c01_3 B ) ;
-- spare_c01_hi ( spare_c01_tie_hi L_HI ) ( spare_c01_0 RESET_B ) ;
-- spare_c02_lo ( spare_c02_tie_lo L_LO ) ( spare_c02_0 D ) ( spare_c02_1 A0 ) ( spare_c02_1 A1 ) ( spare_c02_1 S ) ( spare_c02_2 A ) ( spare_c02_9 A ) ;
-- spare_c02_hi ( spare_c02_tie_hi L_HI ) ( spare_c02_0 RESET_B ) ;
+- spare_c01_lo_0 ( spare_c01_tie_lo_0 L_LO ) ( spare_c01_0 D ) ;
+- spare_c01_lo_1 ( spare_c01_tie_lo_1 L_LO ) ( spare_c01_1 A0 ) ( spare_c01_1 A1 ) ( spare_c01_1 S ) ;
+- spare_c01_lo_2 ( spare_c01_tie_lo_2 L_LO ) ( spare_c01_2 A ) ( spare_c01_2 B ) ;
+- spare_c01_lo_3 ( spare_c01_tie_lo_3 L_LO ) ( spare_c01_3 A ) ( spare_c01_3 B ) ;
+- spare_c01_hi_0 ( spare_c01_tie_hi_0 L_HI ) ( spare_c01_0 RESET_B ) ;
+- spare_c02_lo_0 ( spare_c02_tie_lo_0 L_LO ) ( spare_c02_0 D ) ;
+- spare_c02_lo_1 ( spare_c02_tie_lo_1 L_LO ) ( spare_c02_1 A0 ) ( spare_c02_1 A1 ) ( spare_c02_1 S ) ( spare_c02_9 A ) ;
+- spare_c02_lo_2 ( spare_c02_tie_lo_2 L_LO ) ( spare_c02_2 A ) ;
+- spare_c02_hi_0 ( spare_c02_tie_hi_0 L_HI ) ( spare_c02_0 RESET_B ) ;
 END NETS
 
 END DESIGN
