@@ -112,7 +112,9 @@ Open:
   shorter than about three `clk` cycles during a CTRL write that sets
   DAC_FORMAT can let the shadow apply that word after the format's reset
   releases, so the bus returns to offset binary until the copy rewrites
-  CTRL; the bench does not test this case.
+  CTRL; the bench does not test this case. The ECO scripts repeat some
+  work between them (`flow/eco_edit.tcl` and `flow/eco_procs.tcl` each
+  find free sites and make cells and nets; `duplicates` lists 11 pairs).
 - The top has no clock gates. Gates on its shadow, status capture and APB
   file (37 in a trial) joined the channels' own clock gate in the tree
   builder's macro tree, which then clocked the top's registers about
