@@ -178,12 +178,20 @@ foreach marker_file [expr {[info exists ::env(MARKERS)] ? $::env(MARKERS) : {}}]
     close $file
 }
 
-proc near_marker {inst} {
+# A held Metal2 wire at a marker mostly runs on along its track, so a cell
+# that moves for a marker keeps its pins a further micron either side of the
+# marker's column for 20 um up and down (a cell moved one row up in the same
+# column met the same wire again)
+proc near_marker {inst {margin_x 0} {margin_y 0}} {
     foreach iterm [$inst getITerms] {
         foreach geometry [$iterm getGeometries] {
             lassign $geometry layer box
             foreach marker $::markers {
                 lassign $marker x1 y1 x2 y2
+                set x1 [expr {$x1 - $margin_x}]
+                set x2 [expr {$x2 + $margin_x}]
+                set y1 [expr {$y1 - $margin_y}]
+                set y2 [expr {$y2 + $margin_y}]
                 if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
                     return 1
                 }
@@ -246,7 +254,7 @@ proc place_open {inst} {
         lassign $candidate cost left row_y orient
         $inst setOrient $orient
         $inst setLocation $left $row_y
-        if {[cell_open $inst] && !([llength $::markers] && [near_marker $inst])} {
+        if {[cell_open $inst] && !([llength $::markers] && [near_marker $inst $::eco_dbu [expr {20 * $::eco_dbu}]])} {
             $inst setPlacementStatus PLACED
             dict lappend ::eco_spans $row_y [list $left [expr {$left + $width}]]
             dict set ::eco_spans $row_y [lsort -integer -index 0 [dict get $::eco_spans $row_y]]

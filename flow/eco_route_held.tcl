@@ -31,9 +31,12 @@ proc write_lines {path lines} {
 }
 
 # Copy of a routed wire into a net of another database
-# Layers, vias and rules are found there by name, and junctions by the
+# Layers and vias are found there by name, and junctions by the
 # index that each point or via gets.
 proc copy_wire {source target} {
+    if {[$source getNonDefaultRule] ne "NULL" || [$target getNonDefaultRule] ne "NULL"} {
+        error "net [$source getName] has a non-default rule, whose wires copy_wire does not copy"
+    }
     set block [$target getBlock]
     set tech [[$block getDb] getTech]
     set source_wire [$source getWire]
@@ -45,18 +48,11 @@ proc copy_wire {source target} {
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         switch $opcode \
             $odb::dbWireDecoder_PATH {
-                set layer [$tech findLayer [[$decoder getLayer] getName]]
-                set rule [$decoder getRule]
-                if {$rule eq "NULL"} {
-                    $encoder newPath $layer [$decoder getWireType]
-                } else {
-                    set rule_name [[$rule getNonDefaultRule] getName]
-                    set target_rule [$block findNonDefaultRule $rule_name]
-                    if {$target_rule eq "NULL"} {
-                        set target_rule [$tech findNonDefaultRule $rule_name]
-                    }
-                    $encoder newPath $layer [$decoder getWireType] [$target_rule getLayerRule $layer]
-                }
+                # getRule is only valid on a path that carries a rule, and
+                # crashes on one that does not (signal 11); the router gives
+                # rules to the paths of a net with a non-default rule alone,
+                # and such nets are refused above.
+                $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
             } $odb::dbWireDecoder_JUNCTION {
                 $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
             } $odb::dbWireDecoder_SHORT {

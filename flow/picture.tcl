@@ -2,6 +2,12 @@
 
 source flow/load.tcl
 
+proc eco_picture_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {int((([$box xMin] + [$box xMax]) / 2 - [$::die xMin]) / $::step)}] \
+        [expr {int((([$box yMin] + [$box yMax]) / 2 - [$::die yMin]) / $::step)}]]
+}
+
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,6 +66,49 @@ foreach bterm [$block getBTerms] {
             }
         }
     }
+}
+
+# Cells that a start database did not have (START_DEF, optional): spare
+# cells in yellow, other logic cells of an ECO in magenta, each drawn over
+# 3 x 3 pixels so that a single gate shows; fill, diodes and taps are left
+# out
+if {[info exists ::env(START_DEF)]} {
+    set start_cells [dict create]
+    set file [open $::env(START_DEF)]
+    set in_components 0
+    while {[gets $file line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set in_components 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+            dict set start_cells [string map {\\ {}} $name] 1
+        }
+    }
+    close $file
+    if {[dict size $start_cells] == 0} {
+        error "picture: no components in $::env(START_DEF)"
+    }
+    set marked {spare 0 eco 0}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $start_cells [string map {\\ {}} [$inst getName]]]
+            || [regexp {^sg13g2_(fill|decap|antenna)} $master] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "eco"}]
+        dict incr marked $kind
+        set colour [expr {$kind eq "spare" ? {250 220 40} : {240 60 240}}]
+        lassign [eco_picture_center $inst] x y
+        for {set dx -1} {$dx <= 1} {incr dx} {
+            for {set dy -1} {$dy <= 1} {incr dy} {
+                if {$x + $dx >= 0 && $x + $dx < $width && $y + $dy >= 0 && $y + $dy < $height} {
+                    set solid([expr {$x + $dx}],[expr {$y + $dy}]) $colour
+                }
+            }
+        }
+    }
+    puts "Picture marks: [dict get $marked spare] spare cells, [dict get $marked eco] other new cells"
 }
 
 # Image rows, north first

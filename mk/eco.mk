@@ -179,3 +179,12 @@ eco-route-check-selftest: $(BACKEND_CHANNEL)/7_3_eco.odb
 	@grep -q "wiring of [0-9]* unlisted nets differs" $(ECO_FLOW)/selftest/route_check.log || \
 	 { tail -5 $(ECO_FLOW)/selftest/route_check.log; echo "eco-route-check-selftest: failed for another reason"; exit 1; }
 	@echo "eco-route-check-selftest: $$(grep -o 'wiring of [0-9]* unlisted nets differs' $(ECO_FLOW)/selftest/route_check.log), as expected"
+
+# Pictures of both ECO'd levels, spare cells in yellow and the function's
+# cells in magenta (cells that release 1.2's DEF of the level lacks)
+.PHONY: eco-pictures
+eco-pictures: $(BUILD)/eco/pictures/tullow_channel.png $(BUILD)/eco/pictures/tullow_exc.png
+$(BUILD)/eco/pictures/tullow_channel.png: $(ECO_CHANNEL)/8_final.odb
+	$(call eco_run,tullow_channel,$(ECO_CHANNEL),picture,env DB=$< START_DEF=$(BACKEND_CHANNEL)/8_final.def IMAGE=$@ MICRONS_PER_PIXEL=1.0 $(OPENROAD) flow/picture.tcl)
+$(BUILD)/eco/pictures/tullow_exc.png: $(ECO_TOP)/8_final.odb
+	$(call eco_run,tullow_exc,$(ECO_TOP),picture,env DB=$< START_DEF=$(BACKEND_TOP)/8_final.def IMAGE=$@ MICRONS_PER_PIXEL=2.0 $(OPENROAD) flow/picture.tcl)
