@@ -69,8 +69,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Cells that a start database did not have (START_DEF, optional): spare
-# cells in yellow, other logic cells of an ECO in magenta, each drawn over
-# 3 x 3 pixels so that a single gate shows; fill, diodes and taps are left
+# cells in orange, other logic cells of an ECO in magenta, each drawn over
+# 3 x 3 pixels so that a single gate shows (a spare cell is one whose name
+# holds spare_, its clock buffer included); fill, diodes and taps are left
 # out
 if {[info exists ::env(START_DEF)]} {
     set start_cells [dict create]
@@ -96,9 +97,9 @@ if {[info exists ::env(START_DEF)]} {
             || [regexp {^sg13g2_(fill|decap|antenna)} $master] || [[$inst getMaster] isBlock]} {
             continue
         }
-        set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "eco"}]
+        set kind [expr {[string match *spare_* [$inst getName]] ? "spare" : "eco"}]
         dict incr marked $kind
-        set colour [expr {$kind eq "spare" ? {250 220 40} : {240 60 240}}]
+        set colour [expr {$kind eq "spare" ? {255 140 0} : {240 60 240}}]
         lassign [eco_picture_center $inst] x y
         for {set dx -1} {$dx <= 1} {incr dx} {
             for {set dy -1} {$dy <= 1} {incr dy} {

@@ -180,7 +180,7 @@ eco-route-check-selftest: $(BACKEND_CHANNEL)/7_3_eco.odb
 	 { tail -5 $(ECO_FLOW)/selftest/route_check.log; echo "eco-route-check-selftest: failed for another reason"; exit 1; }
 	@echo "eco-route-check-selftest: $$(grep -o 'wiring of [0-9]* unlisted nets differs' $(ECO_FLOW)/selftest/route_check.log), as expected"
 
-# Pictures of both ECO'd levels, spare cells in yellow and the function's
+# Pictures of both ECO'd levels, spare cells in orange and the function's
 # cells in magenta (cells that release 1.2's DEF of the level lacks)
 .PHONY: eco-pictures
 eco-pictures: $(BUILD)/eco/pictures/tullow_channel.png $(BUILD)/eco/pictures/tullow_exc.png

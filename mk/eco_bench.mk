@@ -82,8 +82,8 @@ eco-bench-selftest: $(ECO_BENCH_BAD_DIR)/obj/Vtullow_tb
 # make eco-sim-standby ECO_TOP_NETLIST=build/flow/tullow_exc/8_final.v ECO_CHANNEL_NETLIST=build/flow/tullow_channel/8_final.v
 # where the run at DAC_FORMAT 1 must fail, because that RTL has no format.
 ECO_SIM_DIR := $(BUILD)/eco_sim
-ECO_TOP_NETLIST ?= $(ECO_TOP)/9_final.v
-ECO_CHANNEL_NETLIST ?= $(ECO_CHANNEL)/9_final.v
+ECO_TOP_NETLIST ?= $(ECO_TOP)/8_final.v
+ECO_CHANNEL_NETLIST ?= $(ECO_CHANNEL)/8_final.v
 ECO_SIM_TOP := $(ECO_SIM_DIR)/netlists/tullow_exc.v
 ECO_SIM_CHANNEL := $(ECO_SIM_DIR)/netlists/tullow_channel.v
 ECO_STANDBY_VECTORS := $(ECO_SIM_DIR)/vectors/restart_offset

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Chain lengths from the flow's scan reports, or traced through the netlists, as an include
-for tests/sim/scan_tb.sv."""
+for tests/sim/scan_tb.sv. Traced through netlists, the include also lists the chain positions of
+scan flops whose reset pin is held by a tie cell (spare flops), which no reset clears."""
 
 import argparse
 import re
@@ -47,12 +48,16 @@ TOKEN = re.compile(r"\\(\S+)|(\d+'[bhd][\w]+)|([A-Za-z_][\w$]*)(?:\s*\[(\d+)(?::
 HOPS_MAX = 16
 
 
+TIE_CELL = re.compile(r"sg13g2_tie(hi|lo)$")
+
+
 class Netlist:
     def __init__(self):
         self.widths = {}
         self.ports = {}
         self.instances = {}
         self.loads = defaultdict(list)
+        self.tied = set()
 
 
 def bus(name, high, low):
@@ -109,6 +114,8 @@ def read_netlists(paths):
                     connections[start.group(1)] = bits(pins[start.end():end - 1].rstrip().rstrip(",")[:-1],
                                                        netlist.widths)
                 netlist.instances[label] = (master, connections)
+                if TIE_CELL.match(master):
+                    netlist.tied.update(net for nets in connections.values() for net in nets if net is not None)
                 for pin, nets in connections.items():
                     for bit, net in enumerate(nets):
                         if net is not None:
@@ -145,27 +152,30 @@ def next_stop(modules, netlist, net, what):
 
 
 def trace(modules, name, start, what):
-    """Scan flops from scan_in[start] of a module to its scan_out: (count, scan_out index)."""
+    """Scan flops from scan_in[start] of a module to its scan_out: (flops, scan_out index), each
+    flop True if its reset pin is on a tie cell or a constant."""
     netlist = modules[name]
     net = f"scan_in[{start}]"
-    count = 0
+    flops = []
     while True:
         kind, label, bit = next_stop(modules, netlist, net, f"{what}: {name} chain {start}")
         if kind == "port":
-            return count, label
+            return flops, label
         master, connections = netlist.instances[label]
         if kind == "flop":
-            count += 1
+            reset = connections.get("RESET_B", [None])[0]
+            flops.append(reset is None or reset in netlist.tied)
             net = connections["Q"][0]
         else:
             inner, end = trace(modules, master, bit, what)
-            count += inner
+            flops += inner
             net = connections["scan_out"][end]
-        if count > sum(len(module.instances) for module in modules.values()):
+        if len(flops) > sum(len(module.instances) for module in modules.values()):
             sys.exit(f"{what}: {name} chain {start} runs in a loop")
 
 
 def netlist_lengths(top, channel):
+    """Chain lengths, and for each chain the positions from scan_in of its reset-less flops."""
     paths = [path for path in (top, channel) if path]
     modules = read_netlists(paths)
     name = "tullow_exc" if top else "tullow_channel"
@@ -173,14 +183,16 @@ def netlist_lengths(top, channel):
         sys.exit(f"{' and '.join(paths)}: no {name} with a scan_in bus, or no tullow_channel")
     high, low = modules[name].widths["scan_in"]
     chains = []
+    unreset = []
     for start in range(abs(int(high) - int(low)) + 1):
-        count, end = trace(modules, name, start, " and ".join(paths))
+        flops, end = trace(modules, name, start, " and ".join(paths))
         if end != start:
             sys.exit(f"{' and '.join(paths)}: chain {start} ends at scan_out[{end}]")
-        chains.append(count)
+        chains.append(len(flops))
+        unreset.append([position for position, tied in enumerate(flops) if tied])
     if min(chains) < 1:
         sys.exit(f"{' and '.join(paths)}: a chain holds no flop")
-    return chains
+    return chains, unreset
 
 
 def main():
@@ -192,8 +204,9 @@ def main():
 
     if args.channel.endswith(".v") != (args.top or args.channel).endswith(".v"):
         sys.exit("give the top and the channel both as scan reports or both as netlists")
+    unreset = None
     if args.channel.endswith(".v"):
-        chains = netlist_lengths(args.top, args.channel)
+        chains, unreset = netlist_lengths(args.top, args.channel)
     else:
         chains = lengths(args.top) if args.top else []
         chains += lengths(args.channel) * (4 if args.top else 1)
@@ -206,7 +219,16 @@ def main():
         for index, length in enumerate(chains):
             handle.write(f"    {index}: chain_length = {length};\n")
         handle.write("    default: chain_length = 0;\n  endcase\nendfunction\n")
-    print(f"scan_chains: {len(chains)} chains, {min(chains)} to {max(chains)} flops")
+        # Reset-less flops, by chain and position from scan_in (none from scan reports)
+        handle.write("function integer unreset(input integer chain, input integer position);\n"
+                     "  unreset = 0;\n")
+        for index, positions in enumerate(unreset or []):
+            for position in positions:
+                handle.write(f"  if (chain == {index} && position == {position}) unreset = 1;\n")
+        handle.write("endfunction\n")
+    held = sum(len(positions) for positions in unreset or [])
+    print(f"scan_chains: {len(chains)} chains, {min(chains)} to {max(chains)} flops, "
+          f"{held if unreset is not None else 'no trace of'} flops with a tied reset")
 
 
 if __name__ == "__main__":

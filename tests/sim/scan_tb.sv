@@ -69,6 +69,34 @@ module scan_tb;
   integer errors = 0;
   integer first_one [0:PORTS-1];
   integer mismatches [0:PORTS-1];
+  integer unknown_bits [0:PORTS-1];
+
+  // Model of the chains: each a shift register of its length. A flop whose
+  // reset pin is tied (a spare; unreset() of the include) starts unknown and
+  // shifts while rst_n is low as well; every other flop is 0 while rst_n is
+  // low. The first unload is compared with this model, bit for bit and
+  // unknowns included, and the later ones with the pattern shifted in.
+  reg model [0:PORTS-1][0:SHIFT_MAX-1];
+  reg free_running [0:PORTS-1][0:SHIFT_MAX-1];
+  integer model_chain;
+  integer model_position;
+
+  initial begin
+    for (model_chain = 0; model_chain < PORTS; model_chain = model_chain + 1)
+      for (model_position = 0; model_position < chain_length(model_chain); model_position = model_position + 1) begin
+        free_running[model_chain][model_position] = unreset(model_chain, model_position) != 0;
+        model[model_chain][model_position] = free_running[model_chain][model_position] ? 1'bx : 1'b0;
+      end
+  end
+
+  always @(posedge clk)
+    for (model_chain = 0; model_chain < PORTS; model_chain = model_chain + 1) begin
+      for (model_position = chain_length(model_chain) - 1; model_position > 0; model_position = model_position - 1)
+        if (rst_n || free_running[model_chain][model_position])
+          model[model_chain][model_position] = model[model_chain][model_position - 1];
+      if (rst_n || free_running[model_chain][0])
+        model[model_chain][0] = scan_in[model_chain];
+    end
   reg expected;
 
   initial begin
@@ -80,6 +108,7 @@ module scan_tb;
     for (chain = 0; chain < PORTS; chain = chain + 1) begin
       first_one[chain] = -1;
       mismatches[chain] = 0;
+      unknown_bits[chain] = 0;
       if (chain_length(chain) + EXTRA > shifts)
         shifts = chain_length(chain) + EXTRA;
       lfsr[chain] = 31'h1234567 ^ (chain * 31'h9E3779B);
@@ -106,7 +135,9 @@ module scan_tb;
     for (shift = 0; shift < shifts; shift = shift + 1) begin
       for (chain = 0; chain < PORTS; chain = chain + 1) begin
         length = chain_length(chain);
-        expected = shift >= length ? pattern[shift - length][chain] : 1'b0;
+        expected = shift >= length ? pattern[shift - length][chain] : model[chain][length - 1];
+        if (shift < length && expected === 1'bx)
+          unknown_bits[chain] = unknown_bits[chain] + 1;
         if (scan_out[chain] === 1'b1 && first_one[chain] < 0)
           first_one[chain] = shift;
         if (scan_out[chain] !== expected) begin
@@ -121,8 +152,8 @@ module scan_tb;
 
     for (chain = 0; chain < PORTS; chain = chain + 1) begin
       if (mismatches[chain] == 0) begin
-        $display("PASS chain %0d: %0d flops in the report, the first bit out after %0d shifts",
-                 chain, chain_length(chain), first_one[chain]);
+        $display("PASS chain %0d: %0d flops in the report, the first bit out after %0d shifts, %0d unknown bits in the first unload as modelled",
+                 chain, chain_length(chain), first_one[chain], unknown_bits[chain]);
       end else begin
         errors = errors + 1;
         $display("FAIL chain %0d: %0d flops in the report, the first bit out after %0d shifts, %0d of %0d shifts wrong",
