@@ -7,7 +7,7 @@ CI_STEPS := ci-model ci-vectors bench-random ci-function-channel ci-function-top
             ci-early-channel ci-early-top ci-floorplan check-floorplan-selftest checks-selftest \
             sim-four-state sim-four-state-selftest sim-scan-selftest check-upf-selftest \
             clock-report-selftest handoff-selftest synth-names-selftest scan-gates-selftest power-table-selftest \
-            eco-sim-scan-selftest spare-report-selftest unit mutant-proofs
+            eco-sim-scan-selftest spare-report-selftest spare-power-selftest unit mutant-proofs
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 

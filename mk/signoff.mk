@@ -10,7 +10,7 @@ SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 SIGNOFF_JOBS ?= 3
 SIGNOFF_STEPS := backend backend-top eco-channel eco-top signoff-channel signoff-top flat-timing check-layout \
                  check-ir check-upf clock-report sim-four-state sim-scan sim-standby power-standby gate-report \
-                 spare-report handoff
+                 spare-report spare-power handoff
 
 .PHONY: signoff signoff-steps signoff-channel signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -55,6 +55,7 @@ $(eval $(call signoff_step,sim-standby,eco-top,eco-sim-standby))
 $(eval $(call signoff_step,power-standby,signoff-top sim-standby,eco-check-power-standby))
 $(eval $(call signoff_step,gate-report,signoff-top,eco-check-gate-report))
 $(eval $(call signoff_step,spare-report,eco-top,spare-report))
+$(eval $(call signoff_step,spare-power,signoff-top,spare-power))
 $(eval $(call signoff_step,handoff,check-ir clock-report sim-standby,eco-check-handoff))
 
 # The top's levels check reads the channel's run at its default place.
@@ -72,5 +73,7 @@ signoff-top:
 signoff-channel-eco:
 	signoff run signoff/tullow_channel_eco.toml --out $(SIGNOFF_OUT)/tullow_channel_eco $(RECORD)
 
-signoff-top-eco:
+# The top's bench and rtl checks read the patched copies, and equiv the
+# synthesis of the patched RTL
+signoff-top-eco: eco-rtl eco-bench eco-synth
 	signoff run signoff/tullow_exc_eco.toml --out $(SIGNOFF_OUT)/tullow_exc_eco $(RECORD)

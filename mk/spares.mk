@@ -46,3 +46,23 @@ spare-report-selftest:
 	@sort $(SPARE_BAD)/expected.txt | diff - $(SPARE_DIR)/selftest/fails.txt || \
 	 { tail -n 20 $(SPARE_DIR)/selftest/spares_bad.log; echo "spare-report-selftest: the bad case failed otherwise than expected"; exit 1; }
 	@echo "spare-report-selftest: the bad case failed with its $$(wc -l < $(SPARE_BAD)/expected.txt) expected FAIL lines"
+
+# Power of the spares on sign-off's workload, from each ECO run's
+# per-instance table
+SPARE_POWER_TABLE_tullow_channel ?= $(BUILD)/signoff/tullow_channel_eco/power/instances.tsv
+SPARE_POWER_TABLE_tullow_exc ?= $(BUILD)/signoff/tullow_exc_eco/power/instances.tsv
+SPARE_POWER_BAD := tests/cases/spare_power_bad
+
+.PHONY: spare-power spare-power-selftest
+spare-power:
+	@mkdir -p $(SPARE_DIR)
+	@$(foreach level,$(SPARE_LEVELS),$(PYTHON) flow/spare_power.py --level $(level) $(SPARE_POWER_TABLE_$(level)) > $(SPARE_DIR)/$(level)_power.txt && cat $(SPARE_DIR)/$(level)_power.txt &&) true
+
+# The bad table has a row that cannot be read
+spare-power-selftest:
+	@mkdir -p $(SPARE_DIR)/selftest
+	@if $(PYTHON) flow/spare_power.py --level bad $(SPARE_POWER_BAD)/instances.tsv > $(SPARE_DIR)/selftest/power_bad.log 2>&1; then \
+	     echo "spare-power-selftest: the bad table was read"; exit 1; fi
+	@grep -q -F "$$(cat $(SPARE_POWER_BAD)/expected.txt)" $(SPARE_DIR)/selftest/power_bad.log || \
+	 { cat $(SPARE_DIR)/selftest/power_bad.log; echo "spare-power-selftest: wrong failure"; exit 1; }
+	@echo "spare-power-selftest: the bad table failed as expected: $$(cat $(SPARE_DIR)/selftest/power_bad.log)"
