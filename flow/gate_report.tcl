@@ -117,7 +117,19 @@ if {[[ord::get_db_block] getName] ne $level} {
 }
 
 # Parasitics
-read_spef $spef
+# The SPEF names its own hierarchy divider (sign-off writes '|'), so that a
+# '/' in a flat name, such as the ECO's cells outside any module instance,
+# stays part of the name
+proc read_parasitics {spef} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    if {$divider eq ""} {
+        error "gate report: $spef has no DIVIDER line"
+    }
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+}
+read_parasitics $spef
 
 # Drivers without parasitics
 # The tree builder's load cells drive nothing and have no parasitics. Any
@@ -160,7 +172,7 @@ foreach clock [all_clocks] {
 }
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_spef $spef
+read_parasitics $spef
 report_worst_slack -max > /dev/null
 
 # Registers by cell name, with their pins
