@@ -7,6 +7,7 @@
 source flow/kit.tcl
 source flow/$::env(LEVEL)_settings.tcl
 source flow/eco_edit.tcl
+source flow/def_cells.tcl
 set out $::env(OUT)
 set reports $out/reports
 file mkdir $reports
@@ -15,22 +16,7 @@ set_thread_count $::env(THREADS)
 require_files $::env(START_DEF) $::env(IN_DB) $::env(NETS)
 
 # Cells of the start, by name, from its DEF
-set start_cells [dict create]
-set file [open $::env(START_DEF)]
-set in_components 0
-while {[gets $file line] >= 0} {
-    if {[string match "COMPONENTS *" $line]} {
-        set in_components 1
-    } elseif {[string match "END COMPONENTS*" $line]} {
-        break
-    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
-        dict set start_cells [string map {\\ {}} $name] 1
-    }
-}
-close $file
-if {[dict size $start_cells] == 0} {
-    error "eco: no components in $::env(START_DEF)"
-}
+set start_cells [def_cell_names $::env(START_DEF)]
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 # Picture of a placed level as a PNG: cell density, macros, guides and pins
 
 source flow/load.tcl
+source flow/def_cells.tcl
 
 proc eco_picture_center {inst} {
     set box [$inst getBBox]
@@ -74,22 +75,7 @@ foreach bterm [$block getBTerms] {
 # holds spare_, its clock buffer included); fill, diodes and taps are left
 # out
 if {[info exists ::env(START_DEF)]} {
-    set start_cells [dict create]
-    set file [open $::env(START_DEF)]
-    set in_components 0
-    while {[gets $file line] >= 0} {
-        if {[string match "COMPONENTS *" $line]} {
-            set in_components 1
-        } elseif {[string match "END COMPONENTS*" $line]} {
-            break
-        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
-            dict set start_cells [string map {\\ {}} $name] 1
-        }
-    }
-    close $file
-    if {[dict size $start_cells] == 0} {
-        error "picture: no components in $::env(START_DEF)"
-    }
+    set start_cells [def_cell_names $::env(START_DEF)]
     set marked {spare 0 eco 0}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]

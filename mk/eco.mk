@@ -12,7 +12,7 @@ ECO_CHANNEL := $(ECO_FLOW)/tullow_channel
 ECO_TOP := $(ECO_FLOW)/tullow_exc
 ECO_TOP_RTL = $(patsubst %,$(ECO_DIR)/%,$(TOP_RTL))
 ECO_TRIAL_ITERATIONS := 6
-ECO_SCRIPTS := flow/eco_edit.tcl flow/kit.tcl flow/load.tcl flow/backend.tcl
+ECO_SCRIPTS := flow/eco_edit.tcl flow/def_cells.tcl flow/kit.tcl flow/load.tcl flow/backend.tcl
 
 .PHONY: eco-rtl eco-synth eco eco-channel eco-top eco-channel-views
 
