@@ -163,6 +163,7 @@ ECO_CHANNEL_ABSTRACT := $(ECO_CHANNEL)/tullow_channel.lef \
 $(ECO_CHANNEL_ABSTRACT) &: $(CHANNEL_VIEWS)
 	@mkdir -p $(ECO_CHANNEL)
 	cp $(CHANNEL_VIEWS) $(ECO_CHANNEL)/
+$(ECO_TOP)/stamps/9_1_access.sha: $(ECO_CHANNEL_ABSTRACT)
 $(ECO_TOP)/stamps/9_2_route.sha: $(ECO_CHANNEL_ABSTRACT)
 $(ECO_TOP)/stamps/8_final.sha: $(ECO_CHANNEL_ABSTRACT)
 
