@@ -135,10 +135,13 @@ $(ECO_CHANNEL_VIEWS) &: $(ECO_CHANNEL)/stamps/8_views.sha
 	$(call eco_run,tullow_channel,$(ECO_CHANNEL),8_views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)
 
 # The project's own checks on the ECO'd design: each runs in a make of its
-# own with the ECO's folders in place of the release's
+# own with the ECO's folders in place of the release's. The hand-off takes
+# the standby run at DAC_FORMAT 1.
 ECO_CHECK_VARS = FLOW=$(ECO_FLOW) SIGNOFF_CHANNEL=$(BUILD)/signoff/tullow_channel_eco \
     SIGNOFF_TOP=$(BUILD)/signoff/tullow_exc_eco CHECKS_DIR=$(BUILD)/eco/checks CLOCK_DIR=$(BUILD)/eco/clock \
     HANDOFF_DIR=$(BUILD)/eco/handoff UPF_CHANNEL_LEF=$(BACKEND_CHANNEL)/tullow_channel.lef \
+    STANDBY_LOG=$(ECO_SIM_DIR)/standby_offset/run/standby.log \
+    STANDBY_PROBES=$(ECO_SIM_DIR)/standby_offset/run/power_probes.vh \
     GATE_DIR=$(BUILD)/eco/gates GATE_BUILD=$(BUILD)/eco POWER_DIR=$(BUILD)/eco/power \
     $(foreach level,tullow_channel tullow_exc,GATE_SPEF_$(level)=$(BUILD)/signoff/$(level)_eco/parasitics/slow_1p08V_125C.spef \
         GATE_ACTIVITY_$(level)=$(BUILD)/signoff/$(level)_eco/activity/activity.tcl)
