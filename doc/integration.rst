@@ -6,9 +6,11 @@ placed copies of the channel partition ``tullow_channel``. The block runs on
 two supplies of its own, the always-on VDD and the switched VDD_CH of the
 channels, with VSS shared, and the board switches VDD_CH under the control
 of the block's sequencer. These notes give what the chip around the block
-has to provide and what it can rely on. Measured figures come from the
-release 1.2 ``make signoff`` run at commit 9bc5c20 (run record "Release
-1.2 runs") unless another commit is named with them.
+has to provide and what it can rely on. The block is release 1.3, which
+adds a DAC bus format and spare cells to release 1.2 by ECOs on its
+layout. Measured figures come from the release 1.3 ``make signoff`` run at
+commit 8fa150a (run record "Release 1.3 ECO runs") unless another run is
+named with them.
 
 Pins and budgets
 ----------------
@@ -61,11 +63,11 @@ has its own tree behind its pin.
 ===============================================  ============  ============  ============
 Insertion delay (ns, earliest to latest)         slow          typical       fast
 ===============================================  ============  ============  ============
-channel ``clk`` pin to the channel's registers   1.418-1.772   0.880-1.108   0.575-0.743
-``clk`` port to the four channel ``clk`` pins    1.363-1.558   0.843-0.971   0.548-0.638
-``clk`` port to the ingress slice                2.705-3.178   1.674-1.972   1.116-1.314
-``clk`` port to the DAC register                 2.777-3.261   1.732-2.042   1.161-1.379
-``pclk`` port to the APB registers               0.809-0.993   0.499-0.615   0.323-0.400
+channel ``clk`` pin to the channel's registers   1.421-1.795   0.882-1.121   0.576-0.750
+``clk`` port to the four channel ``clk`` pins    1.381-1.578   0.853-0.981   0.554-0.644
+``clk`` port to the ingress slice                2.766-3.255   1.709-2.018   1.136-1.342
+``clk`` port to the DAC register                 2.909-3.372   1.819-2.108   1.221-1.421
+``pclk`` port to the APB registers               0.844-1.034   0.519-0.639   0.335-0.414
 ===============================================  ============  ============  ============
 
 The first row is read from the channel's timing views with 0.02 ns of
@@ -77,8 +79,8 @@ Each port budget is counted from the clock edge at the block register
 whose arrival is nearest the mean insertion delay of the block's registers.
 The chip's tree must therefore reach the block's ``clk`` pin earlier than
 its own registers on the AXI4-Stream and DAC interfaces by that mean
-insertion delay (for ``clk`` 2.917 ns at the slow corner, 1.811 ns at
-the typical one and 1.209 ns at the fast one, as the sign-off run measured
+insertion delay (for ``clk`` 2.991 ns at the slow corner, 1.853 ns at
+the typical one and 1.234 ns at the fast one, as the sign-off run measured
 it), or take the difference out of the budgets
 above. The same holds for ``pclk`` and the APB master. Setup is timed at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns of uncertainty, hold
@@ -92,6 +94,26 @@ block synchronizes each release with two flops. After ``rst_n`` alone the
 block restores its settings from the APB file by itself and powers the
 channels up again. After ``presetn`` the settings are at their reset values,
 STANDBY included, and software must program them again.
+
+DAC bus format
+--------------
+
+Release 1.3 lets software choose the number format of ``dac_data`` for the
+RF DAC on the board. CTRL bit 1, DAC_FORMAT, resets to 0 on ``presetn``,
+which keeps the bus in two's complement as in release 1.2. Written to 1, it
+puts each lane in offset binary (bit 15 inverted) and makes the idle value
+mid-scale (0x8000 a lane) in every cycle in which ``dac_valid`` is low
+outside test mode, during standby and any reset included. A change reaches
+all four lanes in the same cycle, 5 to 10 ``clk`` cycles after its APB
+transfer starts, so the DAC never sees a word that mixes formats. ``rst_n``
+alone does not clear the format, because the APB file keeps it, so an
+offset-binary DAC sees mid-scale, never negative full scale, through a
+reset of the ``clk`` domain. ID reads 0x544C_5802 in release 1.3 and
+0x544C_5801 in release 1.2, so software can tell them apart. The
+interface description gives the register and the outcome of each reset.
+
+The format is applied after the DAC register, by one XOR a lane on the sign
+bit, so the DAC bus keeps release 1.2's register and output budget.
 
 Supplies
 --------
@@ -144,21 +166,20 @@ to budget.
 ==========  ======================  ======================
 Rail        Channel (limit 0.6%)    Top (limit 1.0%)
 ==========  ======================  ======================
-VDD         none                    0.610%
-VDD_CH      0.321%                  0.432%
-VSS         0.364%                  0.746%
+VDD         none                    0.624%
+VDD_CH      0.324%                  0.438%
+VSS         0.367%                  0.761%
 ==========  ======================  ======================
 
 Summed along the whole path from the taps, at 1.25 times full load against
-the 2% (24 mV), the drops were 16.64 mV (1.387%) on VSS, 11.30 mV (0.941%)
-on VDD_CH and 9.14 mV (0.762%) on VDD (hand-off IR reports, release 1.2
-run). On the workload the block drew 145.4 mW at the typical corner, of
-which 126.3 mW on VDD_CH (31.6 mW a channel) and 19.1 mW in the top. At
-1.2 V that is about 105 mA on VDD_CH and 16 mA on VDD, which the board's
+the 2% (24 mV), the drops were 16.91 mV (1.409%) on VSS, 11.44 mV (0.953%)
+on VDD_CH and 9.36 mV (0.780%) on VDD (hand-off IR reports). On the workload the block drew 147.3 mW at the typical corner, of
+which 127.9 mW on VDD_CH (32.0 mW a channel) and 19.4 mW in the top. At
+1.2 V that is about 107 mA on VDD_CH and 16 mA on VDD, which the board's
 load switch and the chip's grid must carry with margin. In standby, with
-the channels off and clamped, the top draws 14.2 mW (about 12 mA on VDD),
-most of it in its clock tree (4.6 mW) and at its registers' clock pins
-(9.4 mW), from a 1,000-cycle window of the standby simulation on the final
+the channels off and clamped, the top draws 14.4 mW (about 12 mA on VDD),
+most of it in its clock tree (4.8 mW) and at its registers' clock pins
+(9.6 mW), from a 1,000-cycle window of the standby simulation on the final
 netlists (``make power-standby``).
 
 Power-down and power-up
@@ -255,14 +276,17 @@ Every flop is a scan flop. The block has 19 chains on ``scan_in[18:0]`` and
 ======================  ==========  ===================================  =================
 Chains                  Clock       Where                                Length (flops)
 ======================  ==========  ===================================  =================
-0, 1                    ``clk``     top                                  686, 687
-2                       ``pclk``    top (APB file)                       634
-``3 + 4 k`` to          ``clk``     channel ``k``, through its input     637 or 638
-``6 + 4 k``                         and output clamps
+0, 1                    ``clk``     top                                  705, 687
+2                       ``pclk``    top (APB file)                       647
+``3 + 4 k`` to          ``clk``     channel ``k``, through its input     673, 637, 638,
+``6 + 4 k``                         and output clamps                    638
 ======================  ==========  ===================================  =================
 
 The top's chains are stitched after placement by location. No chain crosses a clock domain or the VDD_CH boundary, and
-none ends on a synchronizer's first stage.
+none ends on a synchronizer's first stage. The spare flops and the new
+flops of release 1.3 sit in chains 0 to 2 and in each channel's first
+chain, with their reset tied high, so the first unload after reset shows
+them unknown (6, 8 and 32 bits in chains 0, 2 and each channel's first).
 
 ``test_mode`` opens the output clamps, passes the input clamps, opens the
 channel clock gate, keeps ``vdd_ch_en`` high and takes every synchronized
@@ -280,7 +304,8 @@ at first (e588c10) the top's router could not tell how much gate hung on a
 channel input. The top's flow therefore places an ``sg13g2_antennanp``
 diode just outside the channel's edge beside every input pin, and one at
 every top gate that a channel output drives, before global routing (1,152
-diodes, and 89 more from the antenna repair in the release run). The
+diodes, and 89 more from the antenna repair in the release 1.2 run, and 3
+from the ECO's route in release 1.3). The
 flow also adds to each abstract the gate and diffusion areas of the cells
 behind each pin, and writes the top's hand-off LEF the same way, so the
 chip's router can check the nets it routes to the block. A top built to GDS
@@ -292,6 +317,24 @@ metal no longer hides a long net) put 58 gates over the ratio of 200, up to
 The flow keeps the diodes. The top's hand-off LEF has not been read back
 here. Where a LEF of the block without those areas is used, the
 chip should put a diode on each net that it routes to a block input.
+
+Spare cells
+-----------
+
+Release 1.3 placed spare cells at both levels for later fixes in the metal
+layers alone, in 36 clusters at each level on a pitch of about 150 um. The
+channel's clusters stand in its logic rows, and the top's in the spine and
+both gaps, with one beside the DAC register, the ingress slice, the APB
+file and the sequencer. A spare is named after its cluster
+(``spare_c07_3`` is spare 3 of cluster 7), its tie cells carry ``tie_lo``
+or ``tie_hi`` in their names, and a flop's leaf buffer of its own is
+``clkbuf_spare_c07_0``. Combinational spares have every input on
+a tie cell of their own and their output open, and are ``dont_touch``.
+Spare flops (``sg13g2_sdfrbpq_1``) are ordinary sinks of the free-running
+``clk`` or ``pclk`` tree, never behind a clock gate, sit in a scan chain of
+their clock and have data tied low and reset tied high, so a fix that uses
+one rewires only its data and reset. ``make spare-report`` lists every
+spare of the final databases by kind and cluster, with its position.
 
 Estimated figures
 -----------------
@@ -308,12 +351,12 @@ Some figures above come from models, not from a full analysis:
   the paths inside them. Flat timing over both levels (``make flat-timing``)
   annotates every loaded driver and reads the kit's cell Liberty (revision
   0.1.4), slower than the copy that the sign-off tool reads (revision
-  0.1.3). With it the block meets setup by 0.092 ns (the ``s_axis_tvalid``
+  0.1.3). With it the block meets setup by 0.112 ns (the ``s_axis_tvalid``
   input, whose delay flat timing takes from a channel register's clock)
-  and hold by 0.090 ns in every mode, every path inside a channel by at
-  least 0.179 ns, and every path through a channel port by at least
-  0.227 ns. The channel's worst path reads +0.278 ns at 0.1.3, so a chip
-  that times the block with the older Liberty sees about 0.1 ns more margin
+  and hold by 0.096 ns in every mode, and every path through a channel
+  port by at least 0.224 ns. The channel's own closing report gives
+  +0.167 ns at 0.1.4, and sign-off +0.265 ns at 0.1.3, so a chip that
+  times the block with the older Liberty sees about 0.1 ns more margin
   than it has with the current one.
 * The kit's extraction rules are nominal only, so the maximum and minimum
   RC corners are its capacitance times 1.12 and 0.88.

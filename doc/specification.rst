@@ -852,8 +852,11 @@ sequencer. A register cluster holds a scan flop with asynchronous reset
 (``sg13g2_sdfrbpq_1``), a 2:1 multiplexer, XOR, XNOR, AOI, OAI, two-input
 NAND and NOR, an inverter and a ``buf_4``. A cluster in a gap holds what a
 long-wire fix needs: two ``buf_4``, an inverter, a NAND and a NOR. The
-spares take about 1.5% of the channel's cell area and 2% of the top's, and
-the channel's utilization stays within 56 +- 2%. Their settings are in
+plan was about 1.5% of the channel's cell area and 2% of the top's. Every
+spare has a tie cell of its own, because one tie for a
+cluster left Metal2 shorts that the held-wire route could not clear, and
+the spares take 2.02% of the channel's cell area and 2.69% of the top's. The
+channel's utilization stays within 56 +- 2%. Their settings are in
 ``flow/eco_spares_tullow_channel.tcl`` and ``flow/eco_spares_tullow_exc.tcl``.
 
 Every combinational spare has its inputs on tie cells and its output open,

@@ -380,3 +380,43 @@ clock tree; their hold figure is the fast corner's.
      - 0
      - 0
      - 250,540
+   * - `Release 1.3 ECO runs <release_1_3_eco.rst>`_, first release attempt, stopped
+     - 6625b76
+     - top
+     - ECO pin access (no channel abstract in the ECO folder)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `Release 1.3 ECO runs <release_1_3_eco.rst>`_, build of c78d149, hand-off failed
+     - c78d149
+     - top
+     - sign-off (not recorded)
+     - +0.385
+     - 0.0
+     - +0.107
+     - 0
+     - 0
+     - 258,274
+   * - `Release 1.3 ECO runs <release_1_3_eco.rst>`_, release run, ECO, SIGNOFF PASS
+     - 8fa150a
+     - channel
+     - sign-off
+     - +0.265
+     - 0.0
+     - +0.122
+     - 0
+     - 0
+     - 443,379
+   * - `Release 1.3 ECO runs <release_1_3_eco.rst>`_, release run, ECO, SIGNOFF PASS
+     - 8fa150a
+     - top
+     - sign-off
+     - +0.385
+     - 0.0
+     - +0.107
+     - 0
+     - 0
+     - 258,274

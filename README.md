@@ -9,67 +9,66 @@ lane, clips the sum to 16 bits and feeds the excess back as a level back-off,
 and holds the APB4 registers, the supply sequencer for the switched VDD_CH
 rail and the isolation clamps.
 
-![Final top level: four channels around the spine, the DAC register at the east end of the east gap](runs/pictures/tullow_exc_final_9bc5c20.png)
+![Top level after the release 1.3 ECO: four channels around the spine, spare clusters in orange and the DAC format cells in magenta](runs/pictures/tullow_exc_eco_8fa150a.png)
 
-Both levels are signed off, and so is flat timing across them. Release 1.2
-is commit 9bc5c20, which recovers power at the same function, clock,
-outline and partitioning as release 1.1 (166cf11): 31 clock gates in the
-channel, put in at synthesis, `sg13g2_buf_2` clock leaves at both levels
-and downsizing after the channel's hold repair. `make signoff THREADS=8
+Release 1.3 is commit 8fa150a, and is signed off. It is release 1.2
+(9bc5c20) with a DAC bus format (CTRL bit 1, DAC_FORMAT: offset binary at
+1, mid-scale while `dac_valid` is low), ID 0x544C_5802 and spare cells at
+both levels, all made as ECOs on release 1.2's routed databases, so that
+release 1.2's placement, clock trees and wiring stay as they were closed.
+The locked RTL and bench stay as released. The change is the patch in
+`eco/dac_format/`, which make applies to copies, and the layout takes it
+by the scripted ECO stages of `mk/eco.mk`, which route only the nets that
+they make or change and hold every other wire. `make signoff THREADS=8
 SIGNOFF_JOBS=3 RECORD=--record` from an empty build folder in a clean
-checkout of 9bc5c20 gave SIGNOFF PASS for `tullow_channel` (29 checks
-passed) and `tullow_exc` (30 passed) and passed all 15 of its steps, the
-project's own scripts with flat timing among them, and `signoff run
---release` then gave SIGNOFF PASS on both levels (see doc/release_1_2.rst
-and the run record "Release 1.2 runs"). The figures below come from that
+checkout of 8fa150a built release 1.2's databases with release 1.2's stage
+sums and GDS, applied both ECOs, and gave SIGNOFF PASS for `tullow_channel_eco` (30
+checks passed) and `tullow_exc_eco` (31 passed) and passed all 19 of its
+steps, the project's own scripts on the ECO'd design among them (see doc/release_1_3.rst and
+the run record "Release 1.3 ECO runs"). The figures below come from that
 run, the release run, unless the last column says otherwise. They need
-eight threads (`THREADS=8`): a second build of both levels from an empty
-folder at eight threads gave the same netlist, placement and layout sums
-at every stage and the same GDS (channel 01cf5fae7321f40e, top
-05b05ba9d85f4feb).
+eight threads (`THREADS=8`): a second build from an empty folder at eight
+threads gave the same layout sums at every stage and the same GDS
+(release 1.2: channel 01cf5fae7321f40e, top 05b05ba9d85f4feb; release 1.3:
+channel 9c5c5fd4218ace84, top 46de0aec63fd9231).
 
-Release 1.3 is in progress and is not signed off. It adds a DAC bus format
-(CTRL bit 1, DAC_FORMAT, offset binary at 1) and ID 0x544C_5802 as a patch
-to copies of the locked RTL and bench (`eco/dac_format/`, `make eco-rtl
-eco-bench eco-bench-rtl`), and spare cells at both levels, as ECOs on
-release 1.2's routed databases (`mk/eco.mk`, results under `build/eco/`).
-The patched bench, mutants and coverage pass on both ECO configurations
-(`signoff/tullow_channel_eco.toml`, `signoff/tullow_exc_eco.toml`), and the
-top's gate-level patch passes sign-off's equiv against the patched RTL's
-synthesis. The held-wire ECO route is not finished: the channel routes
-clean but its splice crashes, and the top ends with 4 Metal2 markers, so
-no final ECO database exists and `make signoff`, which now builds release
-1.2, applies both ECOs and signs off the ECO configurations, does not pass
-yet (see signoff/pending and the run record "Release 1.3 ECO runs"). The
-table below is release 1.2's.
+Release 1.2 (9bc5c20) recovered power at the same function, clock, outline
+and partitioning as release 1.1 (166cf11) and is signed off in its own
+configurations (`signoff/tullow_channel.toml`, `signoff/tullow_exc.toml`,
+doc/release_1_2.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.278 ns, hold +0.120 ns, in func and shift | release run |
-| Core clock, top | as above, in func, standby and shift | setup +0.403 ns, hold +0.121 ns | release run |
-| Flat timing over both levels | no negative slack in any mode | setup +0.092 ns, hold +0.090 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4; every path through a channel port at least +0.227 ns (shift) and +0.506 ns (func); every loaded driver annotated | `make flat-timing`, release run |
-| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 96.4 ps (top) and 114.2 ps (channel) against 150 at the typical corner | release run |
+| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.265 ns, hold +0.122 ns, in func and shift (release 1.2: +0.278, +0.120) | release run |
+| Core clock, top | as above, in func, standby and shift | setup +0.385 ns, hold +0.107 ns (release 1.2: +0.403, +0.121) | release run |
+| Flat timing over both levels | no negative slack in any mode | setup +0.112 ns, hold +0.096 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4 (release 1.2: +0.092, +0.090); every path through a channel port at least +0.224 ns (shift) and +0.492 ns (func); every loaded driver annotated | `make flat-timing`, release run |
+| Timing against release 1.2 | at most 50 ps below release 1.2 at each Liberty revision | at most 18 ps below (the top's setup at 0.1.3); the channel at 0.1.4 +0.167 / +0.096 ns against +0.179 / +0.090 | release run |
+| DAC bus output budget | 3.6 ns outside the block | met by 1.566 ns at the slow corner; the format register through the XOR to `dac_data[63]` by 2.001 ns | release run |
+| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 105.8 ps (top) and 114.8 ps (channel) against 150 at the typical corner | release run |
 | DAC throughput | 4 samples a clock | 4.000 in the workload run | release run |
 | Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, release run |
-| Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um), both as in release 1.1 | release run |
-| Channel utilisation | 56 +- 2% | 56.8% | `make check-layout`, release run |
+| DAC format | offset binary at DAC_FORMAT 1, mid-scale while `dac_valid` is low, a change on all four lanes in one cycle within 5 to 10 cycles | held in `test=dac_format` on the patched RTL and at gate level on the synthesized and final netlists, from four start states | bench, sign-off gatesim, release run |
+| Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um), both as in release 1.2 | release run |
+| Channel utilisation | 56 +- 2% | 57.7% (release 1.2: 56.8%) | `make check-layout`, release run |
 | Plain channels between partitions | at most 40 um | 37.80 um, both gaps | `make check-layout`, release run |
-| Placed cells | planned 32,100 a channel and 11,100 in the top | 31,585 a channel, 14,098 in the top | release run |
-| Static IR drop, channel share | 0.6% at full load | VDD_CH 0.321%, VSS 0.364% | release run |
-| Static IR drop, top share | 1.0% at full load | VDD 0.610%, VDD_CH 0.432%, VSS 0.746% | release run |
-| Static IR drop, whole path | 1.6% at full load (2%, 24 mV, at 1.25 times) | VSS 1.110%, VDD_CH 0.753%, VDD 0.610% | `make check-ir`, release run |
-| Power goal, channel | at most 34.0 mW on the workload (typical corner) | 31.57 mW: clock network 5.60, registers 14.01, logic 11.95 (release 1.1: 37.71 = 8.63 + 17.01 + 12.05) | release run, `runs/power/` |
-| Power goal, block | at most 155.0 mW | 145.36 mW: four channels 126.26, the top's own cells 19.10 (clock network 4.78, registers 11.21, logic 3.12; release 1.1: 171.73 and 20.90) | release run, `runs/power/` |
-| Top's own power in standby | reported | 14.15 mW (clock network 4.64, registers 9.44, logic 0.07), channels off and clamps on | `make power-standby`, release run |
-| Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles after power-good; each station's first non-zero sample 803 cycles after it, at both power-ups; bit-exact after each | `make sim-standby`, release run |
-| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off | none, with 2,550 flops, 31 clock gate latches, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off | `make sim-standby`, release run |
-| DAC bus with stations disabled | zero from 7 cycles after the last enable falls, for any start state | held in every bench run, from zeros, all ones and random starts, and at gate level | bench, `make bench-random`, signoff gatesim, release run |
-| Line and branch coverage | 90% each | channel 98.5% / 98.0%, top 98.8% / 98.4% | release run |
-| Mutants caught | 85% of all, 70% of control | channel 26/30, 18/20; top 28/30, 18/20; the survivors below | release run |
-| Scan shift | every chain exactly its reported length | 19 of 19 chains (top 686, 687, 634; channels 637 to 638), every clock gate's test pin on `scan_en` | `make sim-scan`, scan stage, release run |
-| Outputs from reset, four-state | none unknown | none unknown from reset into RUN | `make sim-four-state`, release run |
+| Frozen layout | no cell of release 1.2 moved | cells moved, removed and resized 0 at both levels; cells added 792 (channel) and 663 (top); nets rerouted 540 and 497, every other wire unchanged | sign-off `frozen`, ECO route check, release run |
+| Spare cells | about 1.5% of the channel's cell area and 2% of the top's | 756 spares in 36 clusters (2.02%) and 596 in 36 clusters (2.69%), above the plan (see below); worst register-to-cluster distance 146.3 um and 196.2 um | `make spare-report`, release run |
+| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,377 a channel, 14,764 in the top | release run |
+| Static IR drop, channel share | 0.6% at full load | VDD_CH 0.324%, VSS 0.367% | release run |
+| Static IR drop, top share | 1.0% at full load | VDD 0.624%, VDD_CH 0.438%, VSS 0.761% | release run |
+| Static IR drop, whole path | 1.6% at full load (2%, 24 mV, at 1.25 times) | VSS 1.128%, VDD_CH 0.762%, VDD 0.624% | `make check-ir`, release run |
+| Power goal, channel | at most 34.0 mW on the workload (typical corner) | 31.98 mW: clock network 5.81, registers 14.21, logic 11.96; spares 0.36 (1.14%) (release 1.2: 31.57) | release run, `make spare-power` |
+| Power goal, block | at most 155.0 mW | 147.33 mW: four channels 127.93, the top's own cells 19.40 (clock network 4.92, registers 11.35, logic 3.13); spares 0.21 (1.06% of the top's own) (release 1.2: 145.36) | release run, `make spare-power` |
+| Top's own power in standby | reported | 14.43 mW (clock network 4.78, registers 9.58, logic 0.07), channels off and clamps on (release 1.2: 14.15); the 28 spare flops and their leaves add to the clock network and registers | `make power-standby`, release run |
+| Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles after power-good; each station's first non-zero sample 803 cycles after it, at both power-ups and at both formats; bit-exact after each | `make sim-standby`, release run |
+| Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off; mid-scale of the selected format | none, with 2,586 flops, 31 clock gate latches, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off; the bus at 0x0000 (DAC_FORMAT 0) and 0x8000 a lane (DAC_FORMAT 1) in every cycle with `dac_valid` low | `make sim-standby`, release run |
+| DAC bus with stations disabled | mid-scale from 7 cycles after the last enable falls, for any start state | held in every bench run, from zeros, all ones and random starts, and at gate level | bench, sign-off gatesim, release run |
+| Line and branch coverage | 90% each | channel 98.5% / 98.0%, top 98.8% / 98.4% (patched RTL) | release run |
+| Mutants caught | 85% of all, 70% of control | channel 26/30, 18/20; top 28/30, 18/20 (patched RTL); the survivors below | release run |
+| Scan shift | every chain exactly its reported length | 19 of 19 chains (top 705, 687, 647; channels 673, 637, 638, 638), spare and new flops included | `make sim-scan`, release run |
+| Outputs from reset, four-state | none unknown | none unknown from reset into RUN, on the patched RTL | `make sim-four-state`, release run |
 | UPF against the netlist | every name found | 16 strategies, 1,148 clamp cells, 1,152 channel pins, 22 supply connections, 0 failures | `make check-upf`, release run |
 | DRC, LVS, antennas | clean | clean at both levels | release run |
 | Sine accuracy, S = 8 | reported | 2.0 LSB max, 0.73 LSB RMS | `make model`, d4c2b9d |
@@ -79,11 +78,9 @@ table below is release 1.2's.
 Sign-off reads the cell Liberty of the flow scripts' platform (revision
 0.1.3), and the flow, the hand-off views and flat timing read the kit's
 (revision 0.1.4), which is slower: the channel's worst setup path reads
-+0.278 ns at 0.1.3 and +0.179 ns at 0.1.4 (the channel ECO's closing figure
-and flat timing's worst path inside a channel agree to the picosecond).
-Flat timing's worst path, +0.092 ns, is the top's `s_axis_tvalid` input,
-whose delay flat timing takes from a channel register's clock (3.30 ns)
-rather than the top's (2.75 ns at the ingress register).
++0.265 ns at 0.1.3 and +0.167 ns at 0.1.4. Flat timing's worst setup path,
++0.112 ns, and the top's worst path in sign-off, +0.385 ns, are the top's
+`s_axis_tvalid` input.
 
 ## What is closed and what is open
 
@@ -93,28 +90,46 @@ reference model; the RTL of both levels; the self-checking top-level bench
 random starts) with both levels above their coverage and mutant bars; the
 SymbiYosys proofs for the surviving mutants that change no output (`make
 mutant-proofs`); constraints for every mode; both levels from RTL to GDS,
-signed off by the `signoff` command and at its release bars; flat timing at
-the kit's Liberty; a top that rebuilds exactly; the hand-off views (`make
+signed off by the `signoff` command and at its release bars in release 1.2
+and, after the ECO, in release 1.3; flat timing at the kit's Liberty; both
+levels and both ECOs rebuilding exactly; the hand-off views (`make
 handoff`); the UPF and its check against the netlist; the project's own
-scripts, each seen to fail on a bad input; CI; the power goals of release
-1.2, with the power tables of both releases by kind and unit in
-`runs/power/` (`make power-tables`, `make power-compare`) and every clock
-gate's duty, slack and place in `runs/gates/` (`make gate-report`).
+scripts, each seen to fail on a bad input; CI; the power goals, with the
+power tables of releases 1.1 and 1.2 by kind and unit in `runs/power/`
+(`make power-tables`, `make power-compare`) and every clock gate's duty,
+slack and place in `runs/gates/` (`make gate-report`). Release 1.3 adds the
+DAC format patch and its bench run `test=dac_format` (`eco/dac_format/`),
+the ECO stages with the held-wire route and its check (`mk/eco.mk`), spare
+cells at both levels with their report and power share (`make
+spare-report`, `make spare-power`), and the ECO configurations
+(`signoff/tullow_channel_eco.toml`, `signoff/tullow_exc_eco.toml`), which
+CI runs in place of release 1.2's.
 
 Open:
-- Release 1.3 (DAC format and spares) is not signed off. Open rows in
-  signoff/pending: the top's held-wire route ends with 4 Metal2 markers
-  after three rounds of pin access; the channel's route is clean but the
-  splice of its wires crashes in `dbWireDecoder::getRule`; no sign-off
-  group that needs the final ECO databases has run. The spares take 2.02%
-  of the channel's cell area and 2.69% of the top's, above the 1.5% and 2%
-  asked for, because each gate has a tie of its own. A `presetn` pulse
-  shorter than about three `clk` cycles during a CTRL write that sets
-  DAC_FORMAT can let the shadow apply that word after the format's reset
-  releases, so the bus returns to offset binary until the copy rewrites
-  CTRL; the bench does not test this case. The ECO scripts repeat some
-  work between them (`flow/eco_edit.tcl` and `flow/eco_procs.tcl` each
-  find free sites and make cells and nets; `duplicates` lists 11 pairs).
+- The spares take 2.02% of the channel's cell area and 2.69% of the top's,
+  above the planned 1.5% and 2%, because every spare has a tie cell of its
+  own: with one tie for each cluster the held-wire route stalled on Metal2
+  shorts at the cluster tie nets. Only 19 of the top's 36 clusters hold a
+  free flop, multiplexer and XOR, since its gap clusters hold the
+  long-wire mix. No metal-only change has yet used a spare.
+- A `presetn` pulse shorter than about three `clk` cycles during a CTRL
+  write that sets DAC_FORMAT can let the shadow apply that word after the
+  format's reset releases, so the bus returns to offset binary until the
+  copy rewrites CTRL. The bench does not test this case.
+- The hand-off's standby summary leaves out the line that says what was
+  made unknown while VDD_CH is off, because its pattern predates the clock
+  gate latches in the log's line; the log itself
+  (`build/eco_sim/standby_offset/run/standby.log`) gives 2,586 flops, 31
+  clock gate latches, 3 SRAMs and 7 outputs of each channel. The hand-off
+  carries the standby run at DAC_FORMAT 1 only; the run at 0 is in the
+  release run's logs.
+- The ECO scripts repeat some work between them (`flow/eco_edit.tcl` and
+  `flow/eco_procs.tcl` each find free sites and make cells and nets), and
+  `duplicates` lists 10 pairs of repeated lines among the scripts added
+  since release 1.2. Make also warns that the ECO's rules override release
+  1.2's recipes for the ECO's own synthesis and channel abstract (the
+  warnings are harmless, because the overridden recipes never run in an
+  ECO build, but they are noise in every log).
 - The top has no clock gates. Gates on its shadow, status capture and APB
   file (37 in a trial) joined the channels' own clock gate in the tree
   builder's macro tree, which then clocked the top's registers about
@@ -195,29 +210,36 @@ and the four level multiplies alone come to about 21,000 synthesized cells.
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it uses and runs
-`make ci` (about 22 minutes on four threads): the model's checks, the
-vector check, the bench from random starts, `signoff run --only
-lock,design,bench,mutants` and `--only coverage` on both levels, the channel
-through global placement with its checks, `signoff run --early` on both
-levels, the floorplan checks, the four-state simulation, the self-tests of
-the project's own checks (the scan stage's clock gate check and the power
-tables among them), the unit benches and the mutant proofs. A dry run from
-a clean checkout with an empty HOME passed 23 of 23 steps.
+`make ci` (about 18 minutes): the model's checks, the vector check, the bench from
+random starts, `signoff run --only lock,design,bench,mutants` and `--only
+coverage` on both ECO configurations (the channel's RTL and bench as
+released, the top's patched copies), the channel through global placement
+with its checks, `signoff run --early` on both levels, the floorplan
+checks, the four-state simulation, the self-tests of the project's own
+checks (the scan stage's clock gate check, the power tables, the spare
+report and the spare power among them), the unit benches and the mutant
+proofs. A dry run from a clean checkout of 8fa150a with an empty HOME passed
+26 of 26 steps in 18 minutes, with a release build running beside it.
 
-`make signoff` rebuilds both levels to GDS, ECOs included, runs the
-`signoff` command on each and then the project's own scripts: `make
-flat-timing`, `make check-layout`, `make check-ir`, `make check-upf`, `make
-clock-report`, `make sim-four-state`, `make sim-scan`, `make sim-standby`,
-`make power-standby`, `make gate-report` and `make handoff`. It took 100
-minutes on eight threads in the release run, with a second build of both
-levels beside it, and runs outside CI; `RECORD=--record` renews `runs/signoff.csv`. `make handoff`
-alone collects the hand-off views of a finished run into `build/handoff/`
-(GDS, netlists with and without supplies, LEFs, Liberty and SPEF at three
-corners, the SDC of each mode, the UPF, per-rail IR reports and the standby
-summary, with a manifest). `make backend` takes the channel to its GDS and
-routed views, `make backend-top` the top, `make flow` both levels through
-placement, and `make model` prints the model's figures. `make help` lists
-the rest.
+`make signoff` builds release 1.2's databases of both levels to GDS,
+applies both ECOs (`make eco`), runs the `signoff` command on the ECO
+configurations and then the project's own scripts on the ECO'd design:
+`make flat-timing`, `make check-layout`, `make check-ir`, `make check-upf`,
+`make clock-report`, `make sim-four-state`, `make sim-scan`, `make
+sim-standby` (at both formats), `make power-standby`, `make gate-report`,
+`make spare-report`, `make spare-power` and `make handoff`. It took
+104 minutes on eight threads in the release run, with other builds
+beside it, and runs outside CI; `RECORD=--record` renews
+`runs/signoff.csv`. `make eco-check-handoff` alone collects the hand-off views of
+the ECO'd design of a finished run into `build/eco/handoff/` (`make
+handoff` those of release 1.2 into `build/handoff/`): GDS, netlists with and without
+supplies, LEFs, Liberty and SPEF at three corners, the SDC of each mode,
+the UPF, per-rail IR reports and the standby summary, with a manifest.
+`make backend` takes the channel to release 1.2's GDS and routed views,
+`make backend-top` the top, `make eco` applies both ECOs, `make
+eco-pictures` draws the ECO'd levels, `make flow` takes both levels
+through placement, and `make model` prints the model's figures. `make
+help` lists the rest.
 
 The project needs, on the PATH: the `signoff` command (the project's
 sign-off tool; only its SIGNOFF PASS signs a level off), Yosys with its
