@@ -15,6 +15,10 @@ stay as they were closed:
 - Spare cells at both levels, in 36 clusters each, so that a later fix can
   be made in the metal layers alone (specification, "Spare cells").
 
+The commits after 8fa150a change only documents, run records and recorded
+figures, so the views that ``make eco-check-handoff`` builds at 8fa150a are
+the views of this release.
+
 The locked RTL and bench stay as released. The change is the patch in
 ``eco/dac_format/`` that make applies to copies (``make eco-rtl
 eco-bench``), and the layout takes it as a scripted ECO on each level's
@@ -61,14 +65,16 @@ build folder in a clean checkout of 8fa150a: it built release 1.2's
 databases, applied both ECOs, signed off the ECO configurations and ran the
 project's own scripts on the ECO'd design. All 19 steps passed in
 104 minutes. The release bars
-were then run on that build from a clean checkout of the commit that
-records its figures, each into a folder of its own:
+were then run on that build from a clean checkout of 59fc85b (8fa150a with the
+recorded figures), each into a folder of its own:
 
 =========================================================  ==============================================
 Command                                                    Verdict
 =========================================================  ==============================================
 ``signoff run signoff/tullow_channel_eco.toml``            SIGNOFF PASS tullow_channel_eco: 30 passed
 ``signoff run signoff/tullow_exc_eco.toml``                SIGNOFF PASS tullow_exc_eco: 31 passed
+``signoff run signoff/tullow_channel_eco.toml --release``  SIGNOFF PASS tullow_channel_eco: 31 passed
+``signoff run signoff/tullow_exc_eco.toml --release``      SIGNOFF PASS tullow_exc_eco: 32 passed
 =========================================================  ==============================================
 
 ================================  ====================  ========================

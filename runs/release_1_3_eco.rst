@@ -166,7 +166,13 @@ Release 1.2's stages of both levels gave its GDS (channel
 01cf5fae7321f40e, top 05b05ba9d85f4feb), and the ECO's GDS are channel
 9c5c5fd4218ace84 and top 46de0aec63fd9231. The top's frozen check, timing,
 power and IR read the ECO'd channel through its own views, and its
-``levels`` check passed on the channel's recorded run.
+``levels`` check passed on the channel's recorded run. From a clean
+checkout of 59fc85b, which holds the recorded figures, on the same build::
+
+    signoff run signoff/tullow_channel_eco.toml --release --out build/signoff/rel_channel_eco
+    SIGNOFF PASS tullow_channel_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff run signoff/tullow_exc_eco.toml --release --out build/signoff/rel_exc_eco
+    SIGNOFF PASS tullow_exc_eco: 32 passed; not applicable: rebuilt, faults
 
 A second build from an empty folder (``make eco`` started at 6625b76,
 finished at c78d149 after the same stop, and ``make backend-top``) gave

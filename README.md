@@ -24,7 +24,9 @@ SIGNOFF_JOBS=3 RECORD=--record` from an empty build folder in a clean
 checkout of 8fa150a built release 1.2's databases with release 1.2's stage
 sums and GDS, applied both ECOs, and gave SIGNOFF PASS for `tullow_channel_eco` (30
 checks passed) and `tullow_exc_eco` (31 passed) and passed all 19 of its
-steps, the project's own scripts on the ECO'd design among them (see doc/release_1_3.rst and
+steps, the project's own scripts on the ECO'd design among them, and
+`signoff run --release` on that build, from a clean checkout of 59fc85b
+with the recorded figures, then gave SIGNOFF PASS on both (see doc/release_1_3.rst and
 the run record "Release 1.3 ECO runs"). The figures below come from that
 run, the release run, unless the last column says otherwise. They need
 eight threads (`THREADS=8`): a second build from an empty folder at eight
