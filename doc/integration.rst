@@ -104,8 +104,9 @@ which keeps the bus in two's complement as in release 1.2. Written to 1, it
 puts each lane in offset binary (bit 15 inverted) and makes the idle value
 mid-scale (0x8000 a lane) in every cycle in which ``dac_valid`` is low
 outside test mode, during standby and any reset included. A change reaches
-all four lanes in the same cycle, 5 to 10 ``clk`` cycles after its APB
-transfer starts, so the DAC never sees a word that mixes formats. ``rst_n``
+all four lanes at the same ``clk`` edge, the fifth after the ``pclk`` edge
+that completes the write, or the sixth when the synchronizer misses the
+first, so the DAC never sees a word that mixes formats. ``rst_n``
 alone does not clear the format, because the APB file keeps it, so an
 offset-binary DAC sees mid-scale, never negative full scale, through a
 reset of the ``clk`` domain. ID reads 0x544C_5802 in release 1.3 and
@@ -199,11 +200,12 @@ The board's side of the switch must behave as follows:
 * The ramp may take as long as it needs, because the sequencer waits for
   power-good with the channels isolated.
 
-Power-up runs from ``vdd_ch_en`` rising, with every step counted in ``clk``
-cycles from the rise of ``vdd_ch_good``:
+Power-up runs from ``vdd_ch_en`` rising. The table counts ``clk`` edges
+from the first that samples ``vdd_ch_good`` high (edge 0) and takes the
+samples at the DAC bus:
 
 ==================  ============  ===============================================
-Step                Cycle         What the block does
+Step                Edge          What the block does
 ==================  ============  ===============================================
 WAIT_GOOD           before 0      ``vdd_ch_en`` high, waits for power-good
 synchronizer        0 to 2        power-good seen
@@ -212,23 +214,29 @@ CLOCK               66 to 74      channel inputs and clock released, reset held
 RELEASE             74 to 90      channel reset released, outputs still clamped
 RUN                 from 90       output clamps open
 first valid sample  93            ``dac_valid`` rises (0.67 us after power-good)
+first station word  805           first non-zero word of the enabled stations
 ==================  ============  ===============================================
 
 The specification allows 40,000 cycles (289 us) from power-good to the first
 valid sample. The stations restart from empty buffers, so the audio and RDS
 sources should send within about 700 cycles of ``s_axis_tready`` rising, or
-a station starts with silence. ``make sim-standby`` on the final netlists of
-the release run measured 94 cycles from power-good to the first valid
-sample of the summed output (``dac_valid``) after the standby, and 803
-cycles to each station's first non-zero sample equal to the model's, at
-both power-ups; every station was bit-exact after each.
+a station starts with silence. ``make sim-standby`` counts from the ``clk``
+cycle in which power-good rises, one edge before the table's edge 0, and
+takes each station's samples at its channel's lane outputs, three edges
+ahead of the DAC bus. On the final netlists of the release run it measured
+``dac_valid`` at cycle 94 after the standby (the table's 93) and each
+station's first non-zero sample equal to the model's at cycle 803 at both
+power-ups (the table's 805 at the DAC bus); every station was bit-exact
+after each.
 
 Power-down starts when software writes STANDBY. The sequencer closes the
 output clamps, asserts the channel reset and holds the channel inputs and
 clock low, one cycle each, and then drops ``vdd_ch_en``. Before it raises
 ``vdd_ch_en`` again, ``vdd_ch_good`` must have read low, and at least 2,048
 cycles (14.8 us) must have passed since it dropped the enable, so the switch
-may take that long to discharge the rail.
+may take that long to discharge the rail. After ``rst_n``, which drops the
+enable at once, the 2,048 cycles are counted from the release of the
+synchronized ``rst_n``.
 
 A fall of ``vdd_ch_good`` that was not requested is treated as a fault. The
 channels are isolated within about three cycles and SEQ_STATUS sets its

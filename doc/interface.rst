@@ -89,7 +89,8 @@ Register map
 
 Registers are 32 bits at word addresses. Writes honour ``apb_pstrb``. An
 access to an address not listed, or a write to a read-only register, ends
-with PSLVERR and changes nothing. Reads of write-only bits return 0.
+with PSLVERR and changes nothing. Reads of write-only bits return 0. Bits
+outside the listed fields read 0 and ignore writes.
 
 Station ``k`` (0 to 3) has its registers at ``0x100 * (k + 1)``.
 
@@ -119,10 +120,15 @@ cycle, which stay set. Sequencer states are numbered OFF 0, WAIT_GOOD 1,
 SETTLE 2, CLOCK 3, RELEASE 4, RUN 5, DOWN_ISOLATE 6, DOWN_RESET 7 and
 DOWN_CLAMP 8.
 
-The status registers are copies taken through the status handshake, so a
-read reflects the ``clk`` domain of about 20 to 25 ``clk`` cycles before.
-An event is reported by the first read that follows its capture and by no
-later one.
+The status registers are copies taken through the status handshake, which
+runs free, one round every seven or eight ``pclk`` cycles at 50 MHz (19 to
+23 ``clk`` cycles). A read takes the copy in its setup phase, so at 50 MHz
+it returns the ``clk`` domain as it stood 13 to 33 ``clk`` cycles before the
+``pclk`` edge that completes the read. The age grows with the ``pclk``
+period: below about 34 MHz a round takes six ``pclk`` cycles and the age
+runs from five ``pclk`` cycles less three ``clk`` cycles to ten ``pclk``
+cycles less two, 52 to 108 ``clk`` cycles at 12.5 MHz. An event is reported
+by the first read that follows its capture and by no later one.
 
 DAC_FORMAT selects the number format of ``dac_data``. At 0 each lane
 carries its sample in two's complement. At 1 it carries the same sample in
@@ -138,8 +144,9 @@ ID read 0x544C_5801.
 CTRL and the four station registers are shadowed. A write to a shadowed
 register returns PREADY low until the previous transfer is acknowledged and,
 during a copy after a reset, until the copy ends; the new value then reads
-back at once and reaches the shadow no sooner than five and within about
-ten ``clk`` cycles of the transfer starting. Reads never wait.
+back at once and reaches the shadow at the fifth ``clk`` edge after the
+``pclk`` edge that completes the write, or the sixth when the synchronizer
+misses the first. Reads never wait.
 
 Where requests meet
 -------------------
@@ -177,6 +184,9 @@ after ``rst_n`` alone                       the file. A shadowed write may wait 
 ``rst_n`` alone with DAC_FORMAT at 1        The ``clk``-side format is not reset, so every lane carries
                                             0x8000 during the reset and the copy after it, and live
                                             samples return in offset binary.
+Shadowed transfer not yet applied when      It lands at the fifth ``clk`` edge after the synchronized
+``rst_n`` is asserted, or shadowed write    ``rst_n`` releases, ahead of the copy. A DAC_FORMAT in it
+completed while it is asserted              reaches the bus at that edge.
 ``presetn`` alone with DAC_FORMAT at 1      DAC_FORMAT clears in the APB file and, through a reset
                                             synchronizer of its own in the ``clk`` domain, on the
                                             ``clk`` side, both when ``presetn`` is asserted. From then
@@ -196,9 +206,10 @@ behind it, whatever their station.
 Beat for a station that is                  Outcome
 ==========================================  ============================================================
 in reset (``rst_n`` or channel reset)       ``s_axis_tready`` is low and the beat waits at the port.
-isolated, as in standby or a power-up       ``s_axis_tready`` is low. A beat that the ingress slice took
-                                            before the isolation is written exactly once after the next
-                                            power-up.
+isolated, as in standby or a power-up       ``s_axis_tready`` is low. A beat still held in the two-entry
+                                            ingress slice when the isolation closes is written exactly
+                                            once after the next power-up. One that reached its station
+                                            before is lost with the station.
 disabled (CONTROL bit 0 low)                Accepted at the slice's pace and dropped, so the buffers stay
                                             empty.
 holding 64 RDS groups, offering a group     Accepted and dropped, with the RDS overflow event.

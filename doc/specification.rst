@@ -57,12 +57,12 @@ Frequency word and phase
 The phase is a 44-bit unsigned number, 32 integer bits of a carrier cycle
 and 12 fraction bits, with modulo-2^44 arithmetic everywhere. The carrier
 word ``cfg_carrier`` is ``round(f_carrier / 552.96 MHz * 2^32)``, so one LSB
-is 0.1287 Hz and 98.1 MHz is 0x2D6A_2A2B (an example, not a default).
+is 0.1287 Hz and 98.1 MHz is 0x2D6A_AAAB (an example, not a default).
 
 The composite maps to frequency by a fixed constant. A composite value ``c``
 (16-bit signed) gives the deviation ``d(c) = c * 72816`` in 44-bit units, so
-full scale (32,767) is 74,997 Hz and the limiter's bound of 32,767 holds the
-deviation inside 75 kHz.
+full scale (32,767) is 74,995.9 Hz and the limiter's bound of 32,767 holds
+the deviation inside 75 kHz.
 
 The frequency word ``f`` and the ramp step ``s`` are registers, both reset
 to 0, and ``p`` is the phase register, reset to 0. With ``c[j] = 0`` for
@@ -122,10 +122,11 @@ over ``S`` equal segments of a quadrant.
 The tables approximate ``32767 * sin(pi/2 * (v + 0.5) / 65536)``, so the fold
 is exact and a quadrant and its mirror give equal magnitudes. ``B`` and
 ``C`` carry 16 and 2 fraction bits, and ``A`` carries ``16 + W``. The tables
-are made by ``model/coefficients.py``, which writes
-``rtl/channel/tullow_sine_coef.v`` with the tables for all three values of
-``S``. The accuracy of each ``S`` is measured by the model over all 65,536
-values of ``v`` and given in the table below, filled by ``make model``.
+are those that ``model/coefficients.py`` writes into
+``rtl/channel/tullow_sine_coef.v`` for all three values of ``S``, and their
+values are part of this specification. The accuracy of each ``S`` is
+measured by the model over all 65,536 values of ``v`` and given in the table
+below, filled by ``make model``.
 
 =====  ===============  ===============
 S      max error (LSB)  RMS error (LSB)
@@ -192,8 +193,11 @@ At the tick of a sample with ``n mod 4 = 0``, a frame is consumed:
   is raised.
 
 ``level`` is taken as it stands before that edge, and a frame counts in it
-from the cycle after it is written into the buffer. The first consumption is
-at ``t = 720``, so a frame that arrives by then is played from sample 0.
+from the cycle after it is written into the buffer. A frame that the station
+accepts while enabled is written at the first ``clk`` edge after its
+acceptance, or at the second when an interpolator read or a frame ahead of
+it in staging takes the first. The first consumption is at ``t = 720``, so a
+frame that arrives by then is played from sample 0.
 
 Interpolation and lowpass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,17 +212,19 @@ branches. With ``phase = n mod 4`` and ``x_i`` the frame at address
 for the left and the right sample separately, and
 ``left16 = sat16((acc + 2^24) >>> 25)``, likewise ``right16``. Taps beyond
 ``hv`` count as zero, so the interpolator never reads a word that was not
-written since the channel reset. ``h`` is made by ``model/coefficients.py``,
-which writes ``rtl/channel/tullow_interp_coef.v``.
+written since the channel reset. ``h`` is the table that
+``model/coefficients.py`` writes into ``rtl/channel/tullow_interp_coef.v``,
+and its values are part of this specification.
 
 Multiplex
 ~~~~~~~~~
 
 The tone table ``TONE(k) = round(32767 sin(2 pi k / 192))``, ``k`` in 0 to
 191, is written by ``model/coefficients.py`` as
-``rtl/channel/tullow_tone_table.v``. The pilot phase is
-``ph = (19 n) mod 192``, so the pilot, the 38 kHz subcarrier and the 57 kHz
-RDS carrier are locked to one phase:
+``rtl/channel/tullow_tone_table.v``. The product is rounded in double
+precision, so ``TONE(16)`` and ``TONE(80)`` are 16,383 and ``TONE(112)``
+is -16,383. The pilot phase is ``ph = (19 n) mod 192``, so the pilot, the
+38 kHz subcarrier and the 57 kHz RDS carrier are locked to one phase:
 
 * ``mono = (left16 + right16) >>> 1``
 * ``side = cfg_stereo ? (left16 - right16) >>> 1 : 0``
@@ -264,7 +270,9 @@ set, a version B group) and D 0x1B4. A block is read from the buffer when its
 first bit starts, and the group's slot is freed (``rds_level - 1``) at the
 tick that starts block D. A group counts in ``rds_level`` from the cycle in
 which the ingest hands it over, and the overflow decision uses the level of
-that cycle.
+that cycle. The hand-over is at the first edge after acceptance, or, while an
+earlier group is still being written, at the edge that writes that group's
+last block, at most four edges after acceptance.
 
 Each sent bit ``d`` is differentially encoded, ``e <- d xor e`` with ``e``
 reset to 0, and sent as a biphase symbol: ``sym = +1`` in the first half and
@@ -282,9 +290,9 @@ own history of six samples, reset to 0:
 
 ``audio_c = sat16((sum over i = 0..6 of g[i] * audio[n - i] + 2^13) >>> 14)``
 
-and ``field_c`` likewise from ``field``. ``g`` is made by
-``model/coefficients.py`` and written into
-``rtl/channel/tullow_droop_coef.v``.
+and ``field_c`` likewise from ``field``. ``g`` is the table that
+``model/coefficients.py`` writes into ``rtl/channel/tullow_droop_coef.v``,
+and its values are part of this specification.
 
 Deviation limiter
 -----------------
@@ -314,8 +322,8 @@ gain ``G`` (reset 32,768) then move:
 * then ``G <- G + ((T - G) >>> 4)`` with the new ``T``.
 
 The output is ``c[n] = ((ad * G) >>> 15) + fd`` with the new ``G``, clamped
-to -32,767 to 32,767. The clamp is symmetric because -32,768 would map to
-75,000.3 Hz. The limiting event is raised when ``G < 32768`` and the
+to -32,767 to 32,767, so the deviation stays within 74,995.9 Hz on either
+side. The limiting event is raised when ``G < 32768`` and the
 composite clip event when the clamp acts. The hold keeps the target down for ``D`` samples after the
 loudest recent sample entered. A later sample whose ``need`` lies just above
 ``T`` does not restart the hold, so ``T`` can rise before that sample leaves
@@ -476,16 +484,24 @@ Reset         What it does alone
               back-off, ingress slice and sequencer. The sequencer goes to
               its off state (isolated, channels in reset, ``vdd_ch_en`` low)
               and waits for power-good to read low and the minimum off time,
-              counted from the release, before it may power up again. The
-              APB file keeps its contents and copies them into the shadow
-              once ``clk`` runs again.
+              counted from the release of the synchronized ``rst_n``, before
+              it may power up again. The APB file keeps its contents and
+              copies them into the shadow once ``clk`` runs again. While
+              ``rst_n`` is asserted no status capture is taken, except one
+              whose acknowledge had already reached the ``pclk``
+              synchronizer, which completes within two ``pclk`` cycles of
+              the assertion with every level 0 and no event. Status reads
+              return the last copy until the first capture after the
+              release.
 ``presetn``   Clears the APB file to its defaults, which include STANDBY, so
               the channels power down, and DAC_FORMAT, which it also clears
               on the ``clk`` side at once. Transfer holding registers keep
-              their value. Reads return 0 and PREADY is low while it is asserted
-              and for the three ``pclk`` cycles of the synchronizer after
-              it. Status events captured but not yet taken by ``pclk`` are
-              lost.
+              their value. Reads return 0 and PREADY is low while it is
+              asserted and for the three ``pclk`` cycles of the synchronizer
+              after it. Status events captured but not yet taken by ``pclk``
+              are lost. Status registers read their reset values until the
+              first status capture after the release, up to ten ``pclk``
+              cycles after it with ``pclk`` at up to 50 MHz.
 channel       Driven by the sequencer. Clears every channel register. SRAM
               contents become unknown and are never read before they are
               written again.
@@ -505,7 +521,8 @@ State              Action
 OFF                isolated, channel reset asserted, channel inputs and
                    clock held low, ``vdd_ch_en`` low. Leaves when STANDBY is
                    0, the shadow is loaded, synchronized power-good reads 0
-                   and 2,048 cycles have passed since OFF was entered.
+                   and 2,048 cycles have passed since OFF was entered
+                   (after ``rst_n``, since the synchronized reset released).
 WAIT_GOOD          ``vdd_ch_en`` high; waits for synchronized power-good.
 SETTLE             64 cycles.
 CLOCK              channel inputs and clock restored, reset still asserted,
@@ -529,8 +546,9 @@ cycles, so that case cannot promise clean samples. Only a requested standby
 cycle is held to the no-unknown rule.
 
 From power-good to live output the path is the synchronizer (2 cycles),
-SETTLE (64), CLOCK (8), RELEASE (16) and the DAC pipeline (3), about 93
-cycles against the 40,000 allowed. All SRAM contents are lost, so audio and
+SETTLE (64), CLOCK (8), RELEASE (16) and the DAC pipeline (3), 93 ``clk``
+edges from the first that samples power-good high to ``dac_valid`` at the
+DAC bus, against the 40,000 cycles allowed. All SRAM contents are lost, so audio and
 the look-ahead refill from empty, and the stations resume bit-exact with the
 model restarted at the channel reset release.
 

@@ -227,7 +227,7 @@ def limiter(audio_c, field_c, lookahead):
             delayed_audio = 0
             delayed_field = 0
         raw = ((delayed_audio * g_reg) >> 15) + delayed_field
-        # symmetric, since -32768 would map to 75,000.3 Hz
+        # symmetric, so the deviation stays within 74,995.9 Hz either way
         out[n] = min(max(raw, -32767), 32767)
         clip[n] = out[n] != raw
         need[n] = wanted

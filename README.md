@@ -51,7 +51,7 @@ doc/release_1_2.rst).
 | Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 105.8 ps (top) and 114.8 ps (channel) against 150 at the typical corner | release run |
 | DAC throughput | 4 samples a clock | 4.000 in the workload run | release run |
 | Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, release run |
-| DAC format | offset binary at DAC_FORMAT 1, mid-scale while `dac_valid` is low, a change on all four lanes in one cycle within 5 to 10 cycles | held in `test=dac_format` on the patched RTL and at gate level on the synthesized and final netlists, from four start states | bench, sign-off gatesim, release run |
+| DAC format | offset binary at DAC_FORMAT 1, mid-scale while `dac_valid` is low, a change on all four lanes at the fifth `clk` edge after the `pclk` edge that completes the write, or the sixth | held in `test=dac_format` (which allows the 5th to 10th edge) on the patched RTL and at gate level on the synthesized and final netlists, from four start states | bench, sign-off gatesim, release run |
 | Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um), both as in release 1.2 | release run |
 | Channel utilisation | 56 +- 2% | 57.7% (release 1.2: 56.8%) | `make check-layout`, release run |
 | Plain channels between partitions | at most 40 um | 37.80 um, both gaps | `make check-layout`, release run |
@@ -64,7 +64,7 @@ doc/release_1_2.rst).
 | Power goal, channel | at most 34.0 mW on the workload (typical corner) | 31.98 mW: clock network 5.81, registers 14.21, logic 11.96; spares 0.36 (1.14%) (release 1.2: 31.57) | release run, `make spare-power` |
 | Power goal, block | at most 155.0 mW | 147.33 mW: four channels 127.93, the top's own cells 19.40 (clock network 4.92, registers 11.35, logic 3.13); spares 0.21 (1.06% of the top's own) (release 1.2: 145.36) | release run, `make spare-power` |
 | Top's own power in standby | reported | 14.43 mW (clock network 4.78, registers 9.58, logic 0.07), channels off and clamps on (release 1.2: 14.15); the 28 spare flops and their leaves add to the clock network and registers | `make power-standby`, release run |
-| Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles after power-good; each station's first non-zero sample 803 cycles after it, at both power-ups and at both formats; bit-exact after each | `make sim-standby`, release run |
+| Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles, and each station's first non-zero sample at its channel's lane outputs 803 cycles, after the `clk` cycle in which power-good rises, at both power-ups and at both formats, bit-exact after each (at the DAC bus, counted from the first edge that samples power-good high: edges 93 and 805) | `make sim-standby`, release run |
 | Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off; mid-scale of the selected format | none, with 2,586 flops, 31 clock gate latches, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off; the bus at 0x0000 (DAC_FORMAT 0) and 0x8000 a lane (DAC_FORMAT 1) in every cycle with `dac_valid` low | `make sim-standby`, release run |
 | DAC bus with stations disabled | mid-scale from 7 cycles after the last enable falls, for any start state | held in every bench run, from zeros, all ones and random starts, and at gate level | bench, sign-off gatesim, release run |
 | Line and branch coverage | 90% each | channel 98.5% / 98.0%, top 98.8% / 98.4% (patched RTL) | release run |
