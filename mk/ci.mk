@@ -3,7 +3,7 @@
 # them.
 
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-vectors bench-random ci-function-channel ci-function-top ci-coverage ci-flow \
+CI_STEPS := ci-model ci-vectors bench-random ci-function-channel ci-function-top ci-coverage eco-bench-format ci-flow \
             ci-early-channel ci-early-top ci-floorplan check-floorplan-selftest checks-selftest \
             sim-four-state sim-four-state-selftest sim-scan-selftest check-upf-selftest \
             clock-report-selftest handoff-selftest synth-names-selftest scan-gates-selftest power-table-selftest \

@@ -5,12 +5,12 @@ ECO_BENCH_COPY := $(ECO_DIR)/tb
 ECO_BENCH_DIR := $(BUILD)/eco_bench
 ECO_BENCH_BIN := $(ECO_BENCH_DIR)/obj/Vtullow_tb
 ECO_BENCH_RTL := $(patsubst %,$(ECO_DIR)/%,$(BENCH_RTL))
-ECO_BENCH_TESTS := $(BENCH_TESTS) dac_format
+ECO_BENCH_TESTS := $(BENCH_TESTS) dac_format format_reset
 
 # The workload again in offset binary, for test=dac_format
 ECO_OFFSET_CASES := tests/cases/workload.json
 
-.PHONY: eco-bench eco-bench-build eco-bench-rtl eco-bench-selftest
+.PHONY: eco-bench eco-bench-build eco-bench-rtl eco-bench-format eco-bench-selftest eco-bench-format-selftest
 
 eco-bench: $(ECO_BENCH_COPY)/stamp
 
@@ -41,9 +41,9 @@ $(ECO_BENCH_BIN): $(ECO_BENCH_COPY)/stamp $(ECO_DIR)/rtl/stamp
 
 eco-bench-build: $(ECO_BENCH_BIN)
 
-# Every run, release 1.2's and test=dac_format, side by side on $(THREADS)
-# threads. The count of passed runs is checked, so a run that never starts
-# fails too.
+# Every run, release 1.2's and the two of the format, side by side on
+# $(THREADS) threads. The count of passed runs is checked, so a run that
+# never starts fails too.
 eco-bench-rtl: $(ECO_BENCH_BIN)
 	@rm -rf $(ECO_BENCH_DIR)/logs && mkdir -p $(ECO_BENCH_DIR)/logs
 	@for test in $(ECO_BENCH_TESTS); do \
@@ -53,26 +53,56 @@ eco-bench-rtl: $(ECO_BENCH_BIN)
 	 echo "eco-bench-rtl: $$passed of $(words $(ECO_BENCH_TESTS)) runs passed"; \
 	 test $$passed -eq $(words $(ECO_BENCH_TESTS))
 
-# Self-test: test=dac_format on a top whose clk-side format is cleared by
-# rst_n, as a plain reset of the shadow would do, must fail on the bus
-# during rst_n. It needs a second Verilator build, so CI leaves it out.
+# test=format_reset alone
+eco-bench-format: $(ECO_BENCH_BIN)
+	@mkdir -p $(ECO_BENCH_DIR)/logs
+	@sh $(ECO_BENCH_COPY)/bench_run.sh $< $(ECO_BENCH_DIR)/logs/format_reset.log format_reset $(BENCH_TIMEOUT) \
+	     +test=format_reset +period_ns=$(BENCH_PERIOD) || \
+	 { grep "^ERROR" $(ECO_BENCH_DIR)/logs/format_reset.log | head -5; grep "^format_reset" $(ECO_BENCH_DIR)/logs/format_reset.log; exit 1; }
+	@grep "^format_reset: " $(ECO_BENCH_DIR)/logs/format_reset.log
+
+# Self-tests. Each builds the bench on the patched RTL with a bad case's
+# patch over it, and the run must fail with the line in the case's
+# expected.txt. They need a second Verilator build, so CI leaves them out.
+# $(1) case folder, $(2) build folder
+define eco_bench_bad_build
+	@rm -rf $(2) && mkdir -p $(2)
+	@cp -r $(ECO_DIR)/rtl $(2)/rtl
+	@patch -s -d $(2) -p1 < $(1)/rtl.patch
+	$(call eco_bench_build,$(2),$(patsubst %,$(2)/%,$(BENCH_RTL)))
+endef
+
+# $(1) case folder, $(2) build folder, $(3) test, $(4) what it must fail on
+define eco_bench_bad_run
+	@if sh $(ECO_BENCH_COPY)/bench_run.sh $< $(2)/$(3).log $(3) $(BENCH_TIMEOUT) \
+	     +test=$(3) +period_ns=$(BENCH_PERIOD); then echo "$@: the bad case passed"; exit 1; fi
+	@grep -q -F "$$(cat $(1)/expected.txt)" $(2)/$(3).log && grep -q "^BENCH FAIL" $(2)/$(3).log || \
+	 { grep ERROR $(2)/$(3).log | head; echo "$@: the bad case did not fail on $(4)"; exit 1; }
+	@grep ERROR $(2)/$(3).log | head -5
+	@echo "$@: the bad case failed as expected"
+endef
+
+# test=dac_format on a top whose clk-side format is cleared by rst_n, as a
+# plain reset of the shadow would do, must fail on the bus during rst_n
 ECO_BENCH_BAD := tests/cases/eco_bench_bad
 ECO_BENCH_BAD_DIR := $(ECO_BENCH_DIR)/bad
 
 $(ECO_BENCH_BAD_DIR)/obj/Vtullow_tb: $(ECO_BENCH_COPY)/stamp $(ECO_DIR)/rtl/stamp $(ECO_BENCH_BAD)/rtl.patch
-	@rm -rf $(ECO_BENCH_BAD_DIR) && mkdir -p $(ECO_BENCH_BAD_DIR)
-	@cp -r $(ECO_DIR)/rtl $(ECO_BENCH_BAD_DIR)/rtl
-	@patch -s -d $(ECO_BENCH_BAD_DIR) -p1 < $(ECO_BENCH_BAD)/rtl.patch
-	$(call eco_bench_build,$(ECO_BENCH_BAD_DIR),$(patsubst %,$(ECO_BENCH_BAD_DIR)/%,$(BENCH_RTL)))
+	$(call eco_bench_bad_build,$(ECO_BENCH_BAD),$(ECO_BENCH_BAD_DIR))
 
 eco-bench-selftest: $(ECO_BENCH_BAD_DIR)/obj/Vtullow_tb
-	@if sh $(ECO_BENCH_COPY)/bench_run.sh $< $(ECO_BENCH_BAD_DIR)/dac_format.log dac_format $(BENCH_TIMEOUT) \
-	     +test=dac_format +period_ns=$(BENCH_PERIOD); then echo "eco-bench-selftest: the bad case passed"; exit 1; fi
-	@grep -q -F "$$(cat $(ECO_BENCH_BAD)/expected.txt)" $(ECO_BENCH_BAD_DIR)/dac_format.log && \
-	 grep -q "^BENCH FAIL" $(ECO_BENCH_BAD_DIR)/dac_format.log || \
-	 { grep ERROR $(ECO_BENCH_BAD_DIR)/dac_format.log | head; echo "eco-bench-selftest: the bad case did not fail on mid-scale"; exit 1; }
-	@grep ERROR $(ECO_BENCH_BAD_DIR)/dac_format.log | head -5
-	@echo "eco-bench-selftest: the bad case failed as expected"
+	$(call eco_bench_bad_run,$(ECO_BENCH_BAD),$(ECO_BENCH_BAD_DIR),dac_format,mid-scale)
+
+# test=format_reset on a top whose clk-side format loads on the CTRL strobe
+# alone must fail on offset binary after presetn
+ECO_FORMAT_BAD := tests/cases/eco_format_bad
+ECO_FORMAT_BAD_DIR := $(ECO_BENCH_DIR)/format_bad
+
+$(ECO_FORMAT_BAD_DIR)/obj/Vtullow_tb: $(ECO_BENCH_COPY)/stamp $(ECO_DIR)/rtl/stamp $(ECO_FORMAT_BAD)/rtl.patch
+	$(call eco_bench_bad_build,$(ECO_FORMAT_BAD),$(ECO_FORMAT_BAD_DIR))
+
+eco-bench-format-selftest: $(ECO_FORMAT_BAD_DIR)/obj/Vtullow_tb
+	$(call eco_bench_bad_run,$(ECO_FORMAT_BAD),$(ECO_FORMAT_BAD_DIR),format_reset,offset binary after presetn)
 
 # Netlist simulations of the ECO netlists, through the machinery of sim.mk
 # with its folders and netlists given on the command line of a sub-make.

@@ -142,7 +142,7 @@ diff -ru a/tb/tullow_tb.sv b/tb/tullow_tb.sv
      apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL read-back");
  
      // A distinct value in every station register shows any aliasing
-@@ -2411,6 +2460,202 @@
+@@ -2411,6 +2460,422 @@
      wait_level(SIGNAL_EN, 1'b0, 16, "vdd_ch_en after test mode");
    endtask
  
@@ -342,14 +342,235 @@ diff -ru a/tb/tullow_tb.sv b/tb/tullow_tb.sv
 +    check_mid_scale(from, held, "standby from traffic");
 +  endtask
 +
++  // presetn against a DAC_FORMAT of 1 still on its way to the clk side.
++  // Case 1 cuts a CTRL write of DAC_FORMAT 1 just after it completes, case 2
++  // the CTRL transfer of the copy after rst_n. From the fall of presetn until
++  // the bench next writes DAC_FORMAT 1, every word on the bus must be in
++  // two's complement: 0 with dac_valid low, the model's sample with it high.
++  localparam int CUT_WRITE_CYCLES = 15;
++  localparam int CUT_COPY_CYCLES = 45;
++  localparam int CUT_RESET_CYCLES = 3;
++  localparam int CUT_LIVE_SAMPLES = 800;
++
++  // Offsets step by an amount that is no multiple of either clock period,
++  // and each width starts a fifth of a step after the one before it
++  localparam real CUT_FIRST = 0.3;
++  localparam real CUT_WRITE_STEP = 1.1;
++  localparam real CUT_COPY_STEP = 2.2;
++
++  real cut_widths [5] = '{1.0, 2.0, 5.0, 8.0, 21.0};
++  real cut_live_offsets [3] = '{1.3, 6.1, 9.9};
++
++  bit twos_watch = 1'b0;
++  realtime twos_from = 0.0;
++  longint twos_reference = 0;
++  longint twos_checked = 0;
++  longint twos_offset = 0;
++  longint twos_other = 0;
++  string twos_point = "";
++  string twos_first = "";
++  int twos_point_wrong = 0;
++  int cut_points = 0;
++  real cut_offset = 0.0;
++  int group_points = 0;
++  int group_failed = 0;
++  real group_low = 0.0;
++  real group_high = 0.0;
++  string group_first = "";
++
++  // Two's complement watch. An edge in the time step of the fall of presetn
++  // is left out, because the order of the two events is not defined there.
++  always @(posedge clk) begin
++    int index;
++    string format;
++    logic [63:0] expected;
++
++    if (twos_watch && $realtime > twos_from) begin
++      expected = 64'h0;
++      if (armed && dac_valid) begin
++        index = valid_prev ? stream_index : 0;
++        expected = index < dac_total ? dac_expected[index][63:0] : 64'hx;
++      end
++      twos_checked = twos_checked + 1;
++      if (dac_data !== expected) begin
++        if ((dac_data ^ expected) === MID_SCALE) begin
++          format = "is in offset binary";
++          twos_offset = twos_offset + 1;
++        end else begin
++          format = "is in neither format";
++          twos_other = twos_other + 1;
++        end
++        if (twos_point_wrong == 0) begin
++          twos_first = $sformatf("%s: dac_data %016h after edge %0d %s, expected %016h", twos_point, dac_data,
++                                 cycle - twos_reference, format, expected);
++          fail({"format_reset ", twos_first});
++        end
++        twos_point_wrong = twos_point_wrong + 1;
++      end
++    end
++  end
++
++  function automatic void twos_close;
++    if (twos_watch) begin
++      group_points = group_points + 1;
++      if (twos_point_wrong > 0) begin
++        if (group_failed == 0) begin
++          group_first = twos_first;
++          group_low = cut_offset;
++          group_high = cut_offset;
++        end
++        group_low = cut_offset < group_low ? cut_offset : group_low;
++        group_high = cut_offset > group_high ? cut_offset : group_high;
++        group_failed = group_failed + 1;
++      end
++    end
++    twos_watch = 1'b0;
++    compare_hold = 1'b0;
++  endfunction
++
++  function automatic void group_start;
++    group_points = 0;
++    group_failed = 0;
++    group_first = "";
++  endfunction
++
++  function automatic void group_report(input string group);
++    twos_close();
++    if (group_failed == 0)
++      $display("format_reset %s: %0d points, none with a wrong word", group, group_points);
++    else
++      $display("format_reset %s: %0d points, %0d with a wrong word, at offsets %0.2f to %0.2f ns, first at %s",
++               group, group_points, group_failed, group_low, group_high, group_first);
++  endfunction
++
++  // presetn pulse, watched from its fall
++  task automatic cut_presetn(input real width, input real offset, input string point);
++    twos_point = point;
++    twos_point_wrong = 0;
++    cut_offset = offset;
++    presetn = 1'b0;
++    twos_from = $realtime;
++    compare_hold = 1'b1;
++    twos_watch = 1'b1;
++    #(width);
++    presetn = 1'b1;
++    cut_points = cut_points + 1;
++  endtask
++
++  // CTRL reads its reset value at once, and a write waits for the copy
++  task automatic after_cut;
++    logic [31:0] rdata;
++    bit slverr;
++    int waits;
++
++    apb_transfer(1'b0, ADDR_CTRL, 32'h0, 4'h0, rdata, slverr, waits);
++    check(rdata == 32'h1 && !slverr && waits <= 3,
++          $sformatf("format_reset %s: CTRL reads %08h after %0d waits", twos_point, rdata, waits));
++    write_waits(ADDR_CTRL, 32'h1, waits);
++    check(waits > 3, $sformatf("format_reset %s: a write after presetn did not wait for the copy", twos_point));
++    wait_cycles(FORMAT_SETTLE + 2);
++    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, {"format_reset ", twos_point, ": CTRL after the copy"});
++  endtask
++
++  // Case 1: presetn a given time after the pclk edge that completes the write
++  task automatic cut_write(input bit live, input real width, input real offset, input string group);
++    twos_close();
++    fork
++      apb_write(ADDR_CTRL, live ? 32'h2 : 32'h3);
++      begin
++        wait (apb_psel && apb_penable && apb_pready);
++        @(posedge pclk);
++        twos_reference = cycle;
++        #(offset);
++        cut_presetn(width, offset,
++                    $sformatf("%s, presetn of %0.1f ns %0.2f ns after the write", group, width, offset));
++      end
++    join
++    after_cut();
++  endtask
++
++  // Case 2: presetn a given time after the release of a 3-cycle rst_n
++  task automatic cut_copy(input real width, input real offset);
++    twos_close();
++    apb_write(ADDR_CTRL, 32'h3);
++    wait_cycles(FORMAT_SETTLE + 2);
++    check(dac_data === MID_SCALE, $sformatf("format_reset case 2: dac_data %016h before rst_n", dac_data));
++    @(posedge clk);
++    #(period_ns * 0.37);
++    rst_n = 1'b0;
++    wait_cycles(CUT_RESET_CYCLES);
++    #(period_ns * 0.37);
++    rst_n = 1'b1;
++    twos_reference = cycle;
++    #(offset);
++    cut_presetn(width, offset,
++                $sformatf("case 2, presetn of %0.1f ns %0.2f ns after the rst_n release", width, offset));
++    after_cut();
++  endtask
++
++  task automatic test_format_reset;
++    real offset;
++    int previous;
++
++    watchdog_cycles = 680000;
++    pg_rise_delay = 64;
++
++    // Case 1 with every station live
++    load_case("workload");
++    group_start();
++    foreach (cut_widths[w])
++      foreach (cut_live_offsets[i]) begin
++        start_case();
++        previous = streams;
++        wait_stream_start(previous, 6000, "format_reset case 1 live");
++        down_expected = 1'b0;
++        wait_samples(CUT_LIVE_SAMPLES, CUT_LIVE_SAMPLES + 1000, "format_reset case 1 live");
++        check(accepted == beat_total,
++              $sformatf("format_reset case 1 live: %0d of %0d beats accepted before the write", accepted,
++                        beat_total));
++        down_expected = 1'b1;
++        cut_write(1'b1, cut_widths[w], cut_live_offsets[i], "case 1 live");
++        check(!dac_valid, "format_reset case 1 live: dac_valid is high after the copy");
++      end
++    group_report("case 1 live");
++
++    // Case 1 with every station off
++    foreach (cut_widths[w]) begin
++      group_start();
++      offset = CUT_FIRST + CUT_WRITE_STEP * w / 5.0;
++      while (offset <= CUT_WRITE_CYCLES * period_ns) begin
++        cut_write(1'b0, cut_widths[w], offset, "case 1");
++        offset = offset + CUT_WRITE_STEP;
++      end
++      group_report($sformatf("case 1, presetn of %0.1f ns", cut_widths[w]));
++    end
++
++    // Case 2
++    foreach (cut_widths[w]) begin
++      group_start();
++      offset = CUT_FIRST + CUT_COPY_STEP * w / 5.0;
++      while (offset <= CUT_COPY_CYCLES * period_ns) begin
++        cut_copy(cut_widths[w], offset);
++        offset = offset + CUT_COPY_STEP;
++      end
++      group_report($sformatf("case 2, presetn of %0.1f ns", cut_widths[w]));
++    end
++
++    compare_on = 1'b0;
++    check(cut_points > 0 && twos_checked > 0, "format_reset: nothing was checked");
++    $display("format_reset: %0d points, %0d cycles, %0d words checked, %0d in the wrong format, %0d in neither format",
++             cut_points, cycle, twos_checked, twos_offset, twos_other);
++  endtask
++
    // Scenario selection. Finding R4 (droop compensation) has no run here
    // because it is a property of the arithmetic alone, measured by the model.
    initial begin
-@@ -2434,6 +2679,7 @@
+@@ -2434,6 +2899,8 @@
        "pilot_cycle": test_pilot_cycle();
        "requests": test_requests();
        "test_mode": test_test_mode();
 +      "dac_format": test_dac_format();
++      "format_reset": test_format_reset();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      check(mismatches == 0, $sformatf("%0d DAC samples differed from the model", mismatches));
