@@ -259,9 +259,12 @@ assertion or named run that covers it.
      - high
      - The register keeps two's complement and one XOR a lane after it
        inverts the sign bit. The ``clk``-side format is cleared by
-       ``presetn`` through its own synchronizer and never by ``rst_n``.
+       ``presetn`` through its own synchronizer and never by ``rst_n``, and
+       takes only a word captured at least a cycle after that
+       synchronizer releases.
      - bench ``test=dac_format`` (``rst_n`` alone and ``presetn`` alone
-       with the format at 1)
+       with the format at 1) and ``test=format_reset`` (``presetn`` pulses
+       swept across a CTRL transfer)
    * - E4
      - A spare flop on a leaf behind one of the channel's 31 clock gates,
        or behind the top's gate for the channel clocks, cannot become a

@@ -191,9 +191,14 @@ completed while it is asserted              reaches the bus at that edge.
                                             synchronizer of its own in the ``clk`` domain, on the
                                             ``clk`` side, both when ``presetn`` is asserted. From then
                                             on every lane is in two's complement, on all four lanes at
-                                            once. The copy after ``presetn`` writes 0 again.
-``presetn`` during a transfer               The holding registers keep their value, so the shadow gets
-                                            the old or the new value, never a mixture.
+                                            once, and 0x0000 while ``dac_valid`` is low. The ``clk``
+                                            side takes a format only from a word captured at least a
+                                            cycle after its synchronizer releases, so a CTRL transfer
+                                            cut short by ``presetn`` never sets it. The copy after
+                                            ``presetn`` writes 0 again.
+``presetn`` during a transfer               The holding registers keep their value, so every shadow
+                                            register but DAC_FORMAT (row above) gets the old or the
+                                            new value, never a mixture.
 ==========================================  ============================================================
 
 Ingress

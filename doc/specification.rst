@@ -432,7 +432,14 @@ four lanes in the same cycle. The register that feeds the XORs is cleared by
 ``presetn`` through its own reset synchronizer and never by ``rst_n``,
 because the APB file keeps DAC_FORMAT through ``rst_n`` and a cleared format
 would put 0x0000, negative full scale in offset binary, on every lane for
-the reset and the copy after it (design review, finding E3).
+the reset and the copy after it (design review, finding E3). It takes a
+CTRL word only through a capture flag and a load flag of its own, which
+follow the shadow's capture and load and which ``presetn`` clears through
+the same synchronizer, so a word that the shadow captured before
+``presetn`` never sets it. The capture flag also stays low for the first
+cycle after that synchronizer releases, because the request synchronizer
+can show a request that ``presetn`` has just cleared on the ``pclk`` side
+until about then.
 
 The DAC register therefore reads zero, and the bus mid-scale of the
 selected format (0x0000 or 0x8000 a lane):

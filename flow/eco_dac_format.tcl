@@ -129,10 +129,31 @@ eco_connect u_format_reset_sync/stage\[1\]\$_DFF_PN0_ D $stage0
 set format_rst_n [eco_gate sg13g2_mux2_1 u_format_reset_sync/eco_reset_out \
     [list A0 $stage1 A1 $presetn S $test_mode]]
 
+# Ready, capture and load flags of the format beside the shadow's own,
+# cleared by the format's reset, so that a word captured before presetn, or
+# in the cycle after the format's reset releases, never lands. The flags
+# join the scan chain behind word_valid and load[1], because the nearest
+# flop on the clock can be the last of its chain.
+set word_valid u_shadow/word_valid\$_DFF_PN0_
+set load_ctrl u_shadow/load\[1\]\$_DFF_PN0_
+set shadow_reset [eco_long_net $format_rst_n u_format_reset_sync/eco_reset_out $word_valid u_shadow/eco_format_reset]
+set format_ready [eco_flop u_shadow/format_ready\$_DFF_PN0_ u_shadow/format_ready clk_regs \
+    $shadow_reset $word_valid $word_valid]
+eco_connect u_shadow/format_ready\$_DFF_PN0_ D [eco_gate sg13g2_tiehi u_shadow/eco_tie {} $word_valid]
+set format_captured [eco_flop u_shadow/format_captured\$_DFF_PN0_ u_shadow/format_captured clk_regs \
+    $shadow_reset $word_valid u_shadow/format_ready\$_DFF_PN0_]
+eco_connect u_shadow/format_captured\$_DFF_PN0_ D [eco_gate sg13g2_and2_1 u_shadow/eco_format_capture \
+    [list A [d_net $word_valid] B $format_ready] $word_valid]
+set format_load [eco_flop u_shadow/format_load\$_DFF_PN0_ u_shadow/format_load clk_regs \
+    $shadow_reset $load_ctrl]
+eco_connect u_shadow/format_load\$_DFF_PN0_ D $format_captured
+set format_take [eco_gate sg13g2_and2_1 u_shadow/eco_format_take \
+    [list A $format_load B [eco_find_net u_shadow/load\[1\]]] $load_ctrl]
+
 # clk-side format beside the DAC register
 set dac_reference u_dac_stage/dac_data\[63\]\$_DFF_PN0_
 set format_reset [eco_long_net $format_rst_n u_format_reset_sync/eco_reset_out $dac_reference format_rst_n]
-set shadow_load [eco_long_net [eco_find_net u_shadow/load\[1\]] u_shadow/load\[1\]\$_DFF_PN0_ $dac_reference u_shadow/eco_load_ctrl]
+set shadow_load [eco_long_net $format_take u_shadow/eco_format_take $dac_reference u_shadow/eco_load_ctrl]
 set shadow_word [eco_long_net [eco_find_net u_shadow/word_data\[1\]] u_shadow/word_data\[1\]\$_DFFE_PN0P_ $dac_reference u_shadow/eco_word_format]
 set clk_format [eco_flop u_shadow/dac_format\$_DFFE_PN0P_ u_shadow/dac_format clk_regs \
     $format_reset $dac_reference $dac_reference]

@@ -154,18 +154,44 @@ diff -ru a/rtl/top/tullow_shadow.v b/rtl/top/tullow_shadow.v
      output reg         loaded,
      output     [127:0] cfg_carrier,
      output     [63:0]  cfg_level,
-@@ -95,6 +97,16 @@
+@@ -75,7 +77,7 @@
+ 
+     // Handshake and loaded flag
+     // A request that presetn cuts short after its capture still applies its
+-    // whole word, but gets no acknowledge.
++    // whole word, DAC_FORMAT aside, but gets no acknowledge.
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             transfer_ack <= 1'b0;
+@@ -95,6 +97,33 @@
          end
      end
  
 +    // DAC bus format. rst_n leaves it alone, because the APB file keeps
 +    // DAC_FORMAT through rst_n and the bus must carry mid-scale of that
-+    // format while the top is in reset (design review, finding E3).
++    // format while the top is in reset (design review, finding E3). The
++    // format takes a word only through its own capture and load flags,
++    // which presetn clears, so a word captured before presetn never reaches
++    // it. The capture flag also waits a cycle after the format's reset
++    // releases, because the request synchronizer can still show a request
++    // that presetn has just cleared on the pclk side until about then.
++    reg format_ready;
++    reg format_captured;
++    reg format_load;
++
 +    always @(posedge clk or negedge format_rst_n) begin
-+        if (!format_rst_n)
-+            dac_format <= 1'b0;
-+        else if (load[CODE_CTRL])
-+            dac_format <= word_data[1];
++        if (!format_rst_n) begin
++            format_ready    <= 1'b0;
++            format_captured <= 1'b0;
++            format_load     <= 1'b0;
++            dac_format      <= 1'b0;
++        end else begin
++            format_ready    <= 1'b1;
++            format_captured <= capture & format_ready;
++            format_load     <= format_captured;
++            if (format_load & load[CODE_CTRL])
++                dac_format <= word_data[1];
++        end
 +    end
 +
      // Station registers, codes 2 + 4 k to 5 + 4 k
