@@ -41,16 +41,16 @@ tullow_exc,timed_endpoints,20558
 tullow_exc,wire_length_um,1.39351e+06
 tullow_exc_eco,bench_samples_per_cycle,4
 tullow_exc_eco,bench_workload_end_ns,257863
-tullow_exc_eco,cell_area_um2,258274
+tullow_exc_eco,cell_area_um2,258519
 tullow_exc_eco,core_area_um2,4.86377e+06
 tullow_exc_eco,die_area_um2,5.15005e+06
-tullow_exc_eco,excepted_endpoints,5108
+tullow_exc_eco,excepted_endpoints,5114
 tullow_exc_eco,exceptions,16
-tullow_exc_eco,hold_slack_ns,0.106672
+tullow_exc_eco,hold_slack_ns,0.107417
 tullow_exc_eco,max_delays_ns,7
 tullow_exc_eco,period_ns,7.2338
-tullow_exc_eco,power_mw,147.332
-tullow_exc_eco,setup_slack_ns,0.384706
-tullow_exc_eco,synth_cells,10200
-tullow_exc_eco,timed_endpoints,20678
-tullow_exc_eco,wire_length_um,1.41175e+06
+tullow_exc_eco,power_mw,147.358
+tullow_exc_eco,setup_slack_ns,0.383591
+tullow_exc_eco,synth_cells,10234
+tullow_exc_eco,timed_endpoints,20702
+tullow_exc_eco,wire_length_um,1.41329e+06
