@@ -9,8 +9,8 @@ of the block's sequencer. These notes give what the chip around the block
 has to provide and what it can rely on. The block is release 1.3, which
 adds a DAC bus format and spare cells to release 1.2 by ECOs on its
 layout. Measured figures come from the release 1.3 ``make signoff`` run at
-commit 8fa150a (run record "Release 1.3 ECO runs") unless another run is
-named with them.
+commit 7f6503e (run record "DAC format after a short presetn") unless
+another run is named with them.
 
 Pins and budgets
 ----------------
@@ -284,7 +284,7 @@ Every flop is a scan flop. The block has 19 chains on ``scan_in[18:0]`` and
 ======================  ==========  ===================================  =================
 Chains                  Clock       Where                                Length (flops)
 ======================  ==========  ===================================  =================
-0, 1                    ``clk``     top                                  705, 687
+0, 1                    ``clk``     top                                  705, 690
 2                       ``pclk``    top (APB file)                       647
 ``3 + 4 k`` to          ``clk``     channel ``k``, through its input     673, 637, 638,
 ``6 + 4 k``                         and output clamps                    638

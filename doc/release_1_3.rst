@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 of Tullow-EXC is commit 8fa150a. It is release 1.2 (9bc5c20) with
+Release 1.3 of Tullow-EXC is commit 7f6503e. It is release 1.2 (9bc5c20) with
 two functional changes and spare cells, made as ECOs on release 1.2's
 routed databases, so that release 1.2's placement, clock trees and wiring
 stay as they were closed:
@@ -15,9 +15,12 @@ stay as they were closed:
 - Spare cells at both levels, in 36 clusters each, so that a later fix can
   be made in the metal layers alone (specification, "Spare cells").
 
-The commits after 8fa150a change only documents, run records and recorded
-figures, so the views that ``make eco-check-handoff`` builds at 8fa150a are
-the views of this release.
+Its views replace those of 8fa150a, whose ``clk``-side format could take a
+CTRL word captured before a short ``presetn`` and so return the bus to
+offset binary until the next copy (run record "DAC format after a short
+presetn"). The channel is the same as in 8fa150a. The commits after 7f6503e
+change only documents, run records and recorded figures, so the views that
+``make eco-check-handoff`` builds at 7f6503e are the views of this release.
 
 The locked RTL and bench stay as released. The change is the patch in
 ``eco/dac_format/`` that make applies to copies (``make eco-rtl
@@ -34,13 +37,13 @@ How the ECO was made
 
 At the top, ``flow/eco_dac_format.tcl`` makes the smallest edit that
 sign-off's equiv check proves equal to the synthesis of the patched RTL. It
-adds four scan flops (DAC_FORMAT in the APB file on ``pclk``, the
-``clk``-side format register and the two stages of the reset synchronizer
-that clears it on ``presetn``), one gate at the D pin of each register whose
+adds seven scan flops (DAC_FORMAT in the APB file on ``pclk``, the
+``clk``-side format register with its ready, capture and load flags, and
+the two stages of the reset synchronizer that clears them on ``presetn``), one gate at the D pin of each register whose
 function changes (the read and transfer data bits 0 and 1, and the two
 format registers), one XOR a lane between the DAC register's sign bit and
-its output buffer, and ten ``buf_4`` on the three long nets to the east
-gap. No cone of release 1.2 is copied, so the east-gap path from the
+its output buffer, eleven ``buf_4`` on the long nets to the east gap and
+to the shadow, and a clock leaf buffer for the flags. No cone of release 1.2 is copied, so the east-gap path from the
 summer keeps its buffering (design review, finding E5). The new flops are
 stitched into chains of their own clock. ``flow/eco_spares.tcl`` then
 places the spare clusters in free sites at both levels. No cell of release
@@ -60,13 +63,14 @@ routes.
 Sign-off
 --------
 
-``make signoff THREADS=8 SIGNOFF_JOBS=3 RECORD=--record`` ran from an empty
-build folder in a clean checkout of 8fa150a: it built release 1.2's
-databases, applied both ECOs, signed off the ECO configurations and ran the
-project's own scripts on the ECO'd design. All 19 steps passed in
-104 minutes. The release bars
-were then run on that build from a clean checkout of 59fc85b (8fa150a with the
-recorded figures), each into a folder of its own:
+In a build folder that started empty, ``make backend-top`` built release
+1.2's databases and ``make eco`` applied both ECOs, with the stage inputs
+of 7f6503e. ``make signoff THREADS=8 SIGNOFF_JOBS=3 RECORD=--record`` in a
+clean checkout of 7f6503e found those stages current by their content sums,
+signed off the ECO configurations and ran the project's own scripts on the
+ECO'd design. All 19 steps passed. The release bars were then run on that
+build from a clean checkout of fab7946 (7f6503e with the recorded figures),
+each into a folder of its own:
 
 =========================================================  ==============================================
 Command                                                    Verdict
@@ -80,35 +84,36 @@ Command                                                    Verdict
 ================================  ====================  ========================
 Figure                            Channel               Top
 ================================  ====================  ========================
-power, workload, typical corner   31.98 mW (goal 34.0)  147.33 mW (goal 155.0)
-spares' share of that power       0.36 mW (1.14%)       0.21 mW (1.06% of 19.40)
-setup, sign-off (Liberty 0.1.3)   +0.265 ns (+0.278)    +0.385 ns (+0.403)
+power, workload, typical corner   31.98 mW (goal 34.0)  147.36 mW (goal 155.0)
+spares' share of that power       0.36 mW (1.14%)       0.20 mW (1.03% of 19.43)
+setup, sign-off (Liberty 0.1.3)   +0.265 ns (+0.278)    +0.384 ns (+0.403)
 hold, sign-off (fast corner)      +0.122 ns (+0.120)    +0.107 ns (+0.121)
 setup / hold, flow (0.1.4)        +0.167 / +0.096 ns    --
-flat timing, whole block (0.1.4)  setup +0.112 ns       hold +0.096 ns
-cells added / moved               792 / 0               663 / 0
-nets rerouted                     540                   497
+flat timing, whole block (0.1.4)  setup +0.111 ns       hold +0.096 ns
+cells added / moved               792 / 0               671 / 0
+nets rerouted                     540                   508
 spares, share of cell area        756, 2.02%            596, 2.69%
 utilization                       57.7%                 --
-GDS sum (first 16 of SHA-256)     9c5c5fd4218ace84      46de0aec63fd9231
+GDS sum (first 16 of SHA-256)     9c5c5fd4218ace84      fe946aebe160ba4a
 ================================  ====================  ========================
 
 Figures in parentheses are release 1.2's. The static IR drop along the
 whole path at full load was 1.128% on VSS, 0.762% on VDD_CH and 0.624% on
 VDD, against 1.6%. Every timing figure is within
 the 50 ps that release 1.3 may lose against release 1.2 at each Liberty
-revision, the closest being the top's setup at 0.1.3 (18 ps lower).
+revision, the closest being the top's setup at 0.1.3 (19 ps lower).
 
-A second build from an empty folder at eight threads gave the same stage
-sums at both levels, release 1.2's GDS (channel 01cf5fae7321f40e, top
-05b05ba9d85f4feb) and the same ECO GDS. The run record "Release 1.3 ECO
-runs" gives the attempts before the release run, the route and spare
-figures, and the simulations.
+Release 1.2's stages gave release 1.2's GDS (channel 01cf5fae7321f40e, top
+05b05ba9d85f4feb) and the channel's ECO the GDS of 8fa150a. For 8fa150a a
+second build from an empty folder at eight threads gave the same stage
+sums at both levels and the same GDS; that second build was not repeated
+for 7f6503e. The run records "Release 1.3 ECO runs" and "DAC format after
+a short presetn" give the attempts, the route and spare figures, and the
+simulations.
 
 Open, each with its figure and reason in the README: the spares take 2.02% of the channel's cell area
 and 2.69% of the top's against about 1.5% and 2%, because each spare has a
-tie cell of its own (the one row in ``signoff/pending``); a ``presetn``
-pulse shorter than about three ``clk`` cycles during a CTRL write that
-sets DAC_FORMAT is not tested; the hand-off's standby summary leaves out
+tie cell of its own (the one row in ``signoff/pending``);
+``test=format_reset`` runs on RTL only, at the nominal clocks; the hand-off's standby summary leaves out
 the line of what was unknown while off; and the items that release 1.2
 left open.

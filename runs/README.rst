@@ -420,3 +420,33 @@ clock tree; their hold figure is the fast corner's.
      - 0
      - 0
      - 258,274
+   * - `DAC format after a short presetn <release_1_3_format_reset.rst>`_, first top ECO, spare stage stopped on a forked chain
+     - before 7f6503e
+     - top
+     - ECO spares
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `DAC format after a short presetn <release_1_3_format_reset.rst>`_, release run, ECO, SIGNOFF PASS
+     - 7f6503e
+     - channel
+     - sign-off
+     - +0.265
+     - 0.0
+     - +0.122
+     - 0
+     - 0
+     - 443,379
+   * - `DAC format after a short presetn <release_1_3_format_reset.rst>`_, release run, ECO, SIGNOFF PASS
+     - 7f6503e
+     - top
+     - sign-off
+     - +0.384
+     - 0.0
+     - +0.107
+     - 0
+     - 0
+     - 258,519

@@ -9,30 +9,36 @@ lane, clips the sum to 16 bits and feeds the excess back as a level back-off,
 and holds the APB4 registers, the supply sequencer for the switched VDD_CH
 rail and the isolation clamps.
 
-![Top level after the release 1.3 ECO: four channels around the spine, spare clusters in orange and the DAC format cells in magenta](runs/pictures/tullow_exc_eco_8fa150a.png)
+![Top level after the release 1.3 ECO: four channels around the spine, spare clusters in orange and the DAC format cells in magenta](runs/pictures/tullow_exc_eco_7f6503e.png)
 
-Release 1.3 is commit 8fa150a, and is signed off. It is release 1.2
+Release 1.3 is commit 7f6503e, and is signed off. It is release 1.2
 (9bc5c20) with a DAC bus format (CTRL bit 1, DAC_FORMAT: offset binary at
 1, mid-scale while `dac_valid` is low), ID 0x544C_5802 and spare cells at
 both levels, all made as ECOs on release 1.2's routed databases, so that
 release 1.2's placement, clock trees and wiring stay as they were closed.
-The locked RTL and bench stay as released. The change is the patch in
-`eco/dac_format/`, which make applies to copies, and the layout takes it
-by the scripted ECO stages of `mk/eco.mk`, which route only the nets that
-they make or change and hold every other wire. `make signoff THREADS=8
-SIGNOFF_JOBS=3 RECORD=--record` from an empty build folder in a clean
-checkout of 8fa150a built release 1.2's databases with release 1.2's stage
-sums and GDS, applied both ECOs, and gave SIGNOFF PASS for `tullow_channel_eco` (30
-checks passed) and `tullow_exc_eco` (31 passed) and passed all 19 of its
-steps, the project's own scripts on the ECO'd design among them, and
-`signoff run --release` on that build, from a clean checkout of 59fc85b
-with the recorded figures, then gave SIGNOFF PASS on both (see doc/release_1_3.rst and
-the run record "Release 1.3 ECO runs"). The figures below come from that
-run, the release run, unless the last column says otherwise. They need
-eight threads (`THREADS=8`): a second build from an empty folder at eight
-threads gave the same layout sums at every stage and the same GDS
-(release 1.2: channel 01cf5fae7321f40e, top 05b05ba9d85f4feb; release 1.3:
-channel 9c5c5fd4218ace84, top 46de0aec63fd9231).
+It replaces 8fa150a, whose `clk`-side format could take a CTRL word
+captured before a short `presetn` (run record "DAC format after a short
+presetn"). The locked RTL and bench stay as released. The change is the
+patch in `eco/dac_format/`, which make applies to copies, and the layout
+takes it by the scripted ECO stages of `mk/eco.mk`, which route only the
+nets that they make or change and hold every other wire. In a build folder
+that started empty, `make backend-top` built release 1.2's databases with
+release 1.2's stage sums and GDS and `make eco` applied both ECOs, both
+with the same stage inputs as 7f6503e, and `make signoff THREADS=8
+SIGNOFF_JOBS=3 RECORD=--record` in a clean checkout of 7f6503e found those
+stages current by their content sums, gave SIGNOFF PASS for `tullow_channel_eco` (30 checks
+passed) and `tullow_exc_eco` (31 passed) and passed all 19 of its steps,
+the project's own scripts on the ECO'd design among them, and `signoff
+run --release` on that build, from a clean checkout of fab7946 with the
+recorded figures, then gave SIGNOFF PASS on both (31 and 32 checks passed;
+see doc/release_1_3.rst).
+The figures below come from that run, the release run, unless the last
+column says otherwise. They need eight threads (`THREADS=8`). The GDS sums
+are, for release 1.2, channel 01cf5fae7321f40e and top 05b05ba9d85f4feb,
+and for release 1.3, channel 9c5c5fd4218ace84 (the same as at 8fa150a) and
+top fe946aebe160ba4a. A second build from an empty folder at eight threads
+gave the same sums at every stage for 8fa150a, and was not repeated for
+7f6503e.
 
 Release 1.2 (9bc5c20) recovered power at the same function, clock, outline
 and partitioning as release 1.1 (166cf11) and is signed off in its own
@@ -44,32 +50,33 @@ doc/release_1_2.rst).
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.265 ns, hold +0.122 ns, in func and shift (release 1.2: +0.278, +0.120) | release run |
-| Core clock, top | as above, in func, standby and shift | setup +0.385 ns, hold +0.107 ns (release 1.2: +0.403, +0.121) | release run |
-| Flat timing over both levels | no negative slack in any mode | setup +0.112 ns, hold +0.096 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4 (release 1.2: +0.092, +0.090); every path through a channel port at least +0.224 ns (shift) and +0.492 ns (func); every loaded driver annotated | `make flat-timing`, release run |
-| Timing against release 1.2 | at most 50 ps below release 1.2 at each Liberty revision | at most 18 ps below (the top's setup at 0.1.3); the channel at 0.1.4 +0.167 / +0.096 ns against +0.179 / +0.090 | release run |
+| Core clock, top | as above, in func, standby and shift | setup +0.384 ns, hold +0.107 ns (release 1.2: +0.403, +0.121) | release run |
+| Flat timing over both levels | no negative slack in any mode | setup +0.111 ns, hold +0.096 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4 (release 1.2: +0.092, +0.090); every path through a channel port at least +0.223 ns (shift) and +0.460 ns (func); every loaded driver annotated | `make flat-timing`, release run |
+| Timing against release 1.2 | at most 50 ps below release 1.2 at each Liberty revision | at most 19 ps below (the top's setup at 0.1.3); the channel at 0.1.4 +0.167 / +0.096 ns against +0.179 / +0.090 | release run |
 | DAC bus output budget | 3.6 ns outside the block | met by 1.566 ns at the slow corner; the format register through the XOR to `dac_data[63]` by 2.001 ns | release run |
-| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 105.8 ps (top) and 114.8 ps (channel) against 150 at the typical corner | release run |
+| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 106.4 ps (top) and 114.8 ps (channel) against 150 at the typical corner | release run |
 | DAC throughput | 4 samples a clock | 4.000 in the workload run | release run |
 | Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, release run |
 | DAC format | offset binary at DAC_FORMAT 1, mid-scale while `dac_valid` is low, a change on all four lanes at the fifth `clk` edge after the `pclk` edge that completes the write, or the sixth | held in `test=dac_format` (which allows the 5th to 10th edge) on the patched RTL and at gate level on the synthesized and final netlists, from four start states | bench, sign-off gatesim, release run |
+| DAC format from `presetn` on | two's complement on all four lanes from the assertion of `presetn`, whatever transfer is on its way | held in `test=format_reset` on the patched RTL: 1,247 `presetn` pulses of 1 to 21 ns across a CTRL write and across the copy's CTRL transfer, 570,847 DAC words, none in the wrong format | `make eco-bench-format`, CI |
 | Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um), both as in release 1.2 | release run |
 | Channel utilisation | 56 +- 2% | 57.7% (release 1.2: 56.8%) | `make check-layout`, release run |
 | Plain channels between partitions | at most 40 um | 37.80 um, both gaps | `make check-layout`, release run |
-| Frozen layout | no cell of release 1.2 moved | cells moved, removed and resized 0 at both levels; cells added 792 (channel) and 663 (top); nets rerouted 540 and 497, every other wire unchanged | sign-off `frozen`, ECO route check, release run |
+| Frozen layout | no cell of release 1.2 moved | cells moved, removed and resized 0 at both levels; cells added 792 (channel) and 671 (top); nets rerouted 540 and 508, every other wire unchanged | sign-off `frozen`, ECO route check, release run |
 | Spare cells | about 1.5% of the channel's cell area and 2% of the top's | 756 spares in 36 clusters (2.02%) and 596 in 36 clusters (2.69%), above the plan (see below); worst register-to-cluster distance 146.3 um and 196.2 um | `make spare-report`, release run |
-| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,377 a channel, 14,764 in the top | release run |
+| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,377 a channel, 14,772 in the top | release run |
 | Static IR drop, channel share | 0.6% at full load | VDD_CH 0.324%, VSS 0.367% | release run |
 | Static IR drop, top share | 1.0% at full load | VDD 0.624%, VDD_CH 0.438%, VSS 0.761% | release run |
 | Static IR drop, whole path | 1.6% at full load (2%, 24 mV, at 1.25 times) | VSS 1.128%, VDD_CH 0.762%, VDD 0.624% | `make check-ir`, release run |
 | Power goal, channel | at most 34.0 mW on the workload (typical corner) | 31.98 mW: clock network 5.81, registers 14.21, logic 11.96; spares 0.36 (1.14%) (release 1.2: 31.57) | release run, `make spare-power` |
-| Power goal, block | at most 155.0 mW | 147.33 mW: four channels 127.93, the top's own cells 19.40 (clock network 4.92, registers 11.35, logic 3.13); spares 0.21 (1.06% of the top's own) (release 1.2: 145.36) | release run, `make spare-power` |
-| Top's own power in standby | reported | 14.43 mW (clock network 4.78, registers 9.58, logic 0.07), channels off and clamps on (release 1.2: 14.15); the 28 spare flops and their leaves add to the clock network and registers | `make power-standby`, release run |
+| Power goal, block | at most 155.0 mW | 147.36 mW: four channels 127.93, the top's own cells 19.43 (clock network 4.93, registers 11.37, logic 3.13); spares 0.20 (1.03% of the top's own) (release 1.2: 145.36) | release run, `make spare-power` |
+| Top's own power in standby | reported | 14.46 mW (clock network 4.79, registers 9.60, logic 0.07), channels off and clamps on (release 1.2: 14.15); the 28 spare flops and their leaves add to the clock network and registers | `make power-standby`, release run |
 | Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles, and each station's first non-zero sample at its channel's lane outputs 803 cycles, after the `clk` cycle in which power-good rises, at both power-ups and at both formats, bit-exact after each (at the DAC bus, counted from the first edge that samples power-good high: edges 93 and 805) | `make sim-standby`, release run |
 | Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off; mid-scale of the selected format | none, with 2,586 flops, 31 clock gate latches, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off; the bus at 0x0000 (DAC_FORMAT 0) and 0x8000 a lane (DAC_FORMAT 1) in every cycle with `dac_valid` low | `make sim-standby`, release run |
 | DAC bus with stations disabled | mid-scale from 7 cycles after the last enable falls, for any start state | held in every bench run, from zeros, all ones and random starts, and at gate level | bench, sign-off gatesim, release run |
 | Line and branch coverage | 90% each | channel 98.5% / 98.0%, top 98.8% / 98.4% (patched RTL) | release run |
 | Mutants caught | 85% of all, 70% of control | channel 26/30, 18/20; top 28/30, 18/20 (patched RTL); the survivors below | release run |
-| Scan shift | every chain exactly its reported length | 19 of 19 chains (top 705, 687, 647; channels 673, 637, 638, 638), spare and new flops included | `make sim-scan`, release run |
+| Scan shift | every chain exactly its reported length | 19 of 19 chains (top 705, 690, 647; channels 673, 637, 638, 638), spare and new flops included | `make sim-scan`, release run |
 | Outputs from reset, four-state | none unknown | none unknown from reset into RUN, on the patched RTL | `make sim-four-state`, release run |
 | UPF against the netlist | every name found | 16 strategies, 1,148 clamp cells, 1,152 channel pins, 22 supply connections, 0 failures | `make check-upf`, release run |
 | DRC, LVS, antennas | clean | clean at both levels | release run |
@@ -81,7 +88,7 @@ Sign-off reads the cell Liberty of the flow scripts' platform (revision
 0.1.3), and the flow, the hand-off views and flat timing read the kit's
 (revision 0.1.4), which is slower: the channel's worst setup path reads
 +0.265 ns at 0.1.3 and +0.167 ns at 0.1.4. Flat timing's worst setup path,
-+0.112 ns, and the top's worst path in sign-off, +0.385 ns, are the top's
++0.111 ns, and the top's worst path in sign-off, +0.384 ns, are the top's
 `s_axis_tvalid` input.
 
 ## What is closed and what is open
@@ -100,7 +107,8 @@ scripts, each seen to fail on a bad input; CI; the power goals, with the
 power tables of releases 1.1 and 1.2 by kind and unit in `runs/power/`
 (`make power-tables`, `make power-compare`) and every clock gate's duty,
 slack and place in `runs/gates/` (`make gate-report`). Release 1.3 adds the
-DAC format patch and its bench run `test=dac_format` (`eco/dac_format/`),
+DAC format patch and its bench runs `test=dac_format` and
+`test=format_reset` (`eco/dac_format/`),
 the ECO stages with the held-wire route and its check (`mk/eco.mk`), spare
 cells at both levels with their report and power share (`make
 spare-report`, `make spare-power`), and the ECO configurations
@@ -114,10 +122,15 @@ Open:
   shorts at the cluster tie nets. Only 19 of the top's 36 clusters hold a
   free flop, multiplexer and XOR, since its gap clusters hold the
   long-wire mix. No metal-only change has yet used a spare.
-- A `presetn` pulse shorter than about three `clk` cycles during a CTRL
-  write that sets DAC_FORMAT can let the shadow apply that word after the
-  format's reset releases, so the bus returns to offset binary until the
-  copy rewrites CTRL. The bench does not test this case.
+- `test=format_reset` runs on RTL only, at the nominal clocks and outside
+  test mode. It steps the `presetn` start by 1.1 ns across a write and by
+  2.2 ns across the copy (each width offset, so the five widths together
+  cover a grid of about 0.44 ns), because the bench stops at 5 ms of
+  simulated time. Sign-off's gate simulation is full with the released
+  runs, so the new run has no gate-level pass. The format's ready flag,
+  which gives a `clk` cycle of margin between the request synchronizer's
+  stale request and the format reset's release, cannot be seen in
+  zero-delay simulation, and no test fails without it.
 - The hand-off's standby summary leaves out the line that says what was
   made unknown while VDD_CH is off, because its pattern predates the clock
   gate latches in the log's line; the log itself
@@ -212,16 +225,18 @@ and the four level multiplies alone come to about 21,000 synthesized cells.
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it uses and runs
-`make ci` (about 18 minutes): the model's checks, the vector check, the bench from
+`make ci` (20 to 30 minutes): the model's checks, the vector check, the bench from
 random starts, `signoff run --only lock,design,bench,mutants` and `--only
 coverage` on both ECO configurations (the channel's RTL and bench as
-released, the top's patched copies), the channel through global placement
+released, the top's patched copies), the bench run `test=format_reset` on
+the patched RTL, the channel through global placement
 with its checks, `signoff run --early` on both levels, the floorplan
 checks, the four-state simulation, the self-tests of the project's own
 checks (the scan stage's clock gate check, the power tables, the spare
 report and the spare power among them), the unit benches and the mutant
-proofs. A dry run from a clean checkout of 8fa150a with an empty HOME passed
-26 of 26 steps in 18 minutes, with a release build running beside it.
+proofs. A dry run from a clean checkout of 7f6503e with an empty HOME passed
+27 of 27 steps in 31 minutes, with sign-off runs beside it (at 8fa150a, 26
+steps took 18 minutes).
 
 `make signoff` builds release 1.2's databases of both levels to GDS,
 applies both ECOs (`make eco`), runs the `signoff` command on the ECO
@@ -229,9 +244,10 @@ configurations and then the project's own scripts on the ECO'd design:
 `make flat-timing`, `make check-layout`, `make check-ir`, `make check-upf`,
 `make clock-report`, `make sim-four-state`, `make sim-scan`, `make
 sim-standby` (at both formats), `make power-standby`, `make gate-report`,
-`make spare-report`, `make spare-power` and `make handoff`. It took
-104 minutes on eight threads in the release run, with other builds
-beside it, and runs outside CI; `RECORD=--record` renews
+`make spare-report`, `make spare-power` and `make handoff`. From an
+empty build folder it took 104 minutes on eight threads at 8fa150a, with
+other builds beside it, and 41 minutes at 7f6503e with release 1.2's
+databases and the ECOs already built. It runs outside CI; `RECORD=--record` renews
 `runs/signoff.csv`. `make eco-check-handoff` alone collects the hand-off views of
 the ECO'd design of a finished run into `build/eco/handoff/` (`make
 handoff` those of release 1.2 into `build/handoff/`): GDS, netlists with and without
