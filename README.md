@@ -18,7 +18,9 @@ both levels, all made as ECOs on release 1.2's routed databases, so that
 release 1.2's placement, clock trees and wiring stay as they were closed.
 It replaces 8fa150a, whose `clk`-side format could take a CTRL word
 captured before a short `presetn` (run record "DAC format after a short
-presetn"). The locked RTL and bench stay as released. The change is the
+presetn"). Its layout still builds at that commit, and every ECO script
+in the tree serves the current layout. The locked RTL and bench stay as
+released. The change is the
 patch in `eco/dac_format/`, which make applies to copies, and the layout
 takes it by the scripted ECO stages of `mk/eco.mk`, which route only the
 nets that they make or change and hold every other wire. In a build folder
