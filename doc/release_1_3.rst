@@ -104,10 +104,9 @@ the 50 ps that release 1.3 may lose against release 1.2 at each Liberty
 revision, the closest being the top's setup at 0.1.3 (19 ps lower).
 
 Release 1.2's stages gave release 1.2's GDS (channel 01cf5fae7321f40e, top
-05b05ba9d85f4feb) and the channel's ECO the GDS of 8fa150a. For 8fa150a a
-second build from an empty folder at eight threads gave the same stage
-sums at both levels and the same GDS; that second build was not repeated
-for 7f6503e. The run records "Release 1.3 ECO runs" and "DAC format after
+05b05ba9d85f4feb) and the channel's ECO the GDS of 8fa150a. A second build
+(``make eco``) from an empty folder at eight threads, in a clean checkout
+of bf4a46e, gave the same stage sums at both levels and the same ECO GDS. The run records "Release 1.3 ECO runs" and "DAC format after
 a short presetn" give the attempts, the route and spare figures, and the
 simulations.
 

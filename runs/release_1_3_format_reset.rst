@@ -141,5 +141,6 @@ Not run
 ``test=format_reset`` runs on RTL only, at the nominal clocks, and not in
 test mode. Sign-off's gate simulation lists twelve runs, which the
 released runs fill, so the new run has no gate-level pass; the equivalence
-check stands for the netlists. A second build from an empty folder was not
-made for 7f6503e, so the top's ECO GDS sum has been seen once.
+check stands for the netlists. A second build (``make eco``, eight threads) from an
+empty folder in a clean checkout of bf4a46e gave the same 24 stage and ECO
+GDS sums at both levels; it did not stream release 1.2's GDS.

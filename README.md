@@ -38,9 +38,9 @@ The figures below come from that run, the release run, unless the last
 column says otherwise. They need eight threads (`THREADS=8`). The GDS sums
 are, for release 1.2, channel 01cf5fae7321f40e and top 05b05ba9d85f4feb,
 and for release 1.3, channel 9c5c5fd4218ace84 (the same as at 8fa150a) and
-top fe946aebe160ba4a. A second build from an empty folder at eight threads
-gave the same sums at every stage for 8fa150a, and was not repeated for
-7f6503e.
+top fe946aebe160ba4a. A second build (`make eco`) from an empty folder at
+eight threads, in a clean checkout of bf4a46e, gave the same 24 stage and
+ECO GDS sums at both levels.
 
 Release 1.2 (9bc5c20) recovered power at the same function, clock, outline
 and partitioning as release 1.1 (166cf11) and is signed off in its own
