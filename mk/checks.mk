@@ -8,7 +8,8 @@ SIGNOFF_TOP ?= $(BUILD)/signoff/tullow_exc
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: flat-timing check-layout check-ir checks-selftest checks-selftest-flat checks-selftest-layout checks-selftest-ir
+.PHONY: flat-timing check-layout check-ir check-antenna checks-selftest checks-selftest-flat checks-selftest-layout checks-selftest-ir \
+    checks-selftest-antenna
 
 # Flat timing
 # Both levels' final netlists, linked as the top with four channels, and
@@ -87,6 +88,60 @@ check_ir = $(PYTHON) flow/check_ir.py --path-pct $(IR_PATH_PCT) --level tullow_c
 check-ir:
 	$(call check_ir,$(IR_CHANNEL_REPORT),$(IR_TOP_REPORT))
 
+# Antenna ratios on the GDS, blocks and SRAMs included
+# check_antennas sees no metal or gate inside a block or an SRAM, and the
+# kit's antenna deck takes a net as protected once any diffusion joins it,
+# through whatever metal. The copy of the deck made here counts a driver or
+# diode at a layer only when the metal up to that layer joins it, and holds
+# every gate to the limit without a diode. It takes about half an hour on
+# the top.
+ANTENNA_DIR := $(CHECKS_DIR)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+# Every gate over the kit's metal ratio of 200 is listed. The kit's own deck
+# passes them, so this stricter count fails a gate only above 220, or on
+# any other rule.
+ANTENNA_STAND := 220
+ANTENNA_TIMEOUT ?= 7200
+ANTENNA_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+    $(CHANNEL)/tullow_channel.lef
+
+# $(1) folder for the deck
+define antenna_deck
+	@mkdir -p $(1)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	     -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(1)/strict.drc
+	@for change in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "script_dir = '$(ANTENNA_DECKS)'"; do \
+	     [ "$$(grep -cF "$$change" $(1)/strict.drc)" = 1 ] || { echo "check-antenna: the kit's deck no longer takes the change $$change"; exit 1; }; \
+	 done
+endef
+
+# $(1) level, $(2) GDS, $(3) folder
+# The deck takes a report path from its own folder.
+antenna_run = timeout $(ANTENNA_TIMEOUT) klayout -b -r $(3)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(1) \
+    -rd report=$(abspath $(3))/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(3)/$(1).log 2>&1
+
+check-antenna:
+	$(call antenna_deck,$(ANTENNA_DIR))
+	@for file in $(CHANNEL)/8_final.gds $(TOP)/8_final.gds $(CHANNEL)/8_final.def $(TOP)/8_final.def $(ANTENNA_LEFS); do \
+	     [ -f $$file ] || { echo "check-antenna: $$file is missing"; exit 1; }; \
+	 done
+	@rm -f $(ANTENNA_DIR)/*.lyrdb
+	@start=$$(date +%s); \
+	 $(call antenna_run,tullow_channel,$(CHANNEL)/8_final.gds,$(ANTENNA_DIR)) & channel=$$!; \
+	 $(call antenna_run,tullow_exc,$(TOP)/8_final.gds,$(ANTENNA_DIR)) & top=$$!; \
+	 wait $$channel; channel_code=$$?; wait $$top; top_code=$$?; \
+	 echo "check-antenna: deck runs ended with $$channel_code and $$top_code in $$(( $$(date +%s) - start )) s"; \
+	 [ $$channel_code = 0 ] && [ $$top_code = 0 ] || exit 1
+	@status=0; \
+	 $(PYTHON) flow/check_antenna.py --level tullow_channel --report $(ANTENNA_DIR)/tullow_channel.lyrdb \
+	     --log $(ANTENNA_DIR)/tullow_channel.log --def $(CHANNEL)/8_final.def --lef $(ANTENNA_LEFS) --stand $(ANTENNA_STAND) \
+	     > $(ANTENNA_DIR)/tullow_channel.txt || status=1; \
+	 $(PYTHON) flow/check_antenna.py --level tullow_exc --report $(ANTENNA_DIR)/tullow_exc.lyrdb \
+	     --log $(ANTENNA_DIR)/tullow_exc.log --def $(TOP)/8_final.def --block tullow_channel $(CHANNEL)/8_final.def \
+	     --lef $(ANTENNA_LEFS) --stand $(ANTENNA_STAND) > $(ANTENNA_DIR)/tullow_exc.txt || status=1; \
+	 cat $(ANTENNA_DIR)/tullow_channel.txt $(ANTENNA_DIR)/tullow_exc.txt; exit $$status
+
 # Each check on its bad case under tests/cases, which must fail with the
 # findings that the case's expected.txt lists
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
@@ -98,7 +153,7 @@ define expect_failures
 	 done
 endef
 
-checks-selftest: checks-selftest-flat checks-selftest-layout checks-selftest-ir
+checks-selftest: checks-selftest-flat checks-selftest-layout checks-selftest-ir checks-selftest-antenna
 
 checks-selftest-flat:
 	@mkdir -p $(SELFTEST_DIR)/flat
@@ -132,3 +187,24 @@ checks-selftest-ir:
 	 fi
 	$(call expect_failures,$(SELFTEST_DIR)/ir/check_ir.log,tests/cases/checks_ir_bad/expected.txt,checks-selftest-ir)
 	@echo "checks-selftest-ir: the bad reports failed as expected"
+
+# Three inverters on long Metal2, one with a diode beside it and one with a
+# diode that only Metal3 joins: the bare one and the far diode's must fail
+checks-selftest-antenna:
+	$(call antenna_deck,$(SELFTEST_DIR)/antenna)
+	@klayout -b -r tests/cases/antenna_bad/layout.py -rd cells=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	     -rd output=$(SELFTEST_DIR)/antenna/antenna_case.gds > $(SELFTEST_DIR)/antenna/layout.log 2>&1 \
+	 || { cat $(SELFTEST_DIR)/antenna/layout.log; echo "checks-selftest-antenna: the case was not drawn"; exit 1; }
+	@$(call antenna_run,antenna_case,$(SELFTEST_DIR)/antenna/antenna_case.gds,$(SELFTEST_DIR)/antenna) \
+	 || { tail -5 $(SELFTEST_DIR)/antenna/antenna_case.log; echo "checks-selftest-antenna: the deck did not run"; exit 1; }
+	@if $(PYTHON) flow/check_antenna.py --level antenna_case --report $(SELFTEST_DIR)/antenna/antenna_case.lyrdb \
+	     --log $(SELFTEST_DIR)/antenna/antenna_case.log --stand $(ANTENNA_STAND) > $(SELFTEST_DIR)/antenna/check.log 2>&1; then \
+	     echo "checks-selftest-antenna: the bad case passed"; exit 1; \
+	 fi
+	@while read verdict gate; do \
+	     grep -qF "$$verdict antenna antenna_case: gate at ($$gate)" $(SELFTEST_DIR)/antenna/check.log || \
+	     { cat $(SELFTEST_DIR)/antenna/check.log; echo "checks-selftest-antenna: no $$verdict at $$gate"; exit 1; }; \
+	 done < tests/cases/antenna_bad/expected.txt
+	@[ "$$(grep -c '^FAIL\|^OVER' $(SELFTEST_DIR)/antenna/check.log)" = "$$(wc -l < tests/cases/antenna_bad/expected.txt)" ] || \
+	 { cat $(SELFTEST_DIR)/antenna/check.log; echo "checks-selftest-antenna: the protected gate was listed too"; exit 1; }
+	@echo "checks-selftest-antenna: the bare gate and the gate whose diode only Metal3 joins failed, and the gate at 210 was listed, as expected"

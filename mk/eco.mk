@@ -73,7 +73,8 @@ endef
 # Spare cells, then the nets that the ECO made or changed are routed with
 # every other wire held, and the gaps are filled
 # $(1) level, $(2) folder, $(3) start database, $(4) nets file of the
-# stage before, if any, $(5) release 1.2's DEF of the level
+# stage before, if any, $(5) release 1.2's DEF of the level, $(6) the
+# stage whose database the routing takes (9_1_spares or 9_1_diodes)
 define eco_level
 $(2)/stamps/9_1_spares.sha: $(3) FORCE
 	$$(call stamp,$(3) $(4) flow/eco_spares.tcl flow/eco_spares_$(1).tcl flow/eco_procs.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
@@ -81,14 +82,27 @@ $(2)/9_1_spares.odb: $(2)/stamps/9_1_spares.sha
 	@mkdir -p $(2) && rm -f $(2)/9_eco_nets.txt
 	@$(if $(4),cp $(4) $(2)/9_eco_nets.txt,touch $(2)/9_eco_nets.txt)
 	$$(call eco_run,$(1),$(2),9_1_spares,env IN_DB=$(3) OUT_DB=$$@ $$(OPENROAD) flow/eco_spares.tcl)
+	@cp $(2)/9_eco_nets.txt $(2)/9_1_spares_nets.txt
+
+# Antenna diodes at the gates behind the level's inputs and at its SRAMs'
+# inputs. Only the channel's routing takes this stage, since the top's flow
+# puts a diode at every channel pin and at every gate that one drives.
+$(2)/stamps/9_1_diodes.sha: $(2)/9_1_spares.odb FORCE
+	$$(call stamp,$$< $(2)/9_1_spares_nets.txt flow/eco_diodes.tcl flow/eco_procs.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/9_1_diodes.odb: $(2)/stamps/9_1_diodes.sha
+	@cp $(2)/9_1_spares_nets.txt $(2)/9_eco_nets.txt
+	$$(call eco_run,$(1),$(2),9_1_diodes,env IN_DB=$(2)/9_1_spares.odb OUT_DB=$$@ $$(OPENROAD) flow/eco_diodes.tcl)
+	@cp $(2)/9_eco_nets.txt $(2)/9_1_diodes_nets.txt
 
 # Pin access: cells under held wires move, then a short trial route finds
 # the pins that the router still cannot reach cleanly, and those cells move
-# again
-$(2)/stamps/9_1_access.sha: $(2)/9_1_spares.odb FORCE
+# again. The spare stage rewrites the list of nets whenever it runs, so the
+# list of the stage that routing takes is laid down again first.
+$(2)/stamps/9_1_access.sha: $(2)/$(6).odb FORCE
+	@cmp -s $(2)/$(6)_nets.txt $(2)/9_eco_nets.txt || cp $(2)/$(6)_nets.txt $(2)/9_eco_nets.txt
 	$$(call stamp,$$< $(5) $(2)/9_eco_nets.txt flow/eco_access.tcl flow/eco_route_held.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
 $(2)/9_1_access.odb: $(2)/stamps/9_1_access.sha
-	$$(call eco_run,$(1),$(2),9_1_access_0,env START_DEF=$(5) IN_DB=$(2)/9_1_spares.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_0.odb $$(OPENROAD) flow/eco_access.tcl)
+	$$(call eco_run,$(1),$(2),9_1_access_0,env START_DEF=$(5) IN_DB=$(2)/$(6).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_0.odb $$(OPENROAD) flow/eco_access.tcl)
 	$$(foreach round,1 2 3,$$(call eco_access_round,$(1),$(2),$(5),$$(round)))
 	cp $(2)/9_1_access_3.odb $$@
 
@@ -104,8 +118,8 @@ $(2)/8_final.odb $(2)/8_final.def $(2)/8_final.v &: $(2)/stamps/8_final.sha
 	$$(call eco_run,$(1),$(2),8_final,env IN_DB=$(2)/9_2_route.odb $$(OPENROAD) flow/eco_final.tcl)
 endef
 
-$(eval $(call eco_level,tullow_channel,$(ECO_CHANNEL),$(BACKEND_CHANNEL)/8_final.odb,,$(BACKEND_CHANNEL)/8_final.def))
-$(eval $(call eco_level,tullow_exc,$(ECO_TOP),$(ECO_TOP)/9_0_function.odb,$(ECO_TOP)/9_0_function_nets.txt,$(BACKEND_TOP)/8_final.def))
+$(eval $(call eco_level,tullow_channel,$(ECO_CHANNEL),$(BACKEND_CHANNEL)/8_final.odb,,$(BACKEND_CHANNEL)/8_final.def,9_1_diodes))
+$(eval $(call eco_level,tullow_exc,$(ECO_TOP),$(ECO_TOP)/9_0_function.odb,$(ECO_TOP)/9_0_function_nets.txt,$(BACKEND_TOP)/8_final.def,9_1_spares))
 
 # GDS of both levels; the top merges the ECO'd channel
 ECO_TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHANNEL)/tullow_channel.lef
@@ -146,7 +160,7 @@ ECO_CHECK_VARS = FLOW=$(ECO_FLOW) SIGNOFF_CHANNEL=$(BUILD)/signoff/tullow_channe
     $(foreach level,tullow_channel tullow_exc,GATE_SPEF_$(level)=$(BUILD)/signoff/$(level)_eco/parasitics/slow_1p08V_125C.spef \
         GATE_ACTIVITY_$(level)=$(BUILD)/signoff/$(level)_eco/activity/activity.tcl)
 
-ECO_CHECKS := flat-timing check-layout check-ir check-upf clock-report power-standby gate-report handoff
+ECO_CHECKS := flat-timing check-layout check-ir check-antenna check-upf clock-report power-standby gate-report handoff
 .PHONY: $(addprefix eco-check-,$(ECO_CHECKS))
 
 $(addprefix eco-check-,$(ECO_CHECKS)):

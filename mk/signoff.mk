@@ -9,8 +9,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 SIGNOFF_JOBS ?= 3
 SIGNOFF_STEPS := backend backend-top eco-channel eco-top signoff-channel signoff-top flat-timing check-layout \
-                 check-ir check-upf clock-report sim-four-state sim-scan sim-standby power-standby gate-report \
-                 spare-report spare-power handoff
+                 check-ir check-antenna check-upf clock-report sim-four-state sim-scan sim-standby power-standby \
+                 gate-report spare-report spare-power handoff
 
 .PHONY: signoff signoff-steps signoff-channel signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -47,6 +47,7 @@ $(eval $(call signoff_step,signoff-top,eco-top signoff-channel,signoff-top-eco))
 $(eval $(call signoff_step,flat-timing,signoff-top,eco-check-flat-timing))
 $(eval $(call signoff_step,check-layout,eco-top,eco-check-check-layout))
 $(eval $(call signoff_step,check-ir,signoff-top,eco-check-check-ir))
+$(eval $(call signoff_step,check-antenna,eco-top,eco-check-check-antenna))
 $(eval $(call signoff_step,check-upf,eco-top,eco-check-check-upf))
 $(eval $(call signoff_step,clock-report,signoff-top,eco-check-clock-report))
 $(eval $(call signoff_step,sim-four-state,,eco-sim-four-state))

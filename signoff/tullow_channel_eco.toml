@@ -1,8 +1,9 @@
 include = "signoff/tullow_channel.limits.toml"
 design = "designs/tullow_channel.json"
 
-# Release 1.3: spare cells only, so the netlist still equals release 1.2's
-# synthesis, and the ECO database is compared with release 1.2's routed one
+# Release 1.3: spare cells and antenna diodes only, so the netlist still
+# equals release 1.2's synthesis, and the ECO database is compared with
+# release 1.2's routed one
 [files]
 synth = "build/flow/tullow_channel/1_synth.v"
 odb = "build/eco/flow/tullow_channel/8_final.odb"
@@ -11,7 +12,7 @@ gds = "build/eco/flow/tullow_channel/8_final.gds"
 [frozen]
 start = "build/flow/tullow_channel/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2's layout is frozen, and the ECO only adds spare cells in free sites"
+reason = "release 1.2's layout is frozen, and the ECO only adds spare cells and antenna diodes in free sites"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,197 @@
+# Antenna diodes at a block's inputs and at its SRAMs' inputs, on a routed
+# database, without moving any cell
+# The top's wire into a channel input and an SRAM's wire inside the macro
+# both count against the gate that they reach, and check_antennas sees
+# neither. A diode counts only from the metal that joins it, so each gate
+# that an input drives gets one at the nearest free site, and the pin gets
+# one too where the fanout limit leaves room. The pin edge is crowded, and
+# a diode that lands far away may still be joined through a higher metal
+# than the gate's.
+
+source flow/kit.tcl
+source flow/$::env(LEVEL)_settings.tcl
+source flow/eco_procs.tcl
+set out $::env(OUT)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+require_files $::env(IN_DB)
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set fanout_limit 8
+
+set start_places [dict create]
+foreach inst [$block getInsts] {
+    if {![eco_is_filler [$inst getMaster]]} {
+        dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+eco_read_rows
+
+# Loads as the fanout check counts them: input pins and output ports
+proc fanout {net} {
+    set count [eco_loads $net]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    return [list $x $y]
+}
+
+# Wanted diodes: net, point, what stands there
+set wanted {}
+set short {}
+
+# Block inputs
+# Clock nets keep the released tree: diodes on the channel's clock port net
+# made its insertion delay 40 to 50 ps longer in a trial, and the top's tree
+# is balanced to that delay. make check-antenna judges them as they are.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend gates $iterm
+        }
+    }
+    if {[llength $gates] == 0} continue
+    set room [expr {$fanout_limit - [fanout $net]}]
+    if {$room < [llength $gates]} {
+        lappend short [format "%-32s port, %d gates, room for %d diodes" [$net getName] [llength $gates] $room]
+        continue
+    }
+    foreach iterm $gates {
+        lappend wanted [list $net [pin_point $iterm] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {$room > [llength $gates]} {
+        set box [$bterm getBBox]
+        lappend wanted [list $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] "port [$bterm getName]"]
+    }
+}
+
+# SRAM inputs
+# The halo keeps every cell at least 40 um from an SRAM's pins. A pin tied
+# to a constant is driven by its tie cell's diffusion from the first rows
+# below the halo, where a diode would stand too, so it gets none.
+set sram_pins 0
+set sram_tied 0
+set tie_cells [list [lindex $tie_low 0] [lindex $tie_high 0]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        incr sram_pins
+        set driver [eco_driver $net]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_cells} {
+            incr sram_tied
+            continue
+        }
+        if {[fanout $net] >= $fanout_limit} {
+            lappend short [format "%-32s %s/%s, no room" [$net getName] [$inst getName] [[$iterm getMTerm] getName]]
+            continue
+        }
+        lappend wanted [list $net [pin_point $iterm] "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+}
+
+# Placement and connection
+# Fanout is counted again for each diode, since several SRAM pins can share
+# one net.
+set placed_lines {}
+set index 0
+set distances {}
+foreach item $wanted {
+    lassign $item net point target
+    if {[fanout $net] >= $fanout_limit} {
+        lappend short [format "%-32s %s, no room left" [$net getName] $target]
+        continue
+    }
+    set diode [eco_new_inst $antenna_diode eco_diode_$index]
+    set distance [dbu_to_um [eco_place $diode {*}$point]]
+    eco_connect $diode A $net
+    lappend distances $distance
+    lappend placed_lines [format "%-16s %-32s %-48s %6.1f" [$diode getName] [$net getName] $target $distance]
+    incr index
+}
+
+set fillers_added [eco_refill $fill_cells]
+global_connect
+check_placement -verbose
+
+# Nothing of the start moved
+set moved 0
+dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+        puts "moved or removed: $name"
+        incr moved
+    }
+}
+if {$moved} {
+    error "$moved cells of the start database moved or went"
+}
+
+set unpowered 0
+foreach inst [$block getInsts] {
+    if {![string match eco_diode_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unpowered
+        }
+    }
+}
+if {$unpowered} {
+    error "$unpowered supply pins of the diodes are open after global_connect"
+}
+
+# Over the fanout limit
+set over {}
+foreach name $eco_nets {
+    if {[fanout [$block findNet $name]] > $fanout_limit} {
+        lappend over $name
+    }
+}
+if {[llength $over]} {
+    error "nets over the fanout limit of $fanout_limit: [join $over {, }]"
+}
+
+write_db $::env(OUT_DB)
+eco_write_nets $out/9_eco_nets.txt
+
+set report [open $reports/9_diodes.txt w]
+puts $report "Antenna diodes of $top, from $::env(IN_DB)"
+puts $report ""
+puts $report [format "%d diodes on %d nets; %d SRAM input pins, %d of them tied" $index [llength $eco_nets] $sram_pins $sram_tied]
+if {$index} {
+    puts $report [format "distance from the pin to the diode's centre: mean %.1f um, largest %.1f um" \
+        [expr {[tcl::mathop::+ {*}$distances] / $index}] [tcl::mathfunc::max {*}$distances]]
+}
+puts $report "fillers: $eco_fillers_removed removed, $fillers_added added"
+puts $report "cells of the start that moved or went: $moved"
+puts $report ""
+puts $report "Pins left without a diode by the fanout limit: [llength $short]"
+foreach line $short {
+    puts $report "  $line"
+}
+puts $report ""
+puts $report [format "%-16s %-32s %-48s %6s" diode net "beside" um]
+foreach line $placed_lines {
+    puts $report $line
+}
+close $report
+
+set file [open $reports/9_diodes.txt]
+puts [read $file]
+close $file
