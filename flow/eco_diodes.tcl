@@ -52,13 +52,42 @@ proc pin_point {iterm} {
 set wanted {}
 set short {}
 
+# An input that reaches asynchronous reset pins through buffers
+proc drives_reset {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {[$current getName] in $seen} continue
+        lappend seen [$current getName]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                return 1
+            }
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return 0
+}
+
 # Block inputs
-# Clock nets keep the released tree: diodes on the channel's clock port net
-# made its insertion delay 40 to 50 ps longer in a trial, and the top's tree
-# is balanced to that delay. make check-antenna judges them as they are.
+# Clock and reset inputs keep their released wiring. In a trial, diodes on
+# the clock port net made the channel's insertion delay 40 to 50 ps longer,
+# and the top's tree is balanced to it, and the two on rst_n, 39 and 64 um
+# away, took 0.09 ns off the recovery path, more than the 50 ps that the
+# ECO may cost. make check-antenna judges both nets as they are.
+set skipped {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" || [drives_reset $net]} {
+        lappend skipped [$bterm getName]
+        continue
+    }
     set gates {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
@@ -181,6 +210,7 @@ if {$index} {
 puts $report "fillers: $eco_fillers_removed removed, $fillers_added added"
 puts $report "cells of the start that moved or went: $moved"
 puts $report ""
+puts $report "Clock and reset inputs, left as they are: [join $skipped {, }]"
 puts $report "Pins left without a diode by the fanout limit: [llength $short]"
 foreach line $short {
     puts $report "  $line"
