@@ -4,9 +4,9 @@
 # both count against the gate that they reach, and check_antennas sees
 # neither. A diode counts only from the metal that joins it, so each gate
 # that an input drives gets one at the nearest free site, and the pin gets
-# one too where the fanout limit leaves room. The pin edge is crowded, and
-# a diode that lands far away may still be joined through a higher metal
-# than the gate's.
+# one too where the fanout limit leaves room. The pin edge is crowded, so
+# a diode may land 60 um away, and the routing takes these nets first on
+# the layers up to the pins' own to join it low.
 
 source flow/kit.tcl
 source flow/$::env(LEVEL)_settings.tcl
@@ -81,6 +81,7 @@ proc drives_reset {net} {
 # away, took 0.09 ns off the recovery path, more than the 50 ps that the
 # ECO may cost. make check-antenna judges both nets as they are.
 set skipped {}
+set input_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -100,6 +101,7 @@ foreach bterm [$block getBTerms] {
         lappend short [format "%-32s port, %d gates, room for %d diodes" [$net getName] [llength $gates] $room]
         continue
     }
+    lappend input_nets [$net getName]
     foreach iterm $gates {
         lappend wanted [list $net [pin_point $iterm] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
@@ -198,6 +200,13 @@ if {[llength $over]} {
 
 write_db $::env(OUT_DB)
 eco_write_nets $out/9_eco_nets.txt
+
+# Input nets with diodes, which the routing takes first on low layers
+set file [open $out/9_1_diodes_inputs.txt w]
+foreach name $input_nets {
+    puts $file $name
+}
+close $file
 
 set report [open $reports/9_diodes.txt w]
 puts $report "Antenna diodes of $top, from $::env(IN_DB)"

@@ -123,7 +123,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 
-# Global routing as in the routing stage
+# Global routing as in the routing stage, up to a lower layer if the stage
+# asks for one
+if {[info exists ::env(ROUTE_TOP_LAYER)]} {
+    set routing_layers [list [lindex $routing_layers 0] $::env(ROUTE_TOP_LAYER)]
+}
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

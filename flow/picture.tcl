@@ -70,22 +70,29 @@ foreach bterm [$block getBTerms] {
 }
 
 # Cells that a start database did not have (START_DEF, optional): spare
-# cells in orange, other logic cells of an ECO in magenta, each drawn over
-# 3 x 3 pixels so that a single gate shows (a spare cell is one whose name
-# holds spare_, its clock buffer included); fill, diodes and taps are left
-# out
+# cells in orange, antenna diodes in cyan, other logic cells of an ECO in
+# magenta, each drawn over 3 x 3 pixels so that a single gate shows (a
+# spare cell is one whose name holds spare_, its clock buffer included);
+# fill and taps are left out
 if {[info exists ::env(START_DEF)]} {
     set start_cells [def_cell_names $::env(START_DEF)]
-    set marked {spare 0 eco 0}
+    set marked {spare 0 diode 0 eco 0}
+    set colours {spare {255 140 0} diode {0 200 230} eco {240 60 240}}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[dict exists $start_cells [string map {\\ {}} [$inst getName]]]
-            || [regexp {^sg13g2_(fill|decap|antenna)} $master] || [[$inst getMaster] isBlock]} {
+            || [regexp {^sg13g2_(fill|decap)} $master] || [[$inst getMaster] isBlock]} {
             continue
         }
-        set kind [expr {[string match *spare_* [$inst getName]] ? "spare" : "eco"}]
+        if {[string match *spare_* [$inst getName]]} {
+            set kind spare
+        } elseif {[string match sg13g2_antenna* $master]} {
+            set kind diode
+        } else {
+            set kind eco
+        }
         dict incr marked $kind
-        set colour [expr {$kind eq "spare" ? {255 140 0} : {240 60 240}}]
+        set colour [dict get $colours $kind]
         lassign [eco_picture_center $inst] x y
         for {set dx -1} {$dx <= 1} {incr dx} {
             for {set dy -1} {$dy <= 1} {incr dy} {
@@ -95,7 +102,7 @@ if {[info exists ::env(START_DEF)]} {
             }
         }
     }
-    puts "Picture marks: [dict get $marked spare] spare cells, [dict get $marked eco] other new cells"
+    puts "Picture marks: [dict get $marked spare] spare cells, [dict get $marked diode] diodes, [dict get $marked eco] other new cells"
 }
 
 # Image rows, north first

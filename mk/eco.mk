@@ -74,7 +74,9 @@ endef
 # every other wire held, and the gaps are filled
 # $(1) level, $(2) folder, $(3) start database, $(4) nets file of the
 # stage before, if any, $(5) release 1.2's DEF of the level, $(6) the
-# stage whose database the routing takes (9_1_spares or 9_1_diodes)
+# stage whose database the routing takes (9_1_spares or 9_1_diodes), $(7)
+# the top layer of the first routing pass over the input nets with diodes,
+# if the level has one
 define eco_level
 $(2)/stamps/9_1_spares.sha: $(3) FORCE
 	$$(call stamp,$(3) $(4) flow/eco_spares.tcl flow/eco_spares_$(1).tcl flow/eco_procs.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
@@ -106,11 +108,24 @@ $(2)/9_1_access.odb: $(2)/stamps/9_1_access.sha
 	$$(foreach round,1 2 3,$$(call eco_access_round,$(1),$(2),$(5),$$(round)))
 	cp $(2)/9_1_access_3.odb $$@
 
-$(2)/stamps/9_2_route.sha: $(2)/9_1_access.odb FORCE
+ifneq ($(7),)
+# Every listed net first, on the layers up to the input pins' own, and only
+# the input nets with diodes keep that route, so that every diode joins its
+# gates and pin through metal no higher than the wire that arrives at the
+# pin. Routing them alone left other listed pins under their Metal2.
+$(2)/stamps/9_2_route_inputs.sha: $(2)/9_1_access.odb FORCE
 	$$(call stamp,$$< $(2)/9_eco_nets.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/9_2_route_inputs.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
+$(2)/9_2_route_inputs.odb: $(2)/stamps/9_2_route_inputs.sha
+	$$(call eco_run,$(1),$(2),9_2_route_inputs,env IN_DB=$(2)/9_1_access.odb NETS=$(2)/9_eco_nets.txt ROUTE_TOP_LAYER=$(7) OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
+endif
+
+$(2)/stamps/9_2_route.sha: $(if $(7),$(2)/9_2_route_inputs.odb,$(2)/9_1_access.odb) FORCE
+	@$(if $(7),grep -vxF -f $(2)/9_1_diodes_inputs.txt $(2)/9_eco_nets.txt > $(2)/9_2_route_nets.txt,cp $(2)/9_eco_nets.txt $(2)/9_2_route_nets.txt)
+	$$(call stamp,$$< $(2)/9_2_route_nets.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
 $(2)/9_2_route.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
 $(2)/9_2_route.odb: $(2)/stamps/9_2_route.sha
-	$$(call eco_run,$(1),$(2),9_2_route,env IN_DB=$(2)/9_1_access.odb NETS=$(2)/9_eco_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
+	$$(call eco_run,$(1),$(2),9_2_route,env IN_DB=$(if $(7),$(2)/9_2_route_inputs.odb,$(2)/9_1_access.odb) NETS=$(2)/9_2_route_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
 
 $(2)/stamps/8_final.sha: $(2)/9_2_route.odb FORCE
 	$$(call stamp,$$< flow/eco_final.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
@@ -118,8 +133,9 @@ $(2)/8_final.odb $(2)/8_final.def $(2)/8_final.v &: $(2)/stamps/8_final.sha
 	$$(call eco_run,$(1),$(2),8_final,env IN_DB=$(2)/9_2_route.odb $$(OPENROAD) flow/eco_final.tcl)
 endef
 
-$(eval $(call eco_level,tullow_channel,$(ECO_CHANNEL),$(BACKEND_CHANNEL)/8_final.odb,,$(BACKEND_CHANNEL)/8_final.def,9_1_diodes))
-$(eval $(call eco_level,tullow_exc,$(ECO_TOP),$(ECO_TOP)/9_0_function.odb,$(ECO_TOP)/9_0_function_nets.txt,$(BACKEND_TOP)/8_final.def,9_1_spares))
+# Every channel input pin is on Metal3.
+$(eval $(call eco_level,tullow_channel,$(ECO_CHANNEL),$(BACKEND_CHANNEL)/8_final.odb,,$(BACKEND_CHANNEL)/8_final.def,9_1_diodes,Metal3))
+$(eval $(call eco_level,tullow_exc,$(ECO_TOP),$(ECO_TOP)/9_0_function.odb,$(ECO_TOP)/9_0_function_nets.txt,$(BACKEND_TOP)/8_final.def,9_1_spares,))
 
 # GDS of both levels; the top merges the ECO'd channel
 ECO_TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHANNEL)/tullow_channel.lef
