@@ -450,3 +450,53 @@ clock tree; their hold figure is the fast corner's.
      - 0
      - 0
      - 258,519
+   * - `Antenna ratios on the GDS <release_1_3_antenna.rst>`_, 5e0271b rebuilt, stricter antenna count failed (top 312.9)
+     - 5e0271b
+     - top
+     - ECO GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `Antenna ratios on the GDS <release_1_3_antenna.rst>`_, diodes on rst_n too, SIGNOFF PASS, recovery path 90 ps lower, stopped
+     - 7ee8598
+     - channel
+     - sign-off
+     - +0.175
+     - 0.0
+     - +0.122
+     - 0
+     - 0
+     - 446,150
+   * - `Antenna ratios on the GDS <release_1_3_antenna.rst>`_, clock and reset inputs left out, SIGNOFF PASS, stricter count failed (top 248.7), stopped
+     - 0d49bb2
+     - channel
+     - sign-off
+     - +0.262
+     - 0.0
+     - +0.122
+     - 0
+     - 0
+     - 446,140
+   * - `Antenna ratios on the GDS <release_1_3_antenna.rst>`_, input nets routed low, release run, ECO, SIGNOFF PASS
+     - 21c80c8
+     - channel
+     - sign-off
+     - +0.255
+     - 0.0
+     - +0.122
+     - 0
+     - 0
+     - 446,139
+   * - `Antenna ratios on the GDS <release_1_3_antenna.rst>`_, input nets routed low, release run, ECO, SIGNOFF PASS
+     - 21c80c8
+     - top
+     - sign-off
+     - +0.384
+     - 0.0
+     - +0.107
+     - 0
+     - 0
+     - 258,519
