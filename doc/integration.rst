@@ -326,6 +326,19 @@ The flow keeps the diodes. The top's hand-off LEF has not been read back
 here. Where a LEF of the block without those areas is used, the
 chip should put a diode on each net that it routes to a block input.
 
+Neither sign-off's antenna check nor the kit's deck counts a diode only
+from the metal that joins it, and at 7f6503e the top's GDS held two channel
+inputs at 312.9 and 258.7 in that count, where the top's diode at the pin
+joined the wire through a higher metal. The channel's ECO therefore places
+a diode beside every gate behind a channel input other than ``clk`` and
+``rst_n``, one at each of those input pins, and one at each SRAM input that
+logic drives, and routes those input nets on Metal2 and Metal3 only, so
+that the diodes join them below any metal of the top's. ``make
+check-antenna`` runs the kit's deck with that count on the GDS of both
+levels, and finds no gate over 200 at 21c80c8 (run record "Antenna ratios
+on the GDS"). These diodes sit on VDD_CH, so a channel input must stay low
+while the rail is off, as the sequencer holds it.
+
 Spare cells
 -----------
 

@@ -158,6 +158,14 @@ current, passed all 20 steps in 51 minutes, with a CI dry run beside it::
     antenna tullow_exc: 0 gate shapes over a limit, 0 of them over 220 or on another rule
     signoff: 20 passed, 0 failed
 
+From a clean checkout of 7a7deb2, which holds the recorded figures, on the
+same build::
+
+    signoff run signoff/tullow_channel_eco.toml --release --out build/signoff/rel_channel_eco
+    SIGNOFF PASS tullow_channel_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff run signoff/tullow_exc_eco.toml --release --out build/signoff/rel_exc_eco
+    SIGNOFF PASS tullow_exc_eco: 32 passed; not applicable: rebuilt, faults
+
 =====================================  =====================  =====================
 Figure                                 7f6503e                21c80c8
 =====================================  =====================  =====================
@@ -196,5 +204,10 @@ Not run
 -------
 
 The stricter count runs outside CI, in ``make signoff``, because it takes
-about ten minutes a level. Its standing bar of 220 is not the kit's: every
-gate over 200 is listed, and the kit's own deck passes them.
+about ten minutes a level; CI runs its self-test. Its standing bar of 220
+is not the kit's: every gate over 200 is listed, and the kit's own deck
+passes them. The kit's unchanged antenna deck was not run on the final
+GDS, and the diode stage's final route was built at eight threads only (a
+trial with the diodes on ``rst_n`` gave the same route at four and eight).
+The channel's paths through its input ports were not timed apart from
+flat timing.
