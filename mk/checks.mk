@@ -8,8 +8,8 @@ SIGNOFF_TOP ?= $(BUILD)/signoff/tullow_exc
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: flat-timing check-layout check-ir check-antenna checks-selftest checks-selftest-flat checks-selftest-layout checks-selftest-ir \
-    checks-selftest-antenna
+.PHONY: flat-timing check-layout check-ir check-antenna check-timing-bars checks-selftest checks-selftest-flat checks-selftest-layout \
+    checks-selftest-ir checks-selftest-antenna checks-selftest-timing-bars
 
 # Flat timing
 # Both levels' final netlists, linked as the top with four channels, and
@@ -88,6 +88,23 @@ check_ir = $(PYTHON) flow/check_ir.py --path-pct $(IR_PATH_PCT) --level tullow_c
 check-ir:
 	$(call check_ir,$(IR_CHANNEL_REPORT),$(IR_TOP_REPORT))
 
+# Timing against release 1.2
+# Setup and hold of both levels at both Liberty revisions may lie at most
+# 50 ps below release 1.2's recorded figures: sign-off's (0.1.3), the
+# channel's final reports and flat timing (0.1.4). Run it after sign-off
+# and flat timing.
+TIMING_BARS_RECORDED := runs/signoff.csv
+TIMING_BARS_RECORDED_KIT := runs/release_1_2_kit_timing.csv
+
+# $(1) channel sign-off report, $(2) top sign-off report, $(3) channel
+# reports folder, $(4) flat timing logs
+check_timing_bars = $(PYTHON) flow/check_timing_bars.py --recorded $(TIMING_BARS_RECORDED) \
+    --recorded-kit $(TIMING_BARS_RECORDED_KIT) --signoff-channel $(1) --signoff-top $(2) \
+    --channel-reports $(3) --flat-logs $(4)
+
+check-timing-bars:
+	$(call check_timing_bars,$(SIGNOFF_CHANNEL)/report.json,$(SIGNOFF_TOP)/report.json,$(CHANNEL)/reports,$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode).log))
+
 # Antenna ratios on the GDS, blocks and SRAMs included
 # check_antennas sees no metal or gate inside a block or an SRAM, and the
 # kit's antenna deck takes a net as protected once any diffusion joins it,
@@ -153,7 +170,7 @@ define expect_failures
 	 done
 endef
 
-checks-selftest: checks-selftest-flat checks-selftest-layout checks-selftest-ir checks-selftest-antenna
+checks-selftest: checks-selftest-flat checks-selftest-layout checks-selftest-ir checks-selftest-antenna checks-selftest-timing-bars
 
 checks-selftest-flat:
 	@mkdir -p $(SELFTEST_DIR)/flat
@@ -208,3 +225,20 @@ checks-selftest-antenna:
 	@[ "$$(grep -c '^FAIL\|^OVER' $(SELFTEST_DIR)/antenna/check.log)" = "$$(wc -l < tests/cases/antenna_bad/expected.txt)" ] || \
 	 { cat $(SELFTEST_DIR)/antenna/check.log; echo "checks-selftest-antenna: the protected gate was listed too"; exit 1; }
 	@echo "checks-selftest-antenna: the bare gate and the gate whose diode only Metal3 joins failed, and the gate at 210 was listed, as expected"
+
+# A channel 51 ps below release 1.2 at 0.1.4, a top hold 60 ps below at
+# 0.1.3 and a flat log without its hold lines must each fail
+TIMING_BARS_CASE := tests/cases/timing_bars_bad
+checks-selftest-timing-bars:
+	@mkdir -p $(SELFTEST_DIR)/timing_bars
+	@if $(call check_timing_bars,$(TIMING_BARS_CASE)/tullow_channel.json,$(TIMING_BARS_CASE)/tullow_exc.json,$(TIMING_BARS_CASE)/reports,$(foreach mode,$(FLAT_MODES),$(TIMING_BARS_CASE)/flat/$(mode).txt)) \
+	     > $(SELFTEST_DIR)/timing_bars/check.log 2>&1; then \
+	     cat $(SELFTEST_DIR)/timing_bars/check.log; echo "checks-selftest-timing-bars: the bad figures passed"; exit 1; \
+	 fi
+	@while read finding; do \
+	     grep -qF "FAIL timing-bars: $$finding" $(SELFTEST_DIR)/timing_bars/check.log || \
+	     { cat $(SELFTEST_DIR)/timing_bars/check.log; echo "checks-selftest-timing-bars: no FAIL $$finding"; exit 1; }; \
+	 done < $(TIMING_BARS_CASE)/expected.txt
+	@[ "$$(grep -c '^FAIL' $(SELFTEST_DIR)/timing_bars/check.log)" = "$$(wc -l < $(TIMING_BARS_CASE)/expected.txt)" ] || \
+	 { cat $(SELFTEST_DIR)/timing_bars/check.log; echo "checks-selftest-timing-bars: a figure within its bar failed too"; exit 1; }
+	@echo "checks-selftest-timing-bars: the figures past their bars and the log without hold failed, as expected"

@@ -176,7 +176,7 @@ ECO_CHECK_VARS = FLOW=$(ECO_FLOW) SIGNOFF_CHANNEL=$(BUILD)/signoff/tullow_channe
     $(foreach level,tullow_channel tullow_exc,GATE_SPEF_$(level)=$(BUILD)/signoff/$(level)_eco/parasitics/slow_1p08V_125C.spef \
         GATE_ACTIVITY_$(level)=$(BUILD)/signoff/$(level)_eco/activity/activity.tcl)
 
-ECO_CHECKS := flat-timing check-layout check-ir check-antenna check-upf clock-report power-standby gate-report handoff
+ECO_CHECKS := flat-timing check-timing-bars check-layout check-ir check-antenna check-upf clock-report power-standby gate-report handoff
 .PHONY: $(addprefix eco-check-,$(ECO_CHECKS))
 
 $(addprefix eco-check-,$(ECO_CHECKS)):

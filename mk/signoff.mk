@@ -8,7 +8,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 SIGNOFF_JOBS ?= 3
-SIGNOFF_STEPS := backend backend-top eco-channel eco-top signoff-channel signoff-top flat-timing check-layout \
+SIGNOFF_STEPS := backend backend-top eco-channel eco-top signoff-channel signoff-top flat-timing check-timing-bars check-layout \
                  check-ir check-antenna check-upf clock-report sim-four-state sim-scan sim-standby power-standby \
                  gate-report spare-report spare-power handoff
 
@@ -45,6 +45,7 @@ $(eval $(call signoff_step,eco-top,backend-top eco-channel))
 $(eval $(call signoff_step,signoff-channel,eco-channel,signoff-channel-eco))
 $(eval $(call signoff_step,signoff-top,eco-top signoff-channel,signoff-top-eco))
 $(eval $(call signoff_step,flat-timing,signoff-top,eco-check-flat-timing))
+$(eval $(call signoff_step,check-timing-bars,flat-timing,eco-check-check-timing-bars))
 $(eval $(call signoff_step,check-layout,eco-top,eco-check-check-layout))
 $(eval $(call signoff_step,check-ir,signoff-top,eco-check-check-ir))
 $(eval $(call signoff_step,check-antenna,eco-top,eco-check-check-antenna))
