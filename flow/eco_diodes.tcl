@@ -3,10 +3,10 @@
 # The top's wire into a channel input and an SRAM's wire inside the macro
 # both count against the gate that they reach, and check_antennas sees
 # neither. A diode counts only from the metal that joins it, so each gate
-# that an input drives gets one at the nearest free site, and the pin gets
-# one too where the fanout limit leaves room. The pin edge is crowded, so
-# a diode may land 60 um away, and the routing takes these nets first on
-# the layers up to the pins' own to join it low.
+# that an input drives, and each SRAM input that logic drives, gets one at
+# the nearest free site. The routing keeps every net's released wire and
+# adds only a short branch from the gate or SRAM pin to its diode, on the
+# layers up to the input pins' own (flow/eco_route_held.tcl, STUBS).
 
 source flow/kit.tcl
 source flow/$::env(LEVEL)_settings.tcl
@@ -48,7 +48,7 @@ proc pin_point {iterm} {
     return [list $x $y]
 }
 
-# Wanted diodes: net, point, what stands there
+# Wanted diodes: net, point, the pin that the diode serves
 set wanted {}
 set short {}
 
@@ -81,7 +81,6 @@ proc drives_reset {net} {
 # away, took 0.09 ns off the recovery path, more than the 50 ps that the
 # ECO may cost. make check-antenna judges both nets as they are.
 set skipped {}
-set input_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -89,9 +88,11 @@ foreach bterm [$block getBTerms] {
         lappend skipped [$bterm getName]
         continue
     }
+    # The flow's own antenna cells on the net are diodes already.
     set gates {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && [$master getName] ne $antenna_diode} {
             lappend gates $iterm
         }
     }
@@ -101,13 +102,8 @@ foreach bterm [$block getBTerms] {
         lappend short [format "%-32s port, %d gates, room for %d diodes" [$net getName] [llength $gates] $room]
         continue
     }
-    lappend input_nets [$net getName]
     foreach iterm $gates {
-        lappend wanted [list $net [pin_point $iterm] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    if {$room > [llength $gates]} {
-        set box [$bterm getBBox]
-        lappend wanted [list $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] "port [$bterm getName]"]
+        lappend wanted [list $net [pin_point $iterm] $iterm]
     }
 }
 
@@ -133,25 +129,46 @@ foreach inst [$block getInsts] {
             lappend short [format "%-32s %s/%s, no room" [$net getName] [$inst getName] [[$iterm getMTerm] getName]]
             continue
         }
-        lappend wanted [list $net [pin_point $iterm] "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lappend wanted [list $net [pin_point $iterm] $iterm]
     }
 }
 
 # Placement and connection
-# Fanout is counted again for each diode, since several SRAM pins can share
-# one net.
+# The diode with the nearest free site goes first, because the gates along
+# the pin edge crowd round the few free sites there. A site only ever gets
+# taken, so a distance found earlier is a lower bound, and it is found
+# again before the diode is placed. Fanout is counted again for each
+# diode, since several SRAM pins can share one net. Each diode and the pin
+# that it serves make one branch for the routing.
+set master [[ord::get_db] findMaster $antenna_diode]
+set pending {}
+foreach item $wanted {
+    lassign $item net point iterm
+    lappend pending [list [lindex [eco_free_site $master {*}$point] 2] $item]
+}
 set placed_lines {}
+set stubs {}
 set index 0
 set distances {}
-foreach item $wanted {
-    lassign $item net point target
+while {[llength $pending]} {
+    set pending [lsort -integer -index 0 $pending]
+    set pending [lassign $pending first]
+    lassign $first cost item
+    lassign $item net point iterm
+    set now [lindex [eco_free_site $master {*}$point] 2]
+    if {$now > $cost} {
+        lappend pending [list $now $item]
+        continue
+    }
+    set target "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[fanout $net] >= $fanout_limit} {
         lappend short [format "%-32s %s, no room left" [$net getName] $target]
         continue
     }
     set diode [eco_new_inst $antenna_diode eco_diode_$index]
     set distance [dbu_to_um [eco_place $diode {*}$point]]
-    eco_connect $diode A $net
+    [$diode findITerm A] connect $net
+    lappend stubs [list [$net getName] [$diode getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     lappend distances $distance
     lappend placed_lines [format "%-16s %-32s %-48s %6.1f" [$diode getName] [$net getName] $target $distance]
     incr index
@@ -189,7 +206,7 @@ if {$unpowered} {
 
 # Over the fanout limit
 set over {}
-foreach name $eco_nets {
+foreach name [lsort -unique [lmap stub $stubs {lindex $stub 0}]] {
     if {[fanout [$block findNet $name]] > $fanout_limit} {
         lappend over $name
     }
@@ -199,19 +216,19 @@ if {[llength $over]} {
 }
 
 write_db $::env(OUT_DB)
-eco_write_nets $out/9_eco_nets.txt
 
-# Input nets with diodes, which the routing takes first on low layers
-set file [open $out/9_1_diodes_inputs.txt w]
-foreach name $input_nets {
-    puts $file $name
+# Branches for the routing: net, diode, and the instance and pin served
+set file [open $out/9_1_diodes_stubs.txt w]
+foreach stub $stubs {
+    puts $file [join $stub " "]
 }
 close $file
 
 set report [open $reports/9_diodes.txt w]
 puts $report "Antenna diodes of $top, from $::env(IN_DB)"
 puts $report ""
-puts $report [format "%d diodes on %d nets; %d SRAM input pins, %d of them tied" $index [llength $eco_nets] $sram_pins $sram_tied]
+puts $report [format "%d diodes on %d nets; %d SRAM input pins, %d of them tied" $index \
+    [llength [lsort -unique [lmap stub $stubs {lindex $stub 0}]]] $sram_pins $sram_tied]
 if {$index} {
     puts $report [format "distance from the pin to the diode's centre: mean %.1f um, largest %.1f um" \
         [expr {[tcl::mathop::+ {*}$distances] / $index}] [tcl::mathfunc::max {*}$distances]]

@@ -1,4 +1,6 @@
 # ECO routing of the listed nets, every other wire held where it is
+# A net in the STUBS file keeps its wire, and only a branch from each of its
+# diodes to the pin that the diode serves is routed and added to it.
 
 source flow/kit.tcl
 source flow/$::env(LEVEL)_settings.tcl
@@ -30,20 +32,27 @@ proc write_lines {path lines} {
     close $file
 }
 
-# Copy of a routed wire into a net of another database
-# Layers and vias are found there by name, and junctions by the
+# Copy of routed wires into one wire of a net, in the same or another
+# database. Layers and vias are found there by name, and junctions by the
 # index that each point or via gets.
-proc copy_wire {source target} {
-    if {[$source getNonDefaultRule] ne "NULL" || [$target getNonDefaultRule] ne "NULL"} {
-        error "net [$source getName] has a non-default rule, whose wires copy_wire does not copy"
-    }
+proc copy_wire {sources target} {
     set block [$target getBlock]
     set tech [[$block getDb] getTech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $target]
+    foreach source $sources {
+        if {[$source getNonDefaultRule] ne "NULL" || [$target getNonDefaultRule] ne "NULL"} {
+            error "net [$source getName] has a non-default rule, whose wires copy_wire does not copy"
+        }
+        copy_paths $source $encoder $block $tech
+    }
+    $encoder end
+}
+
+proc copy_paths {source encoder block tech} {
     set source_wire [$source getWire]
     set decoder [odb::dbWireDecoder]
     $decoder begin $source_wire
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $target]
     set junctions [dict create]
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         switch $opcode \
@@ -83,7 +92,6 @@ proc copy_wire {source target} {
                 error "net [$source getName]: wire opcode $opcode is not copied"
             }
     }
-    $encoder end
 }
 
 # Nets to route
@@ -112,11 +120,40 @@ foreach name [read_lines $::env(NETS)] {
 }
 set listed [lsort -unique $listed]
 
+# Branches: net, diode, and the instance and pin that the diode serves
+set stubs {}
+set extended {}
+if {[info exists ::env(STUBS)]} {
+    require_files $::env(STUBS)
+    foreach line [read_lines $::env(STUBS)] {
+        lassign $line name diode_name inst_name pin_name
+        set net [find_net $block $name]
+        set diode [$block findInst $diode_name]
+        set inst [$block findInst $inst_name]
+        if {$net eq "NULL" || $diode eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+            error "branch $line names what $in_db does not hold"
+        }
+        if {[[$diode findITerm A] getNet] ne $net || [[$inst findITerm $pin_name] getNet] ne $net} {
+            error "branch $line: the diode and the pin are not both on the net"
+        }
+        if {[$net getName] in $listed} {
+            error "net [$net getName] is listed and has a branch"
+        }
+        if {[$net getWire] eq "NULL"} {
+            error "net [$net getName] has a branch but no wire to keep"
+        }
+        lappend stubs [list [$net getName] $diode_name $inst_name $pin_name]
+        lappend extended [$net getName]
+    }
+    set extended [lsort -unique $extended]
+}
+
 # Pins under held wires
-# A listed pin on Metal1 whose every Metal2 track is crossed by a held wire
-# over the pin's whole height cannot be reached, and the router would spend
-# its iterations on shorts there (DRT-0199 stayed at 7 for 60 iterations in
-# a trial). Such cells must be moved, so the stage stops before routing.
+# A listed pin or a branch's diode pin on Metal1 whose every Metal2 track
+# is crossed by a held wire over the pin's whole height cannot be reached,
+# and the router would spend its iterations on shorts there (DRT-0199
+# stayed at 7 for 60 iterations in a trial). Such cells must be moved, so
+# the stage stops before routing.
 set tech [ord::get_db_tech]
 set pin_layer [$tech findLayer Metal1]
 set access_layer [$tech findLayer Metal2]
@@ -124,15 +161,20 @@ set clearance [expr {[$access_layer getSpacing] + [$access_layer getWidth] / 2}]
 set column_width [expr {10 * [$block getDefUnits]}]
 set pin_boxes {}
 set columns {}
+set access_pins {}
 foreach name $listed {
-    foreach iterm [[$block findNet $name] getITerms] {
-        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        foreach geometry [$iterm getGeometries] {
-            lassign $geometry layer box
-            if {$layer ne $pin_layer} continue
-            lappend pin_boxes [list $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            dict lappend columns [expr {[$box xMin] / $column_width}] [expr {[llength $pin_boxes] - 1}]
-        }
+    lappend access_pins {*}[[$block findNet $name] getITerms]
+}
+foreach stub $stubs {
+    lappend access_pins [[$block findInst [lindex $stub 1]] findITerm A]
+}
+foreach iterm $access_pins {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {$layer ne $pin_layer} continue
+        lappend pin_boxes [list $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend columns [expr {[$box xMin] / $column_width}] [expr {[llength $pin_boxes] - 1}]
     }
 }
 set spans {}
@@ -231,6 +273,7 @@ foreach name $blocks {
 require_files {*}$lefs
 write_lines $scratch/lefs.txt $lefs
 write_lines $scratch/nets.txt $listed
+write_lines $scratch/stubs.txt [lmap stub $stubs {join $stub " "}]
 write_def $scratch/start.def
 set route_log $scratch/route.log
 set status [catch {
@@ -277,8 +320,24 @@ foreach inst [$routed_block getInsts] {
 foreach name $listed {
     set net [$routed_block findNet $name]
     if {[$net getWire] ne "NULL"} {
-        copy_wire $net [$block findNet $name]
+        copy_wire [list $net] [$block findNet $name]
     }
+}
+
+# Branches join their nets' kept wires
+set index 0
+foreach name $extended {
+    set branch [$routed_block findNet eco_stub_$index]
+    if {$branch eq "NULL" || [$branch getWire] eq "NULL"} {
+        error "the branches of $name were not routed"
+    }
+    set net [$block findNet $name]
+    set kept [odb::dbNet_create $block eco_kept_wire]
+    copy_wire [list $net] $kept
+    odb::dbWire_destroy [$net getWire]
+    copy_wire [list $kept $branch] $net
+    odb::dbNet_destroy $kept
+    incr index
 }
 global_connect
 
@@ -314,6 +373,7 @@ set antennas [lindex [read_lines $scratch/antennas.txt] 0]
 
 set summary [open $reports/${stage}_summary.txt w]
 puts $summary "listed nets: [llength $listed], old wires removed: $unwired, unrouted: [llength $unrouted]"
+puts $summary "nets with diode branches: [llength $extended] ([llength $stubs] branches), kept wire lost on [llength $unkept]"
 puts $summary "router markers: $markers, nets over the antenna ratio: $antennas, diodes added: [llength $diodes]"
 puts $summary "unlisted nets compared: $compared, wiring differs on [llength $differing]"
 puts $summary "fill cells: $fill_before before, $fill_after after"
@@ -326,7 +386,10 @@ if {[llength $differing]} {
     lappend failures "wiring of [llength $differing] unlisted nets differs"
 }
 if {[llength $unrouted]} {
-    lappend failures "[llength $unrouted] listed nets are not routed to every pin"
+    lappend failures "[llength $unrouted] listed nets or nets with branches are not routed to every pin"
+}
+if {[llength $unkept]} {
+    lappend failures "[llength $unkept] nets with branches lost part of their kept wire"
 }
 if {$markers} {
     lappend failures "the router left $markers markers"

@@ -1,7 +1,9 @@
 # Held-wire check: unlisted nets against the input, listed nets to every pin
 # The ECO routing stage sources this after writing its database. Run alone,
-# it reads IN_DB, OUT_DB, NETS, REPORTS and STAGE from the environment and fails on
-# any unlisted net whose wiring differs or any listed net left open.
+# it reads IN_DB, OUT_DB, NETS, REPORTS and STAGE (and STUBS, if set) from
+# the environment and fails on any unlisted net whose wiring differs, any
+# listed net left open, and any net with diode branches that lost part of
+# its wire or is left open.
 
 set standalone [expr {![info exists listed]}]
 if {$standalone} {
@@ -12,6 +14,17 @@ if {$standalone} {
     set file [open $::env(NETS)]
     set names [lsearch -all -inline -not [lmap line [split [read $file] \n] {string trim $line}] {}]
     close $file
+    set extended {}
+    if {[info exists ::env(STUBS)]} {
+        set file [open $::env(STUBS)]
+        foreach line [split [read $file] \n] {
+            if {[string trim $line] ne ""} {
+                lappend extended [lindex $line 0]
+            }
+        }
+        close $file
+        set extended [lsort -unique $extended]
+    }
     file mkdir $reports
 }
 
@@ -164,7 +177,7 @@ set compared 0
 set differing {}
 foreach net [$before getNets] {
     set name [$net getName]
-    if {$name in $listed} continue
+    if {$name in $listed || $name in $extended} continue
     set other [$after findNet $name]
     incr compared
     if {$other eq "NULL" || [wire_text $net] ne [wire_text $other] || [special_text $net] ne [special_text $other]} {
@@ -176,10 +189,34 @@ foreach net [$after getNets] {
         lappend differing [$net getName]
     }
 }
+
+# Nets with diode branches keep every shape of their wire and supply wiring
+set unkept {}
+foreach name $extended {
+    set old [$before findNet $name]
+    set net [$after findNet $name]
+    set kept [dict create]
+    foreach shape [wire_shapes [$net getWire]] {
+        dict set kept $shape 1
+    }
+    foreach shape [wire_shapes [$old getWire]] {
+        if {![dict exists $kept $shape]} {
+            lappend unkept $name
+            break
+        }
+    }
+    if {[special_text $old] ne [special_text $net] && $name ni $unkept} {
+        lappend unkept $name
+    }
+}
 set file [open $reports/${stage}_held.txt w]
 puts $file "unlisted nets compared with $in_db: $compared, wiring differs on [llength $differing]"
 foreach name $differing {
     puts $file "  differs: $name"
+}
+puts $file "nets with diode branches: [llength $extended], part of the kept wire lost on [llength $unkept]"
+foreach name $unkept {
+    puts $file "  lost: $name"
 }
 close $file
 
@@ -187,7 +224,7 @@ close $file
 set unrouted {}
 set file [open $reports/${stage}_nets.txt w]
 puts $file [format "%-48s %6s %12s %12s  %s" net pins "before (um)" "after (um)" open]
-foreach name $listed {
+foreach name [concat $listed $extended] {
     set net [$after findNet $name]
     set old [$before findNet $name]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -207,9 +244,12 @@ if {$standalone} {
         lappend failures "wiring of [llength $differing] unlisted nets differs"
     }
     if {[llength $unrouted]} {
-        lappend failures "[llength $unrouted] listed nets are not routed to every pin"
+        lappend failures "[llength $unrouted] listed nets or nets with branches are not routed to every pin"
     }
-    puts "unlisted nets compared: $compared, wiring differs on [llength $differing], listed nets open: [llength $unrouted]"
+    if {[llength $unkept]} {
+        lappend failures "[llength $unkept] nets with branches lost part of their wire"
+    }
+    puts "unlisted nets compared: $compared, wiring differs on [llength $differing], listed nets open: [llength $unrouted], branch nets that lost wire: [llength $unkept]"
     if {[llength $failures]} {
         error "[join $failures {, }]; see $reports/${stage}_held.txt"
     }

@@ -20,6 +20,36 @@ read_def $scratch/start.def
 set block [ord::get_db_block]
 set listed [read_lines $scratch/nets.txt]
 
+# Branches
+# Each net with diode branches lends its diodes and the pins that they
+# serve to a net of its own here. After global routing that net takes the
+# kept wire as its special wiring, so that the detailed router joins each
+# diode to its pin and may touch the kept wire there. Held as another net,
+# the kept wire gave shorts and spacing markers where a branch met it at
+# the pin, and a net that keeps its wire gets no new route at all.
+set parents {}
+foreach line [read_lines $scratch/stubs.txt] {
+    lappend parents [lindex $line 0]
+}
+set parents [lsort -unique $parents]
+set branches {}
+foreach line [read_lines $scratch/stubs.txt] {
+    lassign $line name diode inst pin
+    set index [lsearch -exact $parents $name]
+    set branch [$block findNet eco_stub_$index]
+    if {$branch eq "NULL"} {
+        set branch [odb::dbNet_create $block eco_stub_$index]
+        $branch setSigType SIGNAL
+        dict set branches [$block findNet $name] $branch
+    }
+    foreach iterm [list [[$block findInst $diode] findITerm A] [[$block findInst $inst] findITerm $pin]] {
+        if {[$iterm getNet] ne $branch} {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+}
+
 # Held nets
 # Every net outside the list becomes special, with each shape of its wire as
 # a special box, so that both routers see it as a fixed obstruction and
@@ -60,8 +90,11 @@ proc hold_box {swire layer x1 y1 x2 y2} {
     }
 }
 
-proc hold_net {net} {
-    set swire [odb::dbSWire_create $net ROUTED]
+proc hold_net {net {owner ""}} {
+    if {$owner eq ""} {
+        set owner $net
+    }
+    set swire [odb::dbSWire_create $owner ROUTED]
     set wire [$net getWire]
     set boxes 0
     if {$wire ne "NULL"} {
@@ -107,10 +140,11 @@ set held_boxes 0
 set routed_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getName] in $listed} {
+    if {[$net getName] in $listed || [string match eco_stub_* [$net getName]]} {
         lappend routed_nets $net
         continue
     }
+    if {[dict exists $branches $net]} continue
     incr held_boxes [hold_net $net]
     incr held
 }
@@ -133,6 +167,9 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_report_file $scratch/congestion.rpt -verbose
+dict for {net branch} $branches {
+    hold_net $net $branch
+}
 
 # Detailed routing with antenna rounds, as in the routing stage
 set route_args [list -output_drc $scratch/drc.rpt -droute_end_iter 64 -verbose 1]

@@ -62,10 +62,11 @@ $(ECO_TOP)/9_0_function.odb: $(ECO_TOP)/stamps/9_0_function.sha
 	$(call eco_run,tullow_exc,$(ECO_TOP),9_0_function,env IN_DB=$(BACKEND_TOP)/8_final.odb OUT_DB=$@ $(OPENROAD) flow/eco_dac_format.tcl)
 
 # One round of pin access: $(1) level, $(2) folder, $(3) start DEF, $(4)
-# round. The trial routes the database of the round before, and the cells
-# at any marker of this or an earlier trial move.
+# round, $(5) the diode branches' variable, if the level has them. The
+# trial routes the database of the round before, and the cells at any
+# marker of this or an earlier trial move.
 define eco_access_round
-	$(call eco_run,$(1),$(2),9_1_access_trial_$(4),env TRIAL_ITERATIONS=$(ECO_TRIAL_ITERATIONS) MARKERS_OUT=$(2)/9_1_access_markers_$(4).rpt IN_DB=$(2)/9_1_access_$(shell expr $(4) - 1).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_trial_$(4).odb $(OPENROAD) flow/eco_route_held.tcl)
+	$(call eco_run,$(1),$(2),9_1_access_trial_$(4),env TRIAL_ITERATIONS=$(ECO_TRIAL_ITERATIONS) MARKERS_OUT=$(2)/9_1_access_markers_$(4).rpt IN_DB=$(2)/9_1_access_$(shell expr $(4) - 1).odb NETS=$(2)/9_eco_nets.txt $(5) OUT_DB=$(2)/9_1_access_trial_$(4).odb $(OPENROAD) flow/eco_route_held.tcl)
 	$(call eco_run,$(1),$(2),9_1_access_$(4),env START_DEF=$(3) MARKERS="$(foreach previous,$(wordlist 1,$(4),1 2 3),$(2)/9_1_access_markers_$(previous).rpt)" IN_DB=$(2)/9_1_access_$(shell expr $(4) - 1).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_$(4).odb $(OPENROAD) flow/eco_access.tcl)
 
 endef
@@ -75,8 +76,7 @@ endef
 # $(1) level, $(2) folder, $(3) start database, $(4) nets file of the
 # stage before, if any, $(5) release 1.2's DEF of the level, $(6) the
 # stage whose database the routing takes (9_1_spares or 9_1_diodes), $(7)
-# the top layer of the first routing pass over the input nets with diodes,
-# if the level has one
+# the top layer of the diode branches, if the level has them
 define eco_level
 $(2)/stamps/9_1_spares.sha: $(3) FORCE
 	$$(call stamp,$(3) $(4) flow/eco_spares.tcl flow/eco_spares_$(1).tcl flow/eco_procs.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
@@ -98,34 +98,35 @@ $(2)/9_1_diodes.odb: $(2)/stamps/9_1_diodes.sha
 
 # Pin access: cells under held wires move, then a short trial route finds
 # the pins that the router still cannot reach cleanly, and those cells move
-# again. The spare stage rewrites the list of nets whenever it runs, so the
+# again. The trials route the diode branches too. The spare stage rewrites the list of nets whenever it runs, so the
 # list of the stage that routing takes is laid down again first.
 $(2)/stamps/9_1_access.sha: $(2)/$(6).odb FORCE
 	@cmp -s $(2)/$(6)_nets.txt $(2)/9_eco_nets.txt || cp $(2)/$(6)_nets.txt $(2)/9_eco_nets.txt
-	$$(call stamp,$$< $(5) $(2)/9_eco_nets.txt flow/eco_access.tcl flow/eco_route_held.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+	$$(call stamp,$$< $(5) $(2)/9_eco_nets.txt $(if $(7),$(2)/9_1_diodes_stubs.txt) flow/eco_access.tcl flow/eco_route_held.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
 $(2)/9_1_access.odb: $(2)/stamps/9_1_access.sha
 	$$(call eco_run,$(1),$(2),9_1_access_0,env START_DEF=$(5) IN_DB=$(2)/$(6).odb NETS=$(2)/9_eco_nets.txt OUT_DB=$(2)/9_1_access_0.odb $$(OPENROAD) flow/eco_access.tcl)
-	$$(foreach round,1 2 3,$$(call eco_access_round,$(1),$(2),$(5),$$(round)))
+	$$(foreach round,1 2 3,$$(call eco_access_round,$(1),$(2),$(5),$$(round),$(if $(7),STUBS=$(2)/9_1_diodes_stubs.txt)))
 	cp $(2)/9_1_access_3.odb $$@
 
 ifneq ($(7),)
-# Every listed net first, on the layers up to the input pins' own, and only
-# the input nets with diodes keep that route, so that every diode joins its
-# gates and pin through metal no higher than the wire that arrives at the
-# pin. Routing them alone left other listed pins under their Metal2.
-$(2)/stamps/9_2_route_inputs.sha: $(2)/9_1_access.odb FORCE
-	$$(call stamp,$$< $(2)/9_eco_nets.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
-$(2)/9_2_route_inputs.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
-$(2)/9_2_route_inputs.odb: $(2)/stamps/9_2_route_inputs.sha
-	$$(call eco_run,$(1),$(2),9_2_route_inputs,env IN_DB=$(2)/9_1_access.odb NETS=$(2)/9_eco_nets.txt ROUTE_TOP_LAYER=$(7) OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
+# Diode branches first, each from a diode to the gate or SRAM pin that it
+# serves, on the layers up to the input pins' own, so that every diode
+# joins its pin below any metal that the top adds. The nets keep their
+# released wires, so nothing else moves beside them.
+$(2)/stamps/9_2_route_stubs.sha: $(2)/9_1_access.odb FORCE
+	$$(call stamp,$$< $(2)/9_1_diodes_stubs.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
+$(2)/9_2_route_stubs.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
+$(2)/9_2_route_stubs.odb: $(2)/stamps/9_2_route_stubs.sha
+	@: > $(2)/9_2_route_stubs_nets.txt
+	$$(call eco_run,$(1),$(2),9_2_route_stubs,env IN_DB=$(2)/9_1_access.odb NETS=$(2)/9_2_route_stubs_nets.txt STUBS=$(2)/9_1_diodes_stubs.txt ROUTE_TOP_LAYER=$(7) OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
 endif
 
-$(2)/stamps/9_2_route.sha: $(if $(7),$(2)/9_2_route_inputs.odb,$(2)/9_1_access.odb) FORCE
-	@$(if $(7),grep -vxF -f $(2)/9_1_diodes_inputs.txt $(2)/9_eco_nets.txt > $(2)/9_2_route_nets.txt,cp $(2)/9_eco_nets.txt $(2)/9_2_route_nets.txt)
+$(2)/stamps/9_2_route.sha: $(if $(7),$(2)/9_2_route_stubs.odb,$(2)/9_1_access.odb) FORCE
+	@cp $(2)/9_eco_nets.txt $(2)/9_2_route_nets.txt
 	$$(call stamp,$$< $(2)/9_2_route_nets.txt flow/eco_route_held.tcl flow/eco_route_held_check.tcl flow/eco_route_held_route.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
 $(2)/9_2_route.odb: STAGE_TIMEOUT = $$(ROUTE_TIMEOUT)
 $(2)/9_2_route.odb: $(2)/stamps/9_2_route.sha
-	$$(call eco_run,$(1),$(2),9_2_route,env IN_DB=$(if $(7),$(2)/9_2_route_inputs.odb,$(2)/9_1_access.odb) NETS=$(2)/9_2_route_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
+	$$(call eco_run,$(1),$(2),9_2_route,env IN_DB=$(if $(7),$(2)/9_2_route_stubs.odb,$(2)/9_1_access.odb) NETS=$(2)/9_2_route_nets.txt OUT_DB=$$@ $$(OPENROAD) flow/eco_route_held.tcl)
 
 $(2)/stamps/8_final.sha: $(2)/9_2_route.odb FORCE
 	$$(call stamp,$$< flow/eco_final.tcl $$(ECO_SCRIPTS) flow/$(1)_settings.tcl)
