@@ -5,6 +5,7 @@
 source flow/kit.tcl
 source flow/$::env(LEVEL)_settings.tcl
 source flow/backend.tcl
+source flow/eco_wire.tcl
 set out $::env(OUT)
 set threads $::env(THREADS)
 set in_db $::env(IN_DB)
@@ -35,7 +36,9 @@ proc write_lines {path lines} {
 # Copy of routed wires into one wire of a net, in the same or another
 # database. Layers and vias are found there by name, and junctions by the
 # index that each point or via gets.
-proc copy_wire {sources target} {
+# Split points, each as layer and coordinates, become points of any
+# segment of that layer that runs through them.
+proc copy_wire {sources target {splits {}}} {
     set block [$target getBlock]
     set tech [[$block getDb] getTech]
     set encoder [odb::dbWireEncoder]
@@ -44,17 +47,50 @@ proc copy_wire {sources target} {
         if {[$source getNonDefaultRule] ne "NULL" || [$target getNonDefaultRule] ne "NULL"} {
             error "net [$source getName] has a non-default rule, whose wires copy_wire does not copy"
         }
-        copy_paths $source $encoder $block $tech
+        copy_paths $source $encoder $block $tech $splits
     }
     $encoder end
 }
 
-proc copy_paths {source encoder block tech} {
+# Split points strictly between two points of a layer, in order from the first
+proc between {splits layer x1 y1 x2 y2} {
+    set found {}
+    foreach split $splits {
+        lassign $split split_layer x y
+        if {$split_layer ne $layer} continue
+        if {$y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2)} {
+            lappend found [list [expr {abs($x - $x1)}] $x $y]
+        } elseif {$x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2)} {
+            lappend found [list [expr {abs($y - $y1)}] $x $y]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $found] {lrange $item 1 2}]
+}
+
+proc copy_paths {source encoder block tech splits} {
     set source_wire [$source getWire]
     set decoder [odb::dbWireDecoder]
     $decoder begin $source_wire
     set junctions [dict create]
+    set places [dict create]
+    set previous {}
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {[llength $previous]} {
+                foreach point [between $splits [[$decoder getLayer] getName] {*}$previous $x $y] {
+                    $encoder addPoint {*}$point
+                }
+            }
+            set previous [list $x $y]
+            dict set places [$decoder getJunctionId] $previous
+        } elseif {$opcode == $odb::dbWireDecoder_PATH} {
+            set previous {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set previous [dict get $places [$decoder getJunctionValue]]
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            dict set places [$decoder getJunctionId] $previous
+        }
         switch $opcode \
             $odb::dbWireDecoder_PATH {
                 # getRule is only valid on a path that carries a rule, and
@@ -92,6 +128,109 @@ proc copy_paths {source encoder block tech} {
                 error "net [$source getName]: wire opcode $opcode is not copied"
             }
     }
+}
+
+# Points of a wire as layer and coordinates, vias on both their layers,
+# and its metal as layer and box
+proc wire_geometry {wire} {
+    set points {}
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    set places [dict create]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $odb::dbWireDecoder_PATH {
+                set last {}
+            } $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+                set last [dict get $places [$decoder getJunctionValue]]
+            } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+                set point [lrange [$decoder getPoint] 0 1]
+                set layer [[$decoder getLayer] getName]
+                if {[llength $last] && $last ne $point} {
+                    lappend segments [list $layer {*}$last {*}$point]
+                }
+                set last $point
+                dict set places [$decoder getJunctionId] $last
+                lappend points [list $layer {*}$last]
+            } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+                dict set places [$decoder getJunctionId] $last
+                set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                    lappend points [list [$layer getName] {*}$last]
+                }
+            }
+    }
+    set boxes {}
+    foreach item [wire_items $wire] {
+        lappend boxes {*}[lindex $item 2]
+    }
+    return [list $points $segments $boxes]
+}
+
+# Whether a wire of the layer's width from one point to another on a line
+# lies wholly inside the boxes
+proc covered {layer x1 y1 x2 y2 boxes} {
+    set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+    set horizontal [expr {$y1 == $y2}]
+    set low [expr {$horizontal ? min($x1, $x2) : min($y1, $y2)}]
+    set high [expr {$horizontal ? max($x1, $x2) : max($y1, $y2)}]
+    set spans {}
+    foreach box $boxes {
+        lassign $box box_layer left bottom right top
+        if {$box_layer ne $layer} continue
+        if {$horizontal && $bottom <= $y1 - $half && $top >= $y1 + $half} {
+            lappend spans [list $left $right]
+        } elseif {!$horizontal && $left <= $x1 - $half && $right >= $x1 + $half} {
+            lappend spans [list $bottom $top]
+        }
+    }
+    set reach $low
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span start end
+        if {$start > $reach} break
+        set reach [expr {max($reach, $end)}]
+    }
+    return [expr {$reach >= $high}]
+}
+
+# How a branch joins its kept wire: nothing if they share a point, a split
+# of the kept segment that a branch point lies on, or else the shortest
+# covered connector line. Returns the split points and the lines.
+proc connectors {kept branch name} {
+    lassign [wire_geometry $kept] kept_points kept_segments kept_boxes
+    lassign [wire_geometry $branch] branch_points branch_segments branch_boxes
+    foreach point $branch_points {
+        if {$point in $kept_points} {
+            return {{} {}}
+        }
+    }
+    foreach point $branch_points {
+        foreach segment $kept_segments {
+            if {[llength [between [list $point] {*}$segment]]} {
+                return [list [list $point] {}]
+            }
+        }
+    }
+    set boxes [concat $kept_boxes $branch_boxes]
+    set best {}
+    foreach point $branch_points {
+        lassign $point layer x y
+        foreach other $kept_points {
+            lassign $other other_layer other_x other_y
+            if {$other_layer ne $layer || ($other_x != $x && $other_y != $y)} continue
+            set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {[llength $best] && $length >= [lindex $best 0]} continue
+            if {[covered $layer $x $y $other_x $other_y $boxes]} {
+                set best [list $length $layer $x $y $other_x $other_y]
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "the branch of $name shares no point with its kept wire and no connector inside their metal joins them"
+    }
+    return [list {} [list [lrange $best 1 end]]]
 }
 
 # Nets to route
@@ -325,7 +464,16 @@ foreach name $listed {
 }
 
 # Branches join their nets' kept wires
+# A branch may end inside a kept wire's metal rather than on one of its
+# points, and the extraction joins a wire's paths only at shared points
+# (29 nets had open parasitics so). Where a branch point lies on a kept
+# segment, that segment takes the point. Otherwise the branch gets a
+# connector on one layer from a branch point to a kept point, wholly inside
+# metal that both wires already draw, which adds no shape. A connector laid
+# over a kept segment still left that net open.
 set index 0
+set connected 0
+set split_count 0
 foreach name $extended {
     set branch [$routed_block findNet eco_stub_$index]
     if {$branch eq "NULL" || [$branch getWire] eq "NULL"} {
@@ -334,9 +482,23 @@ foreach name $extended {
     set net [$block findNet $name]
     set kept [odb::dbNet_create $block eco_kept_wire]
     copy_wire [list $net] $kept
+    lassign [connectors [$kept getWire] [$branch getWire] $name] splits lines
+    set connector [odb::dbNet_create $block eco_connector]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $connector]
+    foreach line $lines {
+        lassign $line layer x1 y1 x2 y2
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        $encoder addPoint $x1 $y1 0
+        $encoder addPoint $x2 $y2 0
+        incr connected
+    }
+    $encoder end
     odb::dbWire_destroy [$net getWire]
-    copy_wire [list $kept $branch] $net
+    copy_wire [list $kept $connector $branch] $net $splits
+    incr split_count [llength $splits]
     odb::dbNet_destroy $kept
+    odb::dbNet_destroy $connector
     incr index
 }
 global_connect
@@ -373,7 +535,7 @@ set antennas [lindex [read_lines $scratch/antennas.txt] 0]
 
 set summary [open $reports/${stage}_summary.txt w]
 puts $summary "listed nets: [llength $listed], old wires removed: $unwired, unrouted: [llength $unrouted]"
-puts $summary "nets with diode branches: [llength $extended] ([llength $stubs] branches), kept wire lost on [llength $unkept]"
+puts $summary "nets with diode branches: [llength $extended] ([llength $stubs] branches, $split_count split segments, $connected connectors), kept wire lost on [llength $unkept]"
 puts $summary "router markers: $markers, nets over the antenna ratio: $antennas, diodes added: [llength $diodes]"
 puts $summary "unlisted nets compared: $compared, wiring differs on [llength $differing]"
 puts $summary "fill cells: $fill_before before, $fill_after after"

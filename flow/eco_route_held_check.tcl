@@ -7,6 +7,7 @@
 
 set standalone [expr {![info exists listed]}]
 if {$standalone} {
+    source flow/eco_wire.tcl
     set in_db $::env(IN_DB)
     set out_db $::env(OUT_DB)
     set reports $::env(REPORTS)
@@ -65,30 +66,13 @@ proc special_text {net} {
     return $words
 }
 
-# Shapes of a routed wire, as layer and box
+# Shapes of a routed wire, as layer, box and kind (via, segment or rect)
 proc wire_shapes {wire} {
     set shapes {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set point [$path_shape cget -point]
-                foreach box [$via getBoxes] {
-                    lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] + [$point getX]}] \
-                        [expr {[$box yMin] + [$point getY]}] [expr {[$box xMax] + [$point getX]}] [expr {[$box yMax] + [$point getY]}] via]
-                }
-            } else {
-                set box [$shape getBox]
-                lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] segment]
-            }
+    foreach item [wire_items $wire] {
+        lassign $item key object boxes
+        foreach box $boxes {
+            lappend shapes [concat $box [lindex $key 0]]
         }
     }
     return $shapes
@@ -103,7 +87,7 @@ proc wire_length {net} {
     set length 0
     foreach shape [wire_shapes $wire] {
         lassign $shape layer x1 y1 x2 y2 kind
-        if {$kind eq "via"} continue
+        if {$kind ne "segment"} continue
         set dx [expr {$x2 - $x1}]
         set dy [expr {$y2 - $y1}]
         incr length [expr {max($dx, $dy) - min($dx, $dy)}]
@@ -190,17 +174,44 @@ foreach net [$after getNets] {
     }
 }
 
-# Nets with diode branches keep every shape of their wire and supply wiring
+# Whether a box lies wholly inside the union of boxes of its layer, along
+# its longer side
+proc box_covered {box boxes} {
+    lassign $box layer x1 y1 x2 y2
+    set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+    set spans {}
+    foreach other $boxes {
+        lassign $other other_layer left bottom right top
+        if {$other_layer ne $layer} continue
+        if {$horizontal && $bottom <= $y1 && $top >= $y2} {
+            lappend spans [list $left $right]
+        } elseif {!$horizontal && $left <= $x1 && $right >= $x2} {
+            lappend spans [list $bottom $top]
+        }
+    }
+    set reach [expr {$horizontal ? $x1 : $y1}]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span start end
+        if {$start > $reach} break
+        set reach [expr {max($reach, $end)}]
+    }
+    return [expr {$reach >= ($horizontal ? $x2 : $y2)}]
+}
+
+# Nets with diode branches keep all metal of their wire, which a branch may
+# split at a point, and their supply wiring
 set unkept {}
 foreach name $extended {
     set old [$before findNet $name]
     set net [$after findNet $name]
     set kept [dict create]
+    set new_boxes {}
     foreach shape [wire_shapes [$net getWire]] {
         dict set kept $shape 1
+        lappend new_boxes [lrange $shape 0 4]
     }
     foreach shape [wire_shapes [$old getWire]] {
-        if {![dict exists $kept $shape]} {
+        if {![dict exists $kept $shape] && ![box_covered [lrange $shape 0 4] $new_boxes]} {
             lappend unkept $name
             break
         }

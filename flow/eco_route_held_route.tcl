@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 source flow/$::env(LEVEL)_settings.tcl
+source flow/eco_wire.tcl
 set scratch $::env(SCRATCH)
 set_thread_count $::env(THREADS)
 
@@ -20,41 +21,10 @@ read_def $scratch/start.def
 set block [ord::get_db_block]
 set listed [read_lines $scratch/nets.txt]
 
-# Branches
-# Each net with diode branches lends its diodes and the pins that they
-# serve to a net of its own here. After global routing that net takes the
-# kept wire as its special wiring, so that the detailed router joins each
-# diode to its pin and may touch the kept wire there. Held as another net,
-# the kept wire gave shorts and spacing markers where a branch met it at
-# the pin, and a net that keeps its wire gets no new route at all.
-set parents {}
-foreach line [read_lines $scratch/stubs.txt] {
-    lappend parents [lindex $line 0]
-}
-set parents [lsort -unique $parents]
-set branches {}
-foreach line [read_lines $scratch/stubs.txt] {
-    lassign $line name diode inst pin
-    set index [lsearch -exact $parents $name]
-    set branch [$block findNet eco_stub_$index]
-    if {$branch eq "NULL"} {
-        set branch [odb::dbNet_create $block eco_stub_$index]
-        $branch setSigType SIGNAL
-        dict set branches [$block findNet $name] $branch
-    }
-    foreach iterm [list [[$block findInst $diode] findITerm A] [[$block findInst $inst] findITerm $pin]] {
-        if {[$iterm getNet] ne $branch} {
-            $iterm disconnect
-            $iterm connect $branch
-        }
-    }
-}
-
 # Held nets
 # Every net outside the list becomes special, with each shape of its wire as
 # a special box, so that both routers see it as a fixed obstruction and
-# neither can rip it up. The path iterator leaves out the router's patches
-# (RECT), whose offsets are read from the wire's own data.
+# neither can rip it up.
 
 # The detailed router reads a special box as a path along its longer side
 # and extends both ends by half the shorter side. Each box is therefore cut
@@ -90,43 +60,22 @@ proc hold_box {swire layer x1 y1 x2 y2} {
     }
 }
 
-proc hold_net {net {owner ""}} {
-    if {$owner eq ""} {
-        set owner $net
-    }
-    set swire [odb::dbSWire_create $owner ROUTED]
+# The net's wire becomes special boxes, but for the shapes whose keys are
+# listed in skip
+proc hold_net {net {skip {}}} {
+    set swire [odb::dbSWire_create $net ROUTED]
     set wire [$net getWire]
     set boxes 0
     if {$wire ne "NULL"} {
-        set paths [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set point [$path_shape cget -point]
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-                } else {
-                    set box [$shape getBox]
-                    hold_box $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-                }
-                incr boxes
+        foreach item [wire_items $wire] {
+            lassign $item key object item_boxes
+            if {[dict exists $skip $key]} continue
+            if {[string match "via *" $key]} {
+                lassign $key - - x y
+                odb::dbSBox_create $swire $object $x $y NONE
+            } else {
+                hold_box $swire $object {*}[lrange [lindex $item_boxes 0] 1 end]
             }
-        }
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$opcode != $odb::dbWireDecoder_RECT} continue
-            set index [$decoder getJunctionId]
-            lassign [$decoder getPoint] x y
-            lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
-            hold_box $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
             incr boxes
         }
         odb::dbWire_destroy $wire
@@ -134,6 +83,114 @@ proc hold_net {net {owner ""}} {
     $net setSpecial
     return $boxes
 }
+
+proc overlaps {a b} {
+    lassign $a layer_a x1 y1 x2 y2
+    lassign $b layer_b left bottom right top
+    return [expr {$layer_a eq $layer_b && $x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom}]
+}
+
+# The part of a wire that reaches the given pin boxes through Metal1 to
+# Metal3 alone: the indexes of its shapes
+set low_layers {Metal1 Via1 Metal2 Via2 Metal3}
+proc low_piece {items pin_boxes} {
+    set reached $pin_boxes
+    set piece {}
+    set grown 1
+    while {$grown} {
+        set grown 0
+        set index 0
+        foreach item $items {
+            if {$index ni $piece} {
+                set low [lsearch -all -inline -regexp [lindex $item 2] "^($::low_layer_pattern) "]
+                set joined 0
+                foreach box $low {
+                    foreach other $reached {
+                        if {[overlaps $box $other]} {
+                            set joined 1
+                            break
+                        }
+                    }
+                    if {$joined} break
+                }
+                if {$joined} {
+                    lappend piece $index
+                    lappend reached {*}$low
+                    set grown 1
+                }
+            }
+            incr index
+        }
+    }
+    return $piece
+}
+set low_layer_pattern [join $low_layers |]
+
+# Branches
+# Each net with diode branches lends its diodes to a net of its own here,
+# whose one pin is the part of the kept wire that reaches the served pins
+# through Metal1 to Metal3, so that each diode joins the wire where it
+# meets those pins below any metal of the top's. The rest of the kept wire
+# is held like any other. Every kept wire thus stays in sight of every
+# branch: held as the branch net's own special wiring, it was seen by no
+# other net, and the branches crossed it.
+set parents {}
+foreach line [read_lines $scratch/stubs.txt] {
+    lappend parents [lindex $line 0]
+}
+set parents [lsort -unique $parents]
+set branches {}
+set served {}
+foreach line [read_lines $scratch/stubs.txt] {
+    lassign $line name diode inst pin
+    set net [$block findNet $name]
+    set index [lsearch -exact $parents $name]
+    set branch [$block findNet eco_stub_$index]
+    if {$branch eq "NULL"} {
+        set branch [odb::dbNet_create $block eco_stub_$index]
+        $branch setSigType SIGNAL
+        dict set branches $net $branch
+    }
+    set iterm [[$block findInst $diode] findITerm A]
+    $iterm disconnect
+    $iterm connect $branch
+    foreach geometry [[[$block findInst $inst] findITerm $pin] getGeometries] {
+        lassign $geometry layer box
+        dict lappend served $net [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set tech [ord::get_db_tech]
+set branch_pin_boxes 0
+dict for {net branch} $branches {
+    set items [wire_items [$net getWire]]
+    set piece [low_piece $items [dict get $served $net]]
+    set bterm [odb::dbBTerm_create $branch [$branch getName]]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    set skip {}
+    foreach index $piece {
+        lassign [lindex $items $index] key object boxes
+        set low 1
+        foreach box $boxes {
+            lassign $box layer x1 y1 x2 y2
+            if {$layer ni $low_layers} {
+                set low 0
+            } elseif {[[$tech findLayer $layer] getType] eq "ROUTING"} {
+                odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+                incr branch_pin_boxes
+            }
+        }
+        if {$low} {
+            dict set skip $key 1
+        }
+    }
+    if {[dict size $skip] == 0} {
+        error "the kept wire of [$net getName] does not reach its served pins below Metal4"
+    }
+    $bpin setPlacementStatus FIRM
+    hold_net $net $skip
+}
+puts "branch nets: [dict size $branches], with [llength [read_lines $scratch/stubs.txt]] diodes and $branch_pin_boxes pin boxes"
 
 set held 0
 set held_boxes 0
@@ -144,7 +201,6 @@ foreach net [$block getNets] {
         lappend routed_nets $net
         continue
     }
-    if {[dict exists $branches $net]} continue
     incr held_boxes [hold_net $net]
     incr held
 }
@@ -167,9 +223,6 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_report_file $scratch/congestion.rpt -verbose
-dict for {net branch} $branches {
-    hold_net $net $branch
-}
 
 # Detailed routing with antenna rounds, as in the routing stage
 set route_args [list -output_drc $scratch/drc.rpt -droute_end_iter 64 -verbose 1]
