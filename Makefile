@@ -17,6 +17,8 @@ help:
 	@echo "make flat-timing  flat timing of the top and four channels, every mode"
 	@echo "make check-layout final layout of both levels against the plan"
 	@echo "make check-ir   IR drop of both levels against their shares"
+	@echo "make check-antenna  antenna ratios on both levels' GDS, a diode counted only from the metal that joins it"
+	@echo "make check-timing-bars  setup and hold of both levels against release 1.2's recorded figures"
 	@echo "make check-upf  every name in the UPF against the top's final netlist and layout"
 	@echo "make clock-report  insertion delays of the channel and arrivals at the top"
 	@echo "make gate-candidates  clock gate candidate groups of both levels at both cell Liberty revisions"

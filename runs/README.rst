@@ -500,3 +500,43 @@ clock tree; their hold figure is the fast corner's.
      - 0
      - 0
      - 258,519
+   * - `Diode branches <release_1_3_branches.rst>`_, check-timing-bars on 21c80c8's layout, channel 74 ps below release 1.2 at Liberty 0.1.4
+     - 5416895
+     - channel
+     - flow final reports (0.1.4)
+     - +0.105
+     - 0.0
+     - +0.104
+     - --
+     - --
+     - 446,139
+   * - `Diode branches <release_1_3_branches.rst>`_, branches with the kept wire as their own wiring, SIGNOFF FAIL (LVS 45 shorts, DRC 85), stopped
+     - 713b6f9
+     - channel
+     - sign-off
+     - +0.257
+     - 0.0
+     - +0.122
+     - 0
+     - 85
+     - 445,100
+   * - `Diode branches <release_1_3_branches.rst>`_, branches on the kept wire's low piece, release run, ECO, SIGNOFF PASS
+     - d6c8898
+     - channel
+     - sign-off
+     - +0.260
+     - 0.0
+     - +0.122
+     - 0
+     - 0
+     - 445,100
+   * - `Diode branches <release_1_3_branches.rst>`_, branches on the kept wire's low piece, release run, ECO, SIGNOFF PASS
+     - d6c8898
+     - top
+     - sign-off
+     - +0.384
+     - 0.0
+     - +0.107
+     - 0
+     - 0
+     - 258,519

@@ -13,18 +13,18 @@ tullow_channel,synth_cells,28342
 tullow_channel,timed_endpoints,15808
 tullow_channel,wire_length_um,1.21426e+06
 tullow_channel_eco,bench_samples_per_cycle,4
-tullow_channel_eco,cell_area_um2,446139
+tullow_channel_eco,cell_area_um2,445100
 tullow_channel_eco,core_area_um2,1.02638e+06
 tullow_channel_eco,die_area_um2,1.05445e+06
 tullow_channel_eco,excepted_endpoints,0
 tullow_channel_eco,exceptions,4
-tullow_channel_eco,hold_slack_ns,0.122082
+tullow_channel_eco,hold_slack_ns,0.122084
 tullow_channel_eco,period_ns,7.2338
-tullow_channel_eco,power_mw,31.9927
-tullow_channel_eco,setup_slack_ns,0.254937
+tullow_channel_eco,power_mw,31.9851
+tullow_channel_eco,setup_slack_ns,0.2598
 tullow_channel_eco,synth_cells,28342
 tullow_channel_eco,timed_endpoints,15880
-tullow_channel_eco,wire_length_um,1.2429e+06
+tullow_channel_eco,wire_length_um,1.23677e+06
 tullow_exc,bench_samples_per_cycle,4
 tullow_exc,cell_area_um2,250540
 tullow_exc,core_area_um2,4.86377e+06
@@ -49,7 +49,7 @@ tullow_exc_eco,exceptions,16
 tullow_exc_eco,hold_slack_ns,0.107417
 tullow_exc_eco,max_delays_ns,7
 tullow_exc_eco,period_ns,7.2338
-tullow_exc_eco,power_mw,147.403
+tullow_exc_eco,power_mw,147.368
 tullow_exc_eco,setup_slack_ns,0.383591
 tullow_exc_eco,synth_cells,10234
 tullow_exc_eco,timed_endpoints,20702
