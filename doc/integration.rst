@@ -7,10 +7,10 @@ two supplies of its own, the always-on VDD and the switched VDD_CH of the
 channels, with VSS shared, and the board switches VDD_CH under the control
 of the block's sequencer. These notes give what the chip around the block
 has to provide and what it can rely on. The block is release 1.3, which
-adds a DAC bus format and spare cells to release 1.2 by ECOs on its
-layout. Measured figures come from the release 1.3 ``make signoff`` run at
-commit 7f6503e (run record "DAC format after a short presetn") unless
-another run is named with them.
+adds a DAC bus format, spare cells and antenna diodes in the channel to
+release 1.2 by ECOs on its layout. Measured figures come from release
+1.3's own ``make signoff`` run at commit d6c8898 (run record "Diode
+branches") unless another run is named with them.
 
 Pins and budgets
 ----------------
@@ -174,8 +174,9 @@ VSS         0.367%                  0.761%
 
 Summed along the whole path from the taps, at 1.25 times full load against
 the 2% (24 mV), the drops were 16.91 mV (1.409%) on VSS, 11.44 mV (0.953%)
-on VDD_CH and 9.36 mV (0.780%) on VDD (hand-off IR reports). On the workload the block drew 147.3 mW at the typical corner, of
-which 127.9 mW on VDD_CH (32.0 mW a channel) and 19.4 mW in the top. At
+on VDD_CH and 9.36 mV (0.780%) on VDD (hand-off IR reports). On the
+workload the block drew 147.37 mW at the typical corner, of which
+127.94 mW on VDD_CH (31.99 mW a channel) and 19.43 mW in the top. At
 1.2 V that is about 107 mA on VDD_CH and 16 mA on VDD, which the board's
 load switch and the chip's grid must carry with margin. In standby, with
 the channels off and clamped, the top draws 14.4 mW (about 12 mA on VDD),
@@ -327,17 +328,16 @@ here. Where a LEF of the block without those areas is used, the
 chip should put a diode on each net that it routes to a block input.
 
 Neither sign-off's antenna check nor the kit's deck counts a diode only
-from the metal that joins it, and at 7f6503e the top's GDS held two channel
-inputs at 312.9 and 258.7 in that count, where the top's diode at the pin
-joined the wire through a higher metal. The channel's ECO therefore places
-a diode beside every gate behind a channel input other than ``clk`` and
-``rst_n``, one at each of those input pins, and one at each SRAM input that
-logic drives, and routes those input nets on Metal2 and Metal3 only, so
-that the diodes join them below any metal of the top's. ``make
-check-antenna`` runs the kit's deck with that count on the GDS of both
-levels, and finds no gate over 200 at 21c80c8 (run record "Antenna ratios
-on the GDS"). These diodes sit on VDD_CH, so a channel input must stay low
-while the rail is off, as the sequencer holds it.
+from the metal that joins it, while the top's wire into a channel input
+arrives on Metal3 and its diode at the pin joins through whatever metal
+the top's router chose. The channel therefore carries a diode of its own
+beside every gate behind a channel input other than ``clk`` and ``rst_n``,
+and one at each SRAM input that logic drives, each joined to the gate or
+SRAM pin on Metal2 and Metal3, so that each of those gates has a diode at
+every layer where the top's metal reaches it. ``make check-antenna`` runs
+the kit's deck with that count on the GDS of both levels, and finds no
+gate over 200. These diodes sit on VDD_CH, so a channel
+input must stay low while the rail is off, as the sequencer holds it.
 
 Spare cells
 -----------
@@ -372,13 +372,15 @@ Some figures above come from models, not from a full analysis:
   the paths inside them. Flat timing over both levels (``make flat-timing``)
   annotates every loaded driver and reads the kit's cell Liberty (revision
   0.1.4), slower than the copy that the sign-off tool reads (revision
-  0.1.3). With it the block meets setup by 0.112 ns (the ``s_axis_tvalid``
-  input, whose delay flat timing takes from a channel register's clock)
-  and hold by 0.096 ns in every mode, and every path through a channel
-  port by at least 0.224 ns. The channel's own closing report gives
-  +0.167 ns at 0.1.4, and sign-off +0.265 ns at 0.1.3, so a chip that
-  times the block with the older Liberty sees about 0.1 ns more margin
-  than it has with the current one.
+  0.1.3). With it the block meets setup by 0.110 ns and hold by 0.098 ns
+  in every mode, and every path through a channel port by at least
+  0.426 ns in the functional mode and 0.220 ns in scan shift. The worst
+  setup path is the ``s_axis_tvalid`` input into
+  ``u_ingress/station_valid[3]``, whose input delay flat timing takes from
+  a channel register's clock. The channel's own closing report gives
+  +0.134 ns at 0.1.4 and sign-off +0.260 ns at 0.1.3, so a chip that times
+  the block with the older Liberty sees about 0.13 ns more margin than it
+  has with the current one.
 * The kit's extraction rules are nominal only, so the maximum and minimum
   RC corners are its capacitance times 1.12 and 0.88.
 

@@ -510,7 +510,7 @@ clock tree; their hold figure is the fast corner's.
      - --
      - --
      - 446,139
-   * - `Diode branches <release_1_3_branches.rst>`_, branches with the kept wire as their own wiring, SIGNOFF FAIL (LVS 45 shorts, DRC 85), stopped
+   * - `Diode branches <release_1_3_branches.rst>`_, branches with the kept wire as their own wiring, SIGNOFF FAIL (LVS 45 shorts, DRC 84), stopped
      - 713b6f9
      - channel
      - sign-off
@@ -518,7 +518,7 @@ clock tree; their hold figure is the fast corner's.
      - 0.0
      - +0.122
      - 0
-     - 85
+     - 84
      - 445,100
    * - `Diode branches <release_1_3_branches.rst>`_, branches on the kept wire's low piece, release run, ECO, SIGNOFF PASS
      - d6c8898

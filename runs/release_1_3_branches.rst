@@ -32,15 +32,15 @@ Cause
 
 The slow-corner SPEF of the channel's final stage at 21c80c8 was compared
 net by net with release 1.2's. The unlisted nets' wires are unchanged, and
-the coupling among them moved by under 10 fF in all. What changed is the
+the coupling among them moved by about 10 fF in all. What changed is the
 coupling from the nets that the ECO routed:
 
-=========================  =====  ==================  =======================
+=========================  =====  ==================  ========================
 Nets routed by the ECO     Nets   Own capacitance     Coupling onto the others
-=========================  =====  ==================  =======================
+=========================  =====  ==================  ========================
 inputs with diodes         187    1.52 to 4.69 pF     0.30 to 1.11 pF
 SRAM inputs with diodes    129    1.49 to 1.81 pF     0.29 to 0.46 pF
-=========================  =====  ==================  =======================
+=========================  =====  ==================  ========================
 
 Each input net had been routed again whole on Metal2 and Metal3, with a
 diode beside its gate and one at its pin, 42 um from what they served on
@@ -66,19 +66,21 @@ within 10.7 um).
 The routing keeps every one of those nets' released wires and routes only
 a branch from each diode, on Metal2 and Metal3, in a stage of its own
 (``9_2_route_stubs``) before the spares' nets. Five ways of doing that were
-tried, each on the full channel:
+tried on the full channel, the first two with three nets to route:
 
 1. Restoring the kept wire before detailed routing: the router kept it and
    left the diode unjoined.
 2. A branch net of the diode and its gate, beside the kept wire held as
    another net: shorts and spacing markers at the gate pins, where the
-   branch took the kept wire's own access (7 to 10 markers on three nets).
+   branch took the kept wire's own access (7 to 13 markers as the
+   iterations went).
 3. The kept wire as the branch net's own special wiring: 0 markers and
-   +0.141 ns at 0.1.4, but sign-off's LVS found 45 shorts and its DRC 85
+   +0.141 ns at 0.1.4, but sign-off's LVS found 45 shorts and its DRC 84
    markers (77 of them M2.b), because no other net saw the kept wires.
-4. Twice the spacing for the branches: 2,579 markers after the first
-   iteration and 2,069 after five, and with the rule on Metal3 alone the
-   route still had a marker late in its iterations. Both were stopped.
+4. Twice the spacing for the branches: 2,573 markers after the first
+   iteration and 2,069 after the fifth, when it was stopped. With the rule
+   on Metal3 alone the global route failed (GRT-0228, an edge over its
+   capacity).
 5. The part of the kept wire that reaches the served pin through Metal1 to
    Metal3 as the branch net's pin, and the rest held like any other wire:
    0 markers, LVS, DRC and routing clean, +0.134 ns at 0.1.4. The
@@ -111,22 +113,22 @@ average.
 Result
 ------
 
-=====================================  ===============  ===============  ===============
-Figure                                 release 1.2      21c80c8          d6c8898
-=====================================  ===============  ===============  ===============
-channel setup / hold, sign-off, 0.1.3  +0.278 / +0.120  +0.255 / +0.122  +0.260 / +0.122
-channel setup / hold, flow, 0.1.4      +0.179 / +0.090  +0.105 / +0.104  +0.134 / +0.102
-top setup / hold, sign-off, 0.1.3      +0.403 / +0.121  +0.384 / +0.107  +0.384 / +0.107
-flat setup / hold, 0.1.4, all modes    +0.092 / +0.090  +0.105 / +0.098  +0.110 / +0.098
-channel-port paths, func / shift       --               +0.360 / +0.217  +0.426 / +0.220
-diodes in the channel                  --               507              316
-channel nets routed whole again        --               856              540
-placed cells, channel                  31,585           32,884           32,693
-channel power, workload                31.57 mW         31.99 mW         31.99 mW
-gates over 200, stricter count         --               0 and 0          0 and 0
-channel GDS                            01cf5fae7321f40e d2c34d9fb643c88e 3ba226244c90cf0e
-top GDS                                05b05ba9d85f4feb e869837445cc5309 6e7095dcd506abeb
-=====================================  ===============  ===============  ===============
+=====================================  ================  ================  ================
+Figure                                 release 1.2       21c80c8           d6c8898
+=====================================  ================  ================  ================
+channel setup / hold, sign-off, 0.1.3  +0.278 / +0.120   +0.255 / +0.122   +0.260 / +0.122
+channel setup / hold, flow, 0.1.4      +0.179 / +0.090   +0.105 / +0.104   +0.134 / +0.102
+top setup / hold, sign-off, 0.1.3      +0.403 / +0.121   +0.384 / +0.107   +0.384 / +0.107
+flat setup / hold, 0.1.4, all modes    +0.092 / +0.090   +0.105 / +0.098   +0.110 / +0.098
+channel-port paths, func / shift       --                +0.360 / +0.217   +0.426 / +0.220
+diodes in the channel                  --                507               316
+channel nets routed whole again        --                856               540
+placed cells, channel                  31,585            32,884            32,693
+channel power, workload                31.57 mW          31.99 mW          31.99 mW
+gates over 200, stricter count         --                0 and 0           0 and 0
+channel GDS                            01cf5fae7321f40e  d2c34d9fb643c88e  3ba226244c90cf0e
+top GDS                                05b05ba9d85f4feb  e869837445cc5309  6e7095dcd506abeb
+=====================================  ================  ================  ================
 
 The channel's setup at 0.1.4 is still 45 ps below release 1.2's, on the
 same path from ``cnt[0]``: the branches beside the RDS level logic still
@@ -166,5 +168,4 @@ release build come from a folder that started empty at 5e0271b, and only
 the diode stage and the stages after it ran again. The branch stages were
 run at eight threads only. The kit's unchanged antenna deck was not run on
 the final GDS, only the stricter copy. The 45 ps that the channel still
-loses at 0.1.4 were not chased further once the bar was met, and the two
-spacing-rule trials were stopped unfinished.
+loses at 0.1.4 were not chased further once the bar was met.

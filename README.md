@@ -11,37 +11,31 @@ rail and the isolation clamps.
 
 ![Top level after the release 1.3 ECO: four channels around the spine, spare clusters in orange and the DAC format cells in magenta](runs/pictures/tullow_exc_eco_7f6503e.png)
 
-Release 1.3 is commit 21c80c8, and is signed off. It is release 1.2
+Release 1.3 is commit d6c8898, and is signed off. It is release 1.2
 (9bc5c20) with a DAC bus format (CTRL bit 1, DAC_FORMAT: offset binary at
 1, mid-scale while `dac_valid` is low), ID 0x544C_5802, spare cells at
 both levels and antenna diodes in the channel, all made as ECOs on release
 1.2's routed databases, so that release 1.2's placement, clock trees and
-wiring stay as they were closed. It replaces 7f6503e, whose top GDS held
-two channel inputs at 312.9 and 258.7 against the kit's antenna ratio of
-200 once the channels' and SRAMs' own metal is counted and a diode counts
-only from the metal that joins it (run record "Antenna ratios on the
-GDS"), and 8fa150a before it, whose `clk`-side format could take a CTRL
-word captured before a short `presetn` (run record "DAC format after a
-short presetn"). The locked RTL and bench stay as released. The change is
-the patch in `eco/dac_format/`, which make applies to copies, and the
-layout takes it by the scripted ECO stages of `mk/eco.mk`, which route only
-the nets that they make or change and hold every other wire.
+wiring stay as they were closed. The locked RTL and bench stay as
+released. The change is the patch in `eco/dac_format/`, which make applies
+to copies, and the layout takes it by the scripted ECO stages of
+`mk/eco.mk`. These route only the nets that they make or change, and each
+diode's short branch to the gate or SRAM pin that it serves, and hold
+every other wire, the diode nets' own included.
 
-In a build folder that started empty this session, make built release
-1.2's databases with release 1.2's stage sums and GDS (channel
-01cf5fae7321f40e, top 05b05ba9d85f4feb) and 5e0271b's ECO GDS (channel
-9c5c5fd4218ace84, top fe946aebe160ba4a), and then the channel's diode
-stage and its routing at 21c80c8. `make signoff THREADS=8 SIGNOFF_JOBS=3
-RECORD=--record` in a clean checkout of 21c80c8 found every stage current
-by its content sums, gave SIGNOFF PASS for `tullow_channel_eco` (30
-checks passed) and `tullow_exc_eco` (31 passed) and passed all 20 of
-its steps, the project's own scripts on the ECO'd design among them, and
-`signoff run --release` on that build, from a clean checkout of 7a7deb2
-with the recorded figures, then gave SIGNOFF PASS on both (31 and 32
-checks passed; see doc/release_1_3.rst). The figures below come from that
-run, the release run, unless the last column says otherwise. They need
-eight threads (`THREADS=8`). The GDS sums of release 1.3 are channel
-d2c34d9fb643c88e and top e869837445cc5309.
+The release build folder started empty at 5e0271b, where make built
+release 1.2's databases with release 1.2's stage sums and GDS (channel
+01cf5fae7321f40e, top 05b05ba9d85f4feb). `make signoff THREADS=8
+SIGNOFF_JOBS=3 RECORD=--record` in a clean checkout of d6c8898 found those
+stages current by their content sums, built the ECO stages that had
+changed, gave SIGNOFF PASS for `tullow_channel_eco` (30 checks passed) and
+`tullow_exc_eco` (31 passed) and passed all 21 of its steps, the project's
+own scripts on the ECO'd design among them. `signoff run --release` on
+that build, from a clean checkout of 6aa55b1 with the recorded figures,
+then gave SIGNOFF PASS on both (31 and 32 checks passed; see doc/release_1_3.rst). The
+figures below come from that run, the release run, unless the last column
+says otherwise. They need eight threads (`THREADS=8`). The GDS sums of
+release 1.3 are channel 3ba226244c90cf0e and top 6e7095dcd506abeb.
 
 Release 1.2 (9bc5c20) recovered power at the same function, clock, outline
 and partitioning as release 1.1 (166cf11) and is signed off in its own
@@ -52,27 +46,27 @@ doc/release_1_2.rst).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.255 ns, hold +0.122 ns, in func and shift (release 1.2: +0.278, +0.120) | release run |
+| Core clock, channel | 138.24 MHz (7.2338 ns), setup at the slow corner with 5% OCV, hold at the fast corner too | setup +0.260 ns, hold +0.122 ns, in func and shift (release 1.2: +0.278, +0.120) | release run |
 | Core clock, top | as above, in func, standby and shift | setup +0.384 ns, hold +0.107 ns (release 1.2: +0.403, +0.121) | release run |
-| Flat timing over both levels | no negative slack in any mode | setup +0.105 ns, hold +0.098 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4 (release 1.2: +0.092, +0.090); every path through a channel port at least +0.217 ns (shift) and +0.360 ns (func); every loaded driver annotated | `make flat-timing`, release run |
-| Timing against release 1.2 | at most 50 ps below release 1.2 at each Liberty revision | not met by the channel alone at 0.1.4: its own setup reads +0.105 ns against +0.179 (74 ps below; hold +0.104 against +0.090); at 0.1.3 at most 23 ps below (the channel's setup), and flat timing at 0.1.4 13 ps above | release run |
+| Flat timing over both levels | no negative slack in any mode | setup +0.110 ns, hold +0.098 ns, in func, standby and shift, with the kit's cell Liberty 0.1.4 (release 1.2: +0.092, +0.090); every path through a channel port at least +0.220 ns (shift) and +0.426 ns (func); every loaded driver annotated | `make flat-timing`, release run |
+| Timing against release 1.2 | at most 50 ps below release 1.2 at each Liberty revision | met: the channel's setup is 19 ps below at 0.1.3 (+0.260 ns) and 45 ps below at 0.1.4 (+0.134 ns against +0.179), the top's setup 19 ps and hold 13 ps below at 0.1.3, and flat timing at 0.1.4 is above | `make check-timing-bars`, release run |
 | DAC bus output budget | 3.6 ns outside the block | met by 1.566 ns at the slow corner; the format register through the XOR to `dac_data[63]` by 2.001 ns | release run |
-| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 106.4 ps (top) and 114.6 ps (channel) against 150 at the typical corner | release run |
+| Slew, capacitance, fanout | within the kit's limits | clean at both levels in every mode and corner; worst clock pin 106.4 ps (top) and 114.8 ps (channel) against 150 at the typical corner | release run |
 | DAC throughput | 4 samples a clock | 4.000 in the workload run | release run |
 | Clip back-off loop | at most 11 cycles, equal for all channels | 9 cycles, measured for each channel | bench `test=backoff`, release run |
 | DAC format | offset binary at DAC_FORMAT 1, mid-scale while `dac_valid` is low, a change on all four lanes at the fifth `clk` edge after the `pclk` edge that completes the write, or the sixth | held in `test=dac_format` (which allows the 5th to 10th edge) on the patched RTL and at gate level on the synthesized and final netlists, from four start states | bench, sign-off gatesim, release run |
 | DAC format from `presetn` on | two's complement on all four lanes from the assertion of `presetn`, whatever transfer is on its way | held in `test=format_reset` on the patched RTL: 1,247 `presetn` pulses of 1 to 21 ns across a CTRL write and across the copy's CTRL transfer, 570,847 DAC words, none in the wrong format | `make eco-bench-format`, CI |
 | Die area goals | channel at most 1,081,000 um2, top at most 5,270,000 um2 | channel 1,054,446 um2 (1,380.96 x 763.56 um), top 5,150,047 um2 (3,168.48 x 1,625.40 um), both as in release 1.2 | release run |
-| Channel utilisation | 56 +- 2% | 57.9% with the spares and diodes (release 1.2: 56.8%) | `make check-layout`, release run |
+| Channel utilisation | 56 +- 2% | 57.8% with the spares and diodes (release 1.2: 56.8%) | `make check-layout`, release run |
 | Plain channels between partitions | at most 40 um | 37.80 um, both gaps | `make check-layout`, release run |
-| Frozen layout | no cell of release 1.2 moved | cells moved, removed and resized 0 at both levels; cells added 1,299 (channel, 507 of them diodes) and 671 (top); nets rerouted 856 and 508, every other wire unchanged | sign-off `frozen`, ECO route check, release run |
+| Frozen layout | no cell of release 1.2 moved | cells moved, removed and resized 0 at both levels; cells added 1,108 (channel, 316 of them diodes) and 671 (top); nets changed 856 (540 routed again, 316 with a diode branch on their kept wire) and 508, every other wire unchanged | sign-off `frozen`, ECO route check, release run |
 | Spare cells | about 1.5% of the channel's cell area and 2% of the top's | 756 spares in 36 clusters (2.02%) and 596 in 36 clusters (2.69%), above the plan (see below); worst register-to-cluster distance 146.3 um and 196.2 um | `make spare-report`, release run |
-| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,884 a channel (507 of them diodes), 14,772 in the top | release run |
+| Placed cells | planned 32,100 a channel and 11,100 in the top | 32,693 a channel (316 of them diodes), 14,772 in the top | release run |
 | Static IR drop, channel share | 0.6% at full load | VDD_CH 0.324%, VSS 0.367% | release run |
 | Static IR drop, top share | 1.0% at full load | VDD 0.624%, VDD_CH 0.438%, VSS 0.761% | release run |
 | Static IR drop, whole path | 1.6% at full load (2%, 24 mV, at 1.25 times) | VSS 1.128%, VDD_CH 0.762%, VDD 0.624% | `make check-ir`, release run |
 | Power goal, channel | at most 34.0 mW on the workload (typical corner) | 31.99 mW; spares 0.36 (1.14%) (release 1.2: 31.57) | release run, `make spare-power` |
-| Power goal, block | at most 155.0 mW | 147.40 mW: four channels 127.97, the top's own cells 19.43; spares 0.20 (1.03% of the top's own) (release 1.2: 145.36) | release run, `make spare-power` |
+| Power goal, block | at most 155.0 mW | 147.37 mW: four channels 127.94, the top's own cells 19.43; spares 0.20 (1.03% of the top's own) (release 1.2: 145.36) | release run, `make spare-power` |
 | Top's own power in standby | reported | 14.46 mW (clock network 4.79, registers 9.60, logic 0.07), channels off and clamps on (release 1.2: 14.15); the 28 spare flops and their leaves add to the clock network and registers | `make power-standby`, release run |
 | Standby recovery | within 40,000 cycles of power-good | `dac_valid` 94 cycles, and each station's first non-zero sample at its channel's lane outputs 803 cycles, after the `clk` cycle in which power-good rises, at both power-ups and at both formats, bit-exact after each (at the DAC bus, counted from the first edge that samples power-good high: edges 93 and 805) | `make sim-standby`, release run |
 | Standby on netlists | nothing unknown on `dac_*` or `apb_prdata` while VDD_CH is off; mid-scale of the selected format | none, with 2,586 flops, 31 clock gate latches, 3 SRAMs (768 words) and 7 outputs of each channel unknown while off; the bus at 0x0000 (DAC_FORMAT 0) and 0x8000 a lane (DAC_FORMAT 1) in every cycle with `dac_valid` low | `make sim-standby`, release run |
@@ -83,17 +77,20 @@ doc/release_1_2.rst).
 | Outputs from reset, four-state | none unknown | none unknown from reset into RUN, on the patched RTL | `make sim-four-state`, release run |
 | UPF against the netlist | every name found | 16 strategies, 1,148 clamp cells, 1,152 channel pins, 22 supply connections, 0 failures | `make check-upf`, release run |
 | DRC, LVS, antennas | clean | clean at both levels | release run |
-| Antenna ratio on the GDS, blocks and SRAMs included | 200 (the kit's), a diode counted only from the metal that joins it | no gate over 200 at either level (7f6503e: 2 channel inputs at 312.9 and 258.7 in the top, 3 more from 204.1 to 206.8) | `make check-antenna`, release run |
+| Antenna ratio on the GDS, blocks and SRAMs included | 200 (the kit's), a diode counted only from the metal that joins it | no gate over 200 at either level | `make check-antenna`, release run |
 | Sine accuracy, S = 8 | reported | 2.0 LSB max, 0.73 LSB RMS | `make model`, d4c2b9d |
 | Stereo separation after the ramp | reported | 73.8 dB | `make model`, d4c2b9d |
 | Pilot after the ramp | 9% nominal | 9.01% | `make model`, d4c2b9d |
 
 Sign-off reads the cell Liberty of the flow scripts' platform (revision
 0.1.3), and the flow, the hand-off views and flat timing read the kit's
-(revision 0.1.4), which is slower: the channel's worst setup path reads
-+0.265 ns at 0.1.3 and +0.167 ns at 0.1.4. Flat timing's worst setup path,
-+0.111 ns, and the top's worst path in sign-off, +0.384 ns, are the top's
-`s_axis_tvalid` input.
+(revision 0.1.4), which is slower: the channel's worst setup figure reads
++0.260 ns at 0.1.3, on the recovery path from `rst_n` into
+`u_multiplex.digit`, and +0.134 ns at 0.1.4, on the path from `cnt[0]` to
+`u_rds.rds_level[6]`, about 0.13 ns apart. Flat timing's worst setup path, +0.110 ns,
+and the top's worst path in sign-off, +0.384 ns, are the top's
+`s_axis_tvalid` input into `u_ingress/station_valid[3]`, whose input
+delay flat timing takes from a channel register's clock.
 
 ## What is closed and what is open
 
@@ -116,28 +113,30 @@ DAC format patch and its bench runs `test=dac_format` and
 the ECO stages with the held-wire route and its check (`mk/eco.mk`), spare
 cells at both levels with their report and power share (`make
 spare-report`, `make spare-power`), antenna diodes in the channel with
-`make check-antenna` on both levels' GDS, and the ECO configurations
+`make check-antenna` on both levels' GDS, `make check-timing-bars`
+against release 1.2's figures, and the ECO configurations
 (`signoff/tullow_channel_eco.toml`, `signoff/tullow_exc_eco.toml`), which
 CI runs in place of release 1.2's.
 
 Open:
-- The channel's own setup at the kit's Liberty 0.1.4 reads +0.105 ns
-  against release 1.2's +0.179 (74 ps below, where 50 may be lost; row
-  `timing-0.1.4` in `signoff/pending`). The path is `cnt[0]` to
-  `u_rds.rds_level[6]`. It read +0.170 before the diodes and slowed by 1 to
-  6 ps a stage as the 856 rerouted nets, the 187 input nets on Metal2 and
-  Metal3 among them, came to run beside it. Sign-off (Liberty 0.1.3) reads
-  the channel 23 ps below release 1.2, and flat timing at 0.1.4 reads
-  +0.105 ns against +0.092.
+- The channel's own setup at the kit's Liberty 0.1.4 is 45 ps below
+  release 1.2's, 5 ps inside the 50 ps that release 1.3 may lose. The
+  diode branches along the pin edge still add up to about 1 fF to some nets
+  of its worst path, `cnt[0]` to `u_rds.rds_level[6]`, so a further metal
+  change near the pin edge can cross that bar; `make check-timing-bars`
+  fails it (run record "Diode branches").
 - Sign-off's antenna check reads each level's routed database, where a
-  channel or an SRAM has no metal or gate of its own, so `make
-  check-antenna` stands in for the GDS (row `antenna-gds` in
-  `signoff/pending`). It lists every gate over the kit's 200 and fails
-  above 220, a bar that is not the kit's; it runs in `make signoff`, not in
-  CI, because it takes about ten minutes a level, and CI runs its
-  self-test. The channel's `clk` and `rst_n` inputs and the 330 SRAM
+  channel or an SRAM has no metal or gate of its own (tried again with
+  signoff 1.6d at d6c8898), so `make check-antenna` stands in for the GDS
+  (row `antenna-gds` in `signoff/pending`). It lists every gate over the
+  kit's 200 and fails above 220, a bar that is not the kit's; it runs in
+  `make signoff`, not in CI, because it takes about ten minutes a level,
+  and CI runs its self-test. The channel's `clk` and `rst_n` inputs and the 330 SRAM
   inputs held by tie cells have no diodes of their own (run record
   "Antenna ratios on the GDS"); the check finds none of them over 200.
+  The channel's earlier diode stage, which also put a diode at each input
+  pin and routed the input nets again whole on Metal2 and Metal3, runs at
+  21c80c8, and no ECO script in the tree is left unused.
 - The spares take 2.02% of the channel's cell area and 2.69% of the top's,
   above the planned 1.5% and 2%, because every spare has a tie cell of its
   own: with one tie for each cluster the held-wire route stalled on Metal2
@@ -257,22 +256,24 @@ the patched RTL, the channel through global placement
 with its checks, `signoff run --early` on both levels, the floorplan
 checks, the four-state simulation, the self-tests of the project's own
 checks (the scan stage's clock gate check, the power tables, the spare
-report, the spare power and the antenna count among them), the unit
-benches and the mutant proofs. A dry run from a clean checkout of 21c80c8
-with an empty HOME passed 27 of 27 steps in 26 minutes, with sign-off runs
+report, the spare power, the antenna count and the timing bars among
+them), the unit
+benches and the mutant proofs. A dry run from a clean checkout of d6c8898
+with an empty HOME passed 27 of 27 steps in 26 minutes, with a sign-off run
 beside it.
 
 `make signoff` builds release 1.2's databases of both levels to GDS,
 applies both ECOs (`make eco`), runs the `signoff` command on the ECO
 configurations and then the project's own scripts on the ECO'd design:
-`make flat-timing`, `make check-layout`, `make check-ir`, `make
-check-antenna`, `make check-upf`,
+`make flat-timing`, `make check-timing-bars`, `make check-layout`, `make
+check-ir`, `make check-antenna`, `make check-upf`,
 `make clock-report`, `make sim-four-state`, `make sim-scan`, `make
 sim-standby` (at both formats), `make power-standby`, `make gate-report`,
 `make spare-report`, `make spare-power` and `make handoff`. From an
 empty build folder it took 104 minutes on eight threads at 8fa150a, with
-other builds beside it, and 41 minutes at 7f6503e with release 1.2's
-databases and the ECOs already built, and 51 minutes at 21c80c8 likewise. It runs outside CI; `RECORD=--record` renews
+other builds beside it, and 68 minutes at d6c8898 with release
+1.2's databases built and the channel's ECO built again from its diode
+stage on. It runs outside CI; `RECORD=--record` renews
 `runs/signoff.csv`. `make eco-check-handoff` alone collects the hand-off views of
 the ECO'd design of a finished run into `build/eco/handoff/` (`make
 handoff` those of release 1.2 into `build/handoff/`): GDS, netlists with and without
